@@ -1,0 +1,160 @@
+==========================
+Tomintoul-MD interface
+==========================
+
+Tomintoul-MD has one clock, one reset and three valid/ready streams: samples
+and headers in from the front end on the north edge, coefficient tables in
+from the weight computation on the north edge, and soft bits out to the LDPC
+decoder on the south edge. Every port is sampled or driven at the rising edge
+of clk. The function behind these ports is given in the Tomintoul-MD
+specification.
+
+Ports
+=====
+
+==========  ===  =====  =====  ==============================================================
+Port        Dir  Width  Edge   Meaning
+==========  ===  =====  =====  ==============================================================
+clk         in   1      west   clock, 1.0 GHz in func, 200 MHz in shift
+rst_n       in   1      west   reset, active low, asynchronous at the pin
+test_mode   in   1      west   high during scan test, bypasses the reset synchronizer
+scan_en     in   1      west   scan shift enable
+scan_in     in   8      west   scan chain inputs
+scan_out    out  8      west   scan chain outputs
+smp_valid   in   1      north  sample or header beat valid
+smp_header  in   1      north  the beat is a slot header
+smp_data    in   96     north  antenna a at [24a+23:24a], I at [24a+11:24a], Q at
+                               [24a+23:24a+12], 12-bit two's complement
+smp_ready   out  1      north  beat accepted at an edge where valid and ready are high
+coef_valid  in   1      north  coefficient beat valid
+coef_last   in   1      north  last beat of one slot's table
+coef_data   in   128    north  one SRAM word of one bundle
+coef_ready  out  1      north  beat accepted at an edge where valid and ready are high
+llr_valid   out  1      south  soft-bit beat valid
+llr_data    out  192    south  layer l at [48l+47:48l], LLR of bit j at [48l+6j+5:48l+6j]
+llr_ready   in   1      south  beat taken at an edge where valid and ready are high
+==========  ===  =====  =====  ==============================================================
+
+The three streams follow the usual valid/ready rules. A beat transfers at a
+rising edge where valid and ready are both high. A sender keeps valid and the
+data stable until the beat transfers. The block holds llr_valid and llr_data
+stable until the beat is taken. smp_ready and coef_ready may fall at any edge
+without a transfer.
+
+Header
+======
+
+A beat with smp_header high carries a slot header in smp_data:
+
+===========  =====  ===========================================================
+Bits         Field  Meaning
+===========  =====  ===========================================================
+[3:0]        mask   strong point's layer mask, bit l set for layer l, exactly
+                    two bits set
+[5:4]        mod0   modulation of layer 0
+[7:6]        mod1   modulation of layer 1
+[9:8]        mod2   modulation of layer 2
+[11:10]      mod3   modulation of layer 3
+[18:12]      K      bundle count, 1 to 69
+[21:19]      rlast  RB count of the last bundle, 1 to 4
+[25:22]      nsym   data symbol count, 1 to 14
+[29:26]      exp0   LLR gain exponent of layer 0
+[33:30]      exp1   LLR gain exponent of layer 1
+[37:34]      exp2   LLR gain exponent of layer 2
+[41:38]      exp3   LLR gain exponent of layer 3
+[95:42]      ...    reserved, ignored
+===========  =====  ===========================================================
+
+Modulation codes are 0 for QPSK, 1 for 16QAM, 2 for 64QAM and 3 for 256QAM
+(2, 4, 6 and 8 bits per layer). A header with a mask that does not have
+exactly two bits set, or with K, rlast or nsym out of range, is malformed and
+drops its slot.
+
+Sample beats
+============
+
+A beat with smp_header low carries one subcarrier: four antennas of 12-bit I
+and Q. A slot's beats follow its header symbol by symbol, N_sym N_sc of them,
+where N_sc = 48 (K - 1) + 12 rlast.
+
+Coefficient beats
+=================
+
+A table is K bundles of five beats each, beat 5k+a being SRAM a's word of
+bundle k, with coef_last high on the table's final beat. The word layout is
+given in the Tomintoul-MD specification, section Coefficient word.
+
+=====  ====================================================================
+Beat   coef_data
+=====  ====================================================================
+5k+a   bits [127:0] of lane a's vector of bundle k (a = 0 to 3)
+5k+4   lane a's bits [143:128] at [16a+15:16a] (a = 0 to 3), gain mantissa
+       of layer l at [64+16l+15:64+16l] (l = 0 to 3)
+=====  ====================================================================
+
+The block counts beats from 0 after a reset and after every coef_last. A table
+whose final beat is not beat 5k+4 for some k, or that holds more than 69
+bundles, is bad. Beats past the 69th bundle are accepted and discarded.
+
+Soft-bit beats
+==============
+
+Each LLR beat carries one subcarrier in the order the samples arrived. Layer l
+occupies llr_data[48l+47:48l] and the LLR of its bit j occupies
+llr_data[48l+6j+5:48l+6j], a 6-bit two's complement value from -31 to 31,
+positive favouring 0. Fields above the layer's modulation order are zero.
+
+Throughput
+==========
+
+With LANES = 4 the block takes one subcarrier every 6 cycles. With the sample
+input always valid and llr_ready high, LLR beats of one slot leave exactly 6
+cycles apart. A 100 MHz carrier needs 92 million subcarriers a second, one
+every 10.9 cycles at 1.0 GHz.
+
+Reset
+=====
+
+rst_n is sampled at every rising edge of clk.
+
+=============================  ============================================
+Event                          Effect
+=============================  ============================================
+rst_n sampled low at edge n    block in reset from edge n+2; smp_ready,
+                               coef_ready and llr_valid low from edge n+2
+rst_n sampled high at edge m   reset ends at edge m+2; smp_ready and
+(first after a reset)          coef_ready high from edge m+2, first input
+                               transfer at edge m+3; llr_valid low until
+                               the first beat of a good slot
+=============================  ============================================
+
+A transfer that completes at edge n+1 (before the reset reaches the logic)
+goes to logic that is then reset at edge n+2, so it is lost with the rest of
+the stream. A reset empties both tables, both skid buffers and the soft-bit
+buffer, drops every subcarrier in flight, and leaves the block waiting for a
+header on the sample stream and for beat 0 of table A on the coefficient
+stream. The front end and the weight computation restart their streams with
+the block's reset. In scan test (test_mode high) rst_n acts directly, without
+the synchronizer.
+
+Requests that meet
+==================
+
+=================================================  =========================================
+Case                                               Outcome
+=================================================  =========================================
+Coefficient SRAM: bundle read and table write in   the read takes the cycle, the write waits
+one cycle                                          one cycle in the skid buffer
+Soft-bit SRAM: demapper write and FIFO read in     the write takes the cycle, the read waits
+one cycle
+Register file: write ports 0 and 1                 never on one word by the schedule, an
+                                                   assertion checks it
+Register file: read and write of one word in one   the read returns the old value, the new
+cycle                                              one is read from the next cycle
+Tables A and B                                     filled and used in turn; coef_ready is
+                                                   low while the table to fill is full
+Header while a slot drains                         the header waits in the skid buffer until
+                                                   the slot's last subcarrier has left the
+                                                   demapper and its table is released
+Header before its table is complete                the header waits until the table is full
+=================================================  =========================================

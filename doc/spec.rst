@@ -1,0 +1,474 @@
+=============================
+Tomintoul-MD specification
+=============================
+
+Tomintoul-MD detects four MIMO layers on every subcarrier of a two-point
+(multi-TRP) downlink. Two transmission points each send two layers of one
+codeword on the same resource elements. For each subcarrier the block filters
+the four-antenna received vector with the strong point's two MMSE rows, slices
+those two layers to constellation points, subtracts their regenerated
+contribution from the received vector, filters the residual with the weak
+point's two rows, and demaps all four filter outputs to 6-bit LLRs for the LDPC
+decoder. The modem carries two instances, one per carrier group.
+
+The block is one flat ASAP7 hard macro clocked at 1.0 GHz. Samples and
+coefficients arrive on the north edge, soft bits leave on the south edge, and
+clock, reset and scan pins sit on the west edge. The ports, the header and the
+coefficient word are tabulated in the interface description (Tomintoul-MD
+interface, all sections); this document gives the function, the arithmetic,
+the schedule and the physical plan.
+
+Names
+=====
+
+========================  ==================================================
+Item                      Name
+========================  ==================================================
+Top module, level         ``tomintoul``
+Module prefix             ``tmd_``, one module per file
+Clock                     port ``clk``, SDC clock ``clk``, one domain
+Reset                     port ``rst_n``, active low, asynchronous at the pin
+Modes                     ``func`` (1.0 ns) and ``shift`` (scan shift, 5.0 ns)
+Sizing parameter          ``LANES`` (planned 4, accepted 3 to 4)
+Port prefixes             ``smp_`` samples, ``coef_`` coefficient writes,
+                          ``llr_`` soft bits, ``scan_`` scan
+========================  ==================================================
+
+Operation
+=========
+
+Slots
+-----
+
+The block works slot by slot. A slot starts with a one-beat header on the
+sample stream that gives the strong point's layer mask, the modulation order
+and LLR gain exponent of each layer, the bundle count K, the RB count of the
+last bundle and the number of data symbols. The slot's sample beats follow,
+one beat per subcarrier, symbol by symbol. Each symbol holds K-1 full bundles
+of 48 subcarriers and a last bundle of 12 subcarriers per RB, so a symbol has
+
+    N_sc = 48 (K - 1) + 12 R_last
+
+subcarriers, and subcarrier s of a symbol belongs to bundle floor(s / 48). A
+273-RB carrier is K = 69 with R_last = 1, which gives 3,276 subcarriers a
+symbol. A slot carries N_sym N_sc sample beats and produces exactly as many
+LLR beats, in the same order.
+
+The weight-computation neighbor writes one coefficient table per slot through
+the coef_ port. A table holds one 640-bit word per bundle, sent as five
+128-bit beats (SRAM 0 first) and ended by coef_last on its final beat. The
+block keeps two tables, A and B, and alternates between them with a fill
+pointer and a use pointer. Tables are matched to headers in order: every
+header, good or bad, takes the next table.
+
+Admission and flow control
+--------------------------
+
+The lane schedule never stalls. The unpacker admits a subcarrier only when the
+slot's table is complete, the coefficient read register holds the subcarrier's
+bundle, and the soft-bit buffer has room counting every subcarrier in flight.
+Back-pressure on llr_ready therefore fills the 256-entry soft-bit buffer and
+then stops the sample input, and never a pipeline stage.
+
+At most one slot is in the datapath at a time. A header is taken only after
+the previous slot's last subcarrier has been written to the soft-bit buffer
+and its table has been released, and it waits until the use pointer's table
+is full. This costs about 30 cycles between slots.
+
+A header is bad when its layer mask does not have exactly two bits set, when
+K is outside 1 to 69, R_last outside 1 to 4 or N_sym outside 1 to 14, when K
+differs from the number of whole bundles in its table, or when the table is
+bad. A table is bad when coef_last falls inside a bundle (the beat count is
+not a multiple of five) or when more than 69 bundles arrive before coef_last
+(the extra beats are accepted and discarded). A bad header drops its slot:
+the table is released at once, and the sample beats up to the next header are
+accepted without output. Sample beats outside a slot (after a slot has taken
+all its beats and before the next header, or after a reset before the first
+header) are accepted and discarded. Within a good slot smp_header is not
+examined, and the slot takes exactly N_sym N_sc beats.
+
+Reset
+-----
+
+rst_n is sampled by a two-flop synchronizer and used as a synchronous reset,
+because the ASAP7 scan flops have no asynchronous reset. If rst_n is sampled
+low at rising edge n, the block is in reset from edge n+2 on, and smp_ready,
+coef_ready and llr_valid are low from that same edge, so no transfer
+completes at an edge where the logic behind the port is in reset. If rst_n is
+sampled high at edge m after a reset, the reset ends at edge m+2, smp_ready
+and coef_ready are high from edge m+2, and the first transfer on either input
+can complete at edge m+3. llr_valid stays low until the first LLR beat of a
+good slot. In scan test (test_mode high) the synchronizer is bypassed and
+rst_n acts directly.
+
+A reset empties both coefficient tables (fill and use pointers return to A),
+the skid buffers and the soft-bit buffer, drops every subcarrier in flight and
+returns the unpacker to waiting for a header. Datapath registers are not
+reset. After a reset the block takes the next coefficient beat as beat 0 of
+table A and expects a header as the first sample beat, so the front end and
+the weight computation restart their streams with the block's reset.
+
+Arithmetic
+==========
+
+Number formats
+--------------
+
+======================  =========  ===============================================
+Quantity                Bits       Format
+======================  =========  ===============================================
+Sample (I, Q)           12         two's complement integer, sign-extended to 14
+Register-file word      28         I at [13:0], Q at [27:14], 14-bit two's complement
+Filter coefficient W    12 (I, Q)  two's complement, 10 fractional bits
+Channel coefficient H   12 (I, Q)  two's complement, 2 fractional bits
+Filter output z         14         two's complement integer
+Decision d              5 (I, Q)   odd integer in -15 to 15
+Layer gain mantissa G   16         unsigned, 16 fractional bits
+Layer gain exponent e   4          unsigned, 0 to 15
+LLR                     6          two's complement, -31 to 31
+======================  =========  ===============================================
+
+Rounding is to nearest with ties toward plus infinity: add half an LSB of the
+result, then shift right arithmetically (floor). Saturation to 14 bits clamps
+to -8192 and 8191.
+
+Layers
+------
+
+The strong point's layers are the two set bits of the header's mask, s0 < s1.
+The weak point's layers are the other two, w0 < w1. W1 rows 0 and 1 and H
+columns 0 and 1 belong to s0 and s1, and W2 rows 0 and 1 to w0 and w1. Each
+layer l has its own modulation order Q_m(l) (2, 4, 6 or 8 bits), gain
+mantissa G_l and exponent e_l.
+
+Filtering
+---------
+
+For a row w of four complex coefficients and a vector v of four complex
+14-bit words, the filter output is
+
+    z = sat14( floor( (sum_a w[a] v[a] + 2^9) / 2^10 ) )
+
+computed separately on the real and imaginary parts, with the complex product
+(wr + j wi)(vr + j vi) = (wr vr - wi vi) + j (wr vi + wi vr) taken exactly.
+Pass 1 gives z_s0 and z_s1 from W1 and the samples y. Pass 2 gives z_w0 and
+z_w1 from W2 and the residual r.
+
+The neighbor scales the filter rows so that the constellation points of every
+modulation fall on odd multiples of 256 in z. For example a 16QAM point at
+(3, -1) in the units of TS 38.211 appears as z = (768, -256).
+
+Slicer
+------
+
+Each dimension of z_s0 and z_s1 is sliced separately:
+
+    d = clamp( 2 floor(z / 512) + 1, -L, L )
+
+with L = 1, 3, 7 or 15 for QPSK, 16QAM, 64QAM or 256QAM of that layer. The
+clamp keeps every decision a constellation point of its layer (for QPSK an
+output of 600 gives 1, not 3).
+
+Cancellation
+------------
+
+The residual on antenna a is
+
+    r[a] = sat14( floor( (4 y[a] - H[a][0] d_s0 - H[a][1] d_s1 + 2) / 4 ) )
+
+with complex products taken exactly and the rounding applied to the real and
+imaginary parts separately. H holds the strong layers' channel columns in the
+same scale as the samples, with two fractional bits.
+
+Demapper
+--------
+
+The demapper follows the NR Gray mapping of 3GPP TS 38.211, section 5.1
+(Modulation mapper): the even bits b0, b2, b4, b6 select the real level and
+the odd bits b1, b3, b5, b7 the imaginary level. Modulation orders are 2, 4, 6
+and 8 bits (Channel Coding in 5G New Radio, section 2.5.7). In units of odd
+integers the level of one dimension, for bits c0, c1, c2, c3 (b0, b2, b4, b6
+on I, b1, b3, b5, b7 on Q), is:
+
+==========  ==================================================================
+Order       Level
+==========  ==================================================================
+QPSK        (1 - 2 c0)
+16QAM       (1 - 2 c0) (2 - (1 - 2 c1))
+64QAM       (1 - 2 c0) (4 - (1 - 2 c1) (2 - (1 - 2 c2)))
+256QAM      (1 - 2 c0) (8 - (1 - 2 c1) (4 - (1 - 2 c2) (2 - (1 - 2 c3))))
+==========  ==================================================================
+
+The LLR follows the decoder's soft-input convention, LLR = ln P(b = 0) /
+P(b = 1), so a positive value favours 0 (Channel Coding in 5G New Radio,
+section 2.2.4). We use the max-log form. For one dimension with filter output
+x and bit c, let o0 and o1 be the levels with c = 0 and c = 1 nearest to
+x / 256 (nearest in |x - 256 o|). The raw LLR is
+
+    L_raw = (|x - 256 o1|^2 - |x - 256 o0|^2) / 1024 = ((o0 - o1) / 2) (x - 128 (o0 + o1))
+
+which is an exact integer. For QPSK it is simply x. Its magnitude stays below
+2^17. The scaled LLR is
+
+    LLR = clamp( floor( (L_raw G_l + 2^(15 + e_l)) / 2^(16 + e_l) ), -31, 31 )
+
+Saturation is symmetric so that the decoder can negate any LLR. The demapper
+works on the filter output of each layer: z_s0, z_s1, z_w0 and z_w1 for layers
+s0, s1, w0 and w1.
+
+Output word
+-----------
+
+Layer l occupies llr_data[48l+47:48l], and the LLR of its bit j occupies
+llr_data[48l+6j+5:48l+6j] (j = 0 to 7, bit j as numbered by TS 38.211). LLR
+fields for j >= Q_m(l) are zero.
+
+Coefficient word
+----------------
+
+Each bundle's word carries W1 (2 by 4), H (4 by 2) and W2 (2 by 4) as 24
+complex coefficients, and four 16-bit gain mantissas. Every coefficient is 24
+bits, with I at [11:0] and Q at [23:12]. The six coefficients that lane a
+needs form a 144-bit lane vector, coefficient j at [24j+23:24j]:
+
+===  =================  ================================
+j    Coefficient        Used in
+===  =================  ================================
+0    W1[0][a]           pass 1, layer s0
+1    W1[1][a]           pass 1, layer s1
+2    H[a][0]            regeneration, layer s0
+3    H[a][1]            regeneration, layer s1
+4    W2[0][a]           pass 2, layer w0
+5    W2[1][a]           pass 2, layer w1
+===  =================  ================================
+
+SRAM a (a = 0 to 3) holds bits [127:0] of lane a's vector. SRAM 4 holds bits
+[143:128] of lane a's vector at [16a+15:16a] and the gain mantissa of layer l
+at [64+16l+15:64+16l]. Beat 5k+a of a table is SRAM a's word of bundle k.
+Table A occupies addresses 0 to 68 and table B addresses 128 to 196 of all
+five SRAMs, so bundle k of table B is at address 128+k. Each SRAM's read
+register feeds one lane, and SRAM 4's feeds all lanes and the demapper.
+
+Architecture
+============
+
+Units
+-----
+
+=====================  ===================  =================================================
+Unit                   Module               Contents
+=====================  ===================  =================================================
+Input unpacker         tmd_unpacker         sample skid buffer, header decode and checks,
+                                            slot configuration, admission, sample writes
+                                            through register-file write port 0
+Coefficient memory     tmd_coef_mem         write skid buffer, five SRAMs, fill and use
+                                            pointers, bundle reads, 640-bit read register
+Sequencer              tmd_sequencer        frame counter, per-context valid and
+                                            bundle-start flags, phase schedule,
+                                            register-file addresses
+Operand register file  tmd_regfile          4 contexts x 8 words x 28 bits in flops,
+                                            5 read and 2 write ports
+MAC lane (x LANES)     tmd_lane             coefficient registers for three phases,
+                                            operand register, two-stage complex multiplier
+                                            (12-bit coefficient by 14-bit operand),
+                                            regeneration accumulator, residual rounding
+Combiner               tmd_combine          cross-lane adder tree, rounding, saturation,
+                                            slicer and decision registers, write port 1
+Demapper               tmd_demapper         max-log per dimension, gain scaling,
+                                            rounding, saturation, LLR packing
+Soft-bit buffer        tmd_softbit_buf      two SRAMs as a 256-entry FIFO, output stage
+Wrappers               tmd_sram_256x128,    the only modules that instantiate kit cells
+                       tmd_clock_gate,      or macros
+                       tmd_reset_sync
+=====================  ===================  =================================================
+
+Register file and schedule
+--------------------------
+
+A context holds one subcarrier. Words 0 to 3 hold the antenna samples y and are
+overwritten by the residual r. Words 4 and 5 hold z_s0 and z_s1, words 6 and 7
+hold z_w0 and z_w1. Lane a only ever reads word a, so lane read port a is a
+4-to-1 multiplexer over the contexts, and the demapper's port selects one of
+words 4 to 7 of any context. Write port 0 (unpacker) writes words 0 to 3 of
+one context in one cycle. Write port 1 writes either the four residual words
+of one context or one filter output word. A word written in cycle t is read
+from the flop in cycle t+1, and a read in cycle t returns the value before
+that cycle's write, so the file needs no bypass.
+
+With four lanes, lane a handles antenna a in every phase, and one frame of
+24/LANES = 6 cycles (slots 0 to 5) carries one subcarrier through each phase.
+Contexts follow the frame counter, not the subcarrier count: in frame f the
+unpacker writes context (f+1) mod 4 whether or not it admits a subcarrier, and
+a valid bit and a bundle-start flag travel with each context.
+
+=========  ===========================================  ============  ====================
+Slots      Phase                                        Context       Reads
+=========  ===========================================  ============  ====================
+0, 1       pass 1, W1 rows 0 and 1 times y              f mod 4       lane a reads y[a]
+2, 3       regeneration, y minus H d, terms 0 and 1     (f-1) mod 4   lane a reads y[a]
+4, 5       pass 2, W2 rows 0 and 1 times r              (f-2) mod 4   lane a reads r[a]
+0 to 3     demapper, words 4 to 7                       f mod 4       demapper port
+=========  ===========================================  ============  ====================
+
+The demapper reads the context loaded in frame f-5. Write port 1 takes the
+residual of the (f-2) mod 4 context in slot 1, z_w0 and z_w1 of the
+(f-3) mod 4 context in slots 2 and 3, and z_s0 and z_s1 of the f mod 4
+context in slots 4 and 5. The demapper reads words 4 and 5 before pass 1
+overwrites them later in the same frame. The two write ports never meet on
+one word, and an assertion in the register file checks that.
+
+Cancellation loop
+-----------------
+
+The loop of one subcarrier is counted from its first sample read in cycle 0 to
+the write of its residual. Rows 0 and 1 are read in cycles 0 and 1, multiplied
+in two stages, summed across lanes, rounded, saturated and sliced, so the
+second decision is registered at the end of cycle 6. The regeneration reads
+come in cycles 8 and 9, are multiplied in two stages and accumulated in
+cycles 11 and 12, and the rounded residual is written in cycle 13. That is 14
+cycles against the specification's limit of 15. One more stage would move the
+residual write into slot 2, where it collides with a weak filter output on
+write port 1, so the register-file read (flop, multiplexer, wire to the lane's
+operand register) and the residual write-back must each close in one cycle
+across the floorplan.
+
+With three lanes the frame is 8 cycles, antennas no longer map onto lanes, and
+the phases must share lanes through a schedule table that has not been shown
+to keep the 15-cycle loop. LANES = 3 is therefore built only if trial
+synthesis puts four lanes far above the planned size.
+
+Bundles
+-------
+
+Each phase's coefficient registers in the lanes, and the demapper's gain
+register, load in that phase's first read slot of a bundle's first
+subcarrier, and the lanes capture the coefficient together with the operand,
+so a bundle change costs no cycle and never changes a coefficient under a
+multiply in flight. Bundle k+1's word is read into the read register only
+after the demapper has loaded bundle k's gains. A symbol starts again at
+bundle 0.
+
+Memories
+--------
+
+A bundle read and a coefficient write can meet on a single-port coefficient
+SRAM. The read takes the cycle and the write waits in the skid buffer. The
+soft-bit SRAMs drive rd_out for one cycle, so the output stage captures it in
+the cycle after the read, and a FIFO read is issued only when the output stage
+has room counting reads in flight. The demapper's write takes the soft-bit
+port when both want it.
+
+Ports and handshakes
+--------------------
+
+Each input goes straight into a flop and each output comes straight from one,
+with one exception: llr_ready drives the load enables of the output stage in
+its own cycle, because a sender that sees ready a cycle late loses or repeats
+beats. smp_ready and coef_ready come from flops, with two-entry skid buffers
+on those streams. No combinational path runs from an input port to an output
+port.
+
+Clocks and test
+===============
+
+There is one functional clock. Clock gates (tmd_clock_gate around the kit's
+ICG, with SE driven by scan_en) cover only datapath registers: the register
+file per context and word group, the lane coefficient registers per phase, and
+the 640-bit read register. Port registers are never gated. Control, valid and
+count registers are never behind a clock gate, and a gate whose group holds a
+reset register has the reset in its enable.
+
+Every flop is scanned. Scan flops are swapped in after the floorplan, and eight
+chains, balanced within one flop, are stitched by placement after a first
+global placement. In shift mode scan_en and test_mode are 1 by case analysis,
+in func both are 0. scan_en gets its own buffer tree. No chain ends on the
+reset synchronizer's first stage.
+
+The clock enters at the west pin and is carried to the centre of the strip,
+where a balanced tree with a skew bound fans out, so that the port registers at
+both ends of the strip arrive within 50 ps of the mean arrival at SS and FF.
+The SRAM clock pins hang on the register tree.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is 3:1 with the long side east-west. The core area is the
+standard-cell area of the first placed netlist, with scan flops in, plus the
+SRAM area, divided by the starting utilization of 0.52. Seven SRAMs of
+16.72 by 84 um give 9,831.36 um2. The planned 44,000 cells after scan, the
+clock tree and hold buffers come to about 5,000 um2, so
+
+    core area = (5,000 + 9,831) / 0.52 = 28,522 um2
+    height = sqrt(28,522 / 3) = 97.5 um, width = 3 x 97.5 = 292.5 um
+
+The outline is fixed at RTL freeze from the measured netlist.
+
+Placement of units
+------------------
+
+An SRAM is 16.72 by 84 um with every signal pin on one long side on M4 and
+obstructions on M1 to M4, so M5 to M7 route over it. In a core about 98 um tall
+the SRAMs stand as columns, and the strip is laid out west to east:
+
+==============  ==========================================================================
+Region          Contents
+==============  ==========================================================================
+West end        the five coefficient SRAMs, flush with the south core edge, pins facing
+                east, each followed by a channel of about 7 um that holds its part of the
+                read register; above them, under the coef_ pins, the coefficient skid
+                buffer and the write bus's hold buffers, placed before the bus fans out
+West edge pins  clk, rst_n, test_mode, scan_en, scan_in and scan_out, in the strip above
+                the coefficient SRAMs, clear of their obstruction
+Centre          lanes 0 and 1 west of the register file, lanes 2 and 3 east of it, the
+                combiner and the demapper south of it, the unpacker north of it under the
+                smp_ pins
+East end        the two soft-bit SRAMs, flush with the north core edge, with a channel
+                beside each pin side; below them, over the llr_ pins, the output stage
+==============  ==========================================================================
+
+The longest single-cycle wires are the coefficient fan-out from the read
+registers to the lanes (up to about 260 um, crossing SRAMs on M6) and the
+register-file read ports (up to about 80 um). Neither gets a timing exception.
+
+Power grid
+----------
+
+The grid has M1 and M2 followpins, M5 vertical and M6 horizontal straps (M5
+also over the SRAMs to reach their M4 supply pins), sparse M7 straps that join
+M6 to M8, and M8 horizontal and M9 vertical straps. The M9 straps are the
+block's supply pins. Signals route up to M7. Static IR drop is at most 3% on
+each rail, with each SRAM drawing 3 mW.
+
+Timing budgets
+==============
+
+================  =========================================================
+Item              Value
+================  =========================================================
+clk, func         1.000 ns at SS (0.63 V, 100 C), 5% OCV, setup uncertainty
+                  30 ps, hold uncertainty 8 ps, hold also at FF
+clk, shift        5.000 ns with the same derates and uncertainty
+smp_, coef_       input and output delay 450 ps from the mean clock arrival
+llr_              input and output delay 400 ps from the mean clock arrival
+Port registers    within 50 ps of the mean clock arrival
+SRAM              typical-only Liberty derated by 10%, with 60 ps of slack
+                  kept beyond sign-off on SRAM paths (figures are estimates)
+Threshold         LVT as the base, SLVT on at most 35% of cells
+================  =========================================================
+
+A north input leaves 1,000 - 450 - 30 = 520 ps, less the flop's setup, for the
+wire from the pin to its register. llr_ready leaves 1,000 - 400 - 30 = 570 ps
+for the enable tree of the 192-bit output stage, about 540 ps after setup.
+
+Size
+====
+
+The plan's estimate before scan and buffering, in ASAP7 cells, is four lanes of
+about 4,000, the register file 3,000, the demapper 6,000, the combiner 1,500,
+the coefficient memory 2,000, the soft-bit buffer 1,500 and the unpacker and
+sequencer 1,500, about 32,000 against the stated 50,000. Trial synthesis
+counts the cells, LANES is set to the value that comes nearest 50,000, and the
+planned size is corrected rather than padded or cut.
