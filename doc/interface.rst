@@ -38,7 +38,7 @@ llr_ready   in   1      south  beat taken at an edge where valid and ready are h
 The three streams follow the usual valid/ready rules. A beat transfers at a
 rising edge where valid and ready are both high. A sender keeps valid and the
 data stable until the beat transfers. The block holds llr_valid and llr_data
-stable until the beat is taken. smp_ready and coef_ready may fall at any edge
+stable until the beat is taken, except at a reset (section Reset). smp_ready and coef_ready may fall at any edge
 without a transfer.
 
 Header
@@ -109,52 +109,89 @@ Throughput
 
 With LANES = 4 the block takes one subcarrier every 6 cycles. With the sample
 input always valid and llr_ready high, LLR beats of one slot leave exactly 6
-cycles apart. A 100 MHz carrier needs 92 million subcarriers a second, one
+cycles apart. The testbench's workload run reports subcarrier_cycles, the mean
+number of cycles between LLR beats over at least 1,000 consecutive subcarriers
+of one slot under those conditions, which must be at most 6.0. A 100 MHz carrier needs 92 million subcarriers a second, one
 every 10.9 cycles at 1.0 GHz.
 
 Reset
 =====
 
-rst_n is sampled at every rising edge of clk.
+rst_n may change at any time and is sampled at every rising edge of clk. Edge
+numbers below count the edges at which it is sampled. A testbench that changes
+rst_n between edges sees exactly these cycles.
 
-=============================  ============================================
-Event                          Effect
-=============================  ============================================
-rst_n sampled low at edge n    block in reset from edge n+2; smp_ready,
-                               coef_ready and llr_valid low from edge n+2
-rst_n sampled high at edge m   reset ends at edge m+2; smp_ready and
-(first after a reset)          coef_ready high from edge m+2, first input
-                               transfer at edge m+3; llr_valid low until
-                               the first beat of a good slot
-=============================  ============================================
+==============================  ==================================================
+rst_n                           Effect
+==============================  ==================================================
+sampled low at edge n           edge n+2 is the last edge at which a transfer can
+                                complete on any port, with the logic still running.
+                                smp_ready, coef_ready and llr_valid are low after
+                                edge n+2, and registers with a reset are cleared at
+                                every edge from n+3 until the reset ends
+sampled high at edge m, the     registers are cleared for the last time at edge
+first after a reset             m+2. smp_ready and coef_ready are high after edge
+                                m+2, so the first sample or coefficient transfer
+                                can complete at edge m+3. llr_valid stays low until
+                                the first LLR beat of a good slot
+==============================  ==================================================
 
-A transfer that completes at edge n+1 (before the reset reaches the logic)
-goes to logic that is then reset at edge n+2, so it is lost with the rest of
-the stream. A reset empties both tables, both skid buffers and the soft-bit
-buffer, drops every subcarrier in flight, and leaves the block waiting for a
-header on the sample stream and for beat 0 of table A on the coefficient
-stream. The front end and the weight computation restart their streams with
-the block's reset. In scan test (test_mode high) rst_n acts directly, without
-the synchronizer.
+For example, with rst_n low at edges 10 to 14 and high again at edge 15, a
+beat can still transfer at edge 12, the ports are closed after edge 12, and the
+first beat can transfer at edge 18.
+
+A reset empties both tables, both skid buffers and the soft-bit buffer, drops
+every subcarrier in flight, and leaves the block waiting for a header on the
+sample stream and for beat 0 of table A on the coefficient stream. A beat that
+transfers at edge n+1 or n+2 is lost with the rest of the stream. The LLR beats
+of the slot in flight and those in the soft-bit buffer are lost too, and the
+LLR beat on the port is withdrawn: llr_valid falls after edge n+2 even if the
+beat was not taken, which is the only case in which llr_valid falls without a
+transfer. The front end, the weight computation and the decoder restart their
+streams with the block's reset. In scan test (test_mode high) rst_n acts
+directly, without the synchronizer.
 
 Requests that meet
 ==================
 
-=================================================  =========================================
+=================================================  ===========================================
 Case                                               Outcome
-=================================================  =========================================
+=================================================  ===========================================
 Coefficient SRAM: bundle read and table write in   the read takes the cycle, the write waits
-one cycle                                          one cycle in the skid buffer
+one cycle                                          in the skid buffer
+Coefficient table being filled                     never read, because a table is read only
+                                                   after its coef_last
 Soft-bit SRAM: demapper write and FIFO read in     the write takes the cycle, the read waits
 one cycle
-Register file: write ports 0 and 1                 never on one word by the schedule, an
-                                                   assertion checks it
-Register file: read and write of one word in one   the read returns the old value, the new
-cycle                                              one is read from the next cycle
-Tables A and B                                     filled and used in turn; coef_ready is
-                                                   low while the table to fill is full
+Register file: write ports 0 and 1 on one          allowed on different words (the unpacker's
+context                                            words 0 to 3 and a weak filter output in
+                                                   word 6 or 7)
+Register file: write ports 0 and 1 on one word     never, by the schedule; an assertion in the
+                                                   register file checks it
+Register file: residual and filter output on       never, because the residual is written in
+write port 1 in one cycle                          slot 1, the weak outputs in slots 2 and 3
+                                                   and the strong outputs in slots 4 and 5
+Register file: read and write of one word in one   the read returns the old value, the new one
+cycle                                              is read from the next cycle
+Register file: demapper read and pass 1 write of   the demapper reads in slots 0 to 3, before
+words 4 and 5 of one context in one frame          pass 1 writes in slots 4 and 5
+Tables A and B                                     filled and used in turn. A table is complete
+                                                   from its coef_last beat until it is
+                                                   released, and coef_ready is low while the
+                                                   table to fill is complete
+Table release                                      a good slot releases its table when its last
+                                                   subcarrier is written to the soft-bit
+                                                   buffer, a bad slot when it is found bad
 Header while a slot drains                         the header waits in the skid buffer until
                                                    the slot's last subcarrier has left the
                                                    demapper and its table is released
-Header before its table is complete                the header waits until the table is full
-=================================================  =========================================
+Header before its table is complete                the header waits until the table is complete
+smp_header high inside a good slot                 the beat is taken as a sample, the flag is
+                                                   not examined
+Bad header, count mismatch or bad table            the slot is dropped, its table is released
+                                                   at once, and its beats up to the next
+                                                   header are accepted with no output
+Sample beats outside a slot                        accepted and discarded
+Output after back-pressure                         beats leave as llr_ready allows, on
+                                                   consecutive edges or with gaps
+=================================================  ===========================================

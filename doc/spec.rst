@@ -13,10 +13,9 @@ decoder. The modem carries two instances, one per carrier group.
 
 The block is one flat ASAP7 hard macro clocked at 1.0 GHz. Samples and
 coefficients arrive on the north edge, soft bits leave on the south edge, and
-clock, reset and scan pins sit on the west edge. The ports, the header and the
-coefficient word are tabulated in the interface description (Tomintoul-MD
-interface, all sections); this document gives the function, the arithmetic,
-the schedule and the physical plan.
+clock, reset and scan pins sit on the west edge. Ports, header fields,
+handshakes and the reset's cycle rules are given in the Tomintoul-MD
+interface.
 
 Names
 =====
@@ -45,7 +44,7 @@ sample stream that gives the strong point's layer mask, the modulation order
 and LLR gain exponent of each layer, the bundle count K, the RB count of the
 last bundle and the number of data symbols. The slot's sample beats follow,
 one beat per subcarrier, symbol by symbol. Each symbol holds K-1 full bundles
-of 48 subcarriers and a last bundle of 12 subcarriers per RB, so a symbol has
+of 48 subcarriers and a last bundle of 12 subcarriers per RB, so a symbol has::
 
     N_sc = 48 (K - 1) + 12 R_last
 
@@ -55,7 +54,7 @@ symbol. A slot carries N_sym N_sc sample beats and produces exactly as many
 LLR beats, in the same order.
 
 The weight-computation neighbor writes one coefficient table per slot through
-the coef_ port. A table holds one 640-bit word per bundle, sent as five
+the ``coef_`` port. A table holds one 640-bit word per bundle, sent as five
 128-bit beats (SRAM 0 first) and ended by coef_last on its final beat. The
 block keeps two tables, A and B, and alternates between them with a fill
 pointer and a use pointer. Tables are matched to headers in order: every
@@ -91,22 +90,25 @@ Reset
 -----
 
 rst_n is sampled by a two-flop synchronizer and used as a synchronous reset,
-because the ASAP7 scan flops have no asynchronous reset. If rst_n is sampled
-low at rising edge n, the block is in reset from edge n+2 on, and smp_ready,
-coef_ready and llr_valid are low from that same edge, so no transfer
-completes at an edge where the logic behind the port is in reset. If rst_n is
-sampled high at edge m after a reset, the reset ends at edge m+2, smp_ready
-and coef_ready are high from edge m+2, and the first transfer on either input
-can complete at edge m+3. llr_valid stays low until the first LLR beat of a
-good slot. In scan test (test_mode high) the synchronizer is bypassed and
-rst_n acts directly.
+because the ASAP7 scan flops have no asynchronous reset. A third register
+holds the synchronized reset, and smp_ready, coef_ready and llr_valid have
+their flop inputs forced low one cycle ahead of it, so the ports close at the
+same edge at which the reset reaches the logic. No transfer therefore
+completes at an edge where the logic behind the port is in reset. The exact
+cycles are given in the Tomintoul-MD interface, section Reset. In scan test
+(test_mode high) the synchronizer is bypassed and rst_n acts directly. The
+ports still come straight from their flops in that mode.
 
 A reset empties both coefficient tables (fill and use pointers return to A),
 the skid buffers and the soft-bit buffer, drops every subcarrier in flight and
 returns the unpacker to waiting for a header. Datapath registers are not
 reset. After a reset the block takes the next coefficient beat as beat 0 of
 table A and expects a header as the first sample beat, so the front end and
-the weight computation restart their streams with the block's reset.
+the weight computation restart their streams with the block's reset. Because
+tables are matched to headers in order, a reset of the block without its
+neighbors could match the next header to a later slot's table, and every later
+slot would then stay one table off. The front end and the weight computation
+must therefore be reset with the block.
 
 Arithmetic
 ==========
@@ -145,7 +147,7 @@ Filtering
 ---------
 
 For a row w of four complex coefficients and a vector v of four complex
-14-bit words, the filter output is
+14-bit words, the filter output is::
 
     z = sat14( floor( (sum_a w[a] v[a] + 2^9) / 2^10 ) )
 
@@ -161,7 +163,7 @@ modulation fall on odd multiples of 256 in z. For example a 16QAM point at
 Slicer
 ------
 
-Each dimension of z_s0 and z_s1 is sliced separately:
+Each dimension of z_s0 and z_s1 is sliced separately::
 
     d = clamp( 2 floor(z / 512) + 1, -L, L )
 
@@ -172,7 +174,7 @@ output of 600 gives 1, not 3).
 Cancellation
 ------------
 
-The residual on antenna a is
+The residual on antenna a is::
 
     r[a] = sat14( floor( (4 y[a] - H[a][0] d_s0 - H[a][1] d_s1 + 2) / 4 ) )
 
@@ -203,12 +205,12 @@ The LLR follows the decoder's soft-input convention, LLR = ln P(b = 0) /
 P(b = 1), so a positive value favours 0 (Channel Coding in 5G New Radio,
 section 2.2.4). We use the max-log form. For one dimension with filter output
 x and bit c, let o0 and o1 be the levels with c = 0 and c = 1 nearest to
-x / 256 (nearest in |x - 256 o|). The raw LLR is
+x / 256 (nearest in the distance from x to 256 o). The raw LLR is::
 
     L_raw = (|x - 256 o1|^2 - |x - 256 o0|^2) / 1024 = ((o0 - o1) / 2) (x - 128 (o0 + o1))
 
-which is an exact integer. For QPSK it is simply x. Its magnitude stays below
-2^17. The scaled LLR is
+which is an exact integer. For QPSK it is simply x. Its magnitude is at most
+51,200, so it fits 17 bits in two's complement. The scaled LLR is::
 
     LLR = clamp( floor( (L_raw G_l + 2^(15 + e_l)) / 2^(16 + e_l) ), -31, 31 )
 
@@ -326,11 +328,13 @@ in two stages, summed across lanes, rounded, saturated and sliced, so the
 second decision is registered at the end of cycle 6. The regeneration reads
 come in cycles 8 and 9, are multiplied in two stages and accumulated in
 cycles 11 and 12, and the rounded residual is written in cycle 13. That is 14
-cycles against the specification's limit of 15. One more stage would move the
-residual write into slot 2, where it collides with a weak filter output on
-write port 1, so the register-file read (flop, multiplexer, wire to the lane's
-operand register) and the residual write-back must each close in one cycle
-across the floorplan.
+cycles against the limit of 15, counting both the cycle of the first read and
+the cycle of the write. A stage in the residual path would move the residual
+write into slot 2, onto z_w0 on write port 1. A read stage would delay every
+phase alike and keep the writes apart, but it would use the last cycle of the
+15. Neither is added, so the register-file read (flop, multiplexer, wire to
+the lane's operand register) and the residual write-back must each close in
+one cycle across the floorplan.
 
 With three lanes the frame is 8 cycles, antennas no longer map onto lanes, and
 the phases must share lanes through a schedule table that has not been shown
@@ -398,11 +402,19 @@ Outline
 The outline is 3:1 with the long side east-west. The core area is the
 standard-cell area of the first placed netlist, with scan flops in, plus the
 SRAM area, divided by the starting utilization of 0.52. Seven SRAMs of
-16.72 by 84 um give 9,831.36 um2. The planned 44,000 cells after scan, the
-clock tree and hold buffers come to about 5,000 um2, so
+16.72 by 84 um give 9,831.36 um2. The 32,000 cells of the size estimate grow
+to about 44,000 with scan, the clock tree and hold buffers. At about
+0.135 um2 a cell that is about 5,900 um2, so::
 
-    core area = (5,000 + 9,831) / 0.52 = 28,522 um2
-    height = sqrt(28,522 / 3) = 97.5 um, width = 3 x 97.5 = 292.5 um
+    core area = (5,900 + 9,831) / 0.52 = 30,250 um2
+    height = sqrt(30,250 / 3) = 100.4 um, width = 3 x 100.4 = 301 um
+
+The west end is then 5 x (16.72 + 7) = 118.6 um wide and the east end about
+2 x (16.72 + 7) = 47.4 um, which leaves about 135 um for the centre. The strip
+above the SRAMs is about 16 um tall. The 131 ``coef_`` pins spread over the west
+end at under 1 um pitch, the 99 ``smp_`` pins over the centre, and the 194 ``llr_``
+pins need the whole south edge east of the centre and part of the centre at
+M5 and M7 track pitch.
 
 The outline is fixed at RTL freeze from the measured netlist.
 
@@ -418,57 +430,70 @@ Region          Contents
 ==============  ==========================================================================
 West end        the five coefficient SRAMs, flush with the south core edge, pins facing
                 east, each followed by a channel of about 7 um that holds its part of the
-                read register; above them, under the coef_ pins, the coefficient skid
+                read register; above them, under the ``coef_`` pins, the coefficient skid
                 buffer and the write bus's hold buffers, placed before the bus fans out
 West edge pins  clk, rst_n, test_mode, scan_en, scan_in and scan_out, in the strip above
                 the coefficient SRAMs, clear of their obstruction
 Centre          lanes 0 and 1 west of the register file, lanes 2 and 3 east of it, the
                 combiner and the demapper south of it, the unpacker north of it under the
-                smp_ pins
+                ``smp_`` pins
 East end        the two soft-bit SRAMs, flush with the north core edge, with a channel
-                beside each pin side; below them, over the llr_ pins, the output stage
+                beside each pin side; below them, over the ``llr_`` pins, the output stage
 ==============  ==========================================================================
 
 The longest single-cycle wires are the coefficient fan-out from the read
 registers to the lanes (up to about 260 um, crossing SRAMs on M6) and the
 register-file read ports (up to about 80 um). Neither gets a timing exception.
+The coefficient fan-out's M6 track use over the SRAMs is checked at global
+route.
 
 Power grid
 ----------
 
 The grid has M1 and M2 followpins, M5 vertical and M6 horizontal straps (M5
-also over the SRAMs to reach their M4 supply pins), sparse M7 straps that join
-M6 to M8, and M8 horizontal and M9 vertical straps. The M9 straps are the
+also over the SRAMs to reach their M4 supply pins), sparse M7 straps, at a
+cut pitch that keeps V6 spacing, that join M6 to M8, and M8 horizontal and M9 vertical straps. The M9 straps are the
 block's supply pins. Signals route up to M7. Static IR drop is at most 3% on
 each rail, with each SRAM drawing 3 mW.
 
 Timing budgets
 ==============
 
-================  =========================================================
-Item              Value
-================  =========================================================
-clk, func         1.000 ns at SS (0.63 V, 100 C), 5% OCV, setup uncertainty
-                  30 ps, hold uncertainty 8 ps, hold also at FF
-clk, shift        5.000 ns with the same derates and uncertainty
-smp_, coef_       input and output delay 450 ps from the mean clock arrival
-llr_              input and output delay 400 ps from the mean clock arrival
-Port registers    within 50 ps of the mean clock arrival
-SRAM              typical-only Liberty derated by 10%, with 60 ps of slack
-                  kept beyond sign-off on SRAM paths (figures are estimates)
-Threshold         LVT as the base, SLVT on at most 35% of cells
-================  =========================================================
+==================  =======================================================
+Item                Value
+==================  =======================================================
+clk, func           1.000 ns at SS (0.63 V, 100 C), 5% OCV, setup
+                    uncertainty 30 ps, hold uncertainty 8 ps, hold also at FF
+clk, shift          5.000 ns with the same derates and uncertainty
+smp and coef ports  input and output delay 450 ps from the mean clock arrival
+llr ports           input and output delay 400 ps from the mean clock arrival
+Port registers      within 50 ps of the mean clock arrival
+SRAM                typical-only Liberty derated by 10%, with 65 ps of slack
+                    kept beyond sign-off on SRAM paths (figures are estimates)
+Threshold           LVT as the base, SLVT on at most 35% of cells
+==================  =======================================================
 
-A north input leaves 1,000 - 450 - 30 = 520 ps, less the flop's setup, for the
-wire from the pin to its register. llr_ready leaves 1,000 - 400 - 30 = 570 ps
-for the enable tree of the 192-bit output stage, about 540 ps after setup.
+A north input leaves 1,000 - 450 - 30 = 520 ps, less the flop's setup and up
+to 50 ps of early clock at its register, so about 440 ps for the wire from the
+pin to its flop. A north output has the same 520 ps, less up to 50 ps of late
+clock, for clock to output and the wire. llr_ready leaves 1,000 - 400 - 30 =
+570 ps, less setup and the 50 ps window, so about 490 ps for the enable tree
+of the 192-bit output stage. The minimum input and output delay is 0 ps from
+the mean clock arrival.
+
+The SRAM model gives 218 ps clock to output. The cells are 1.38 to 1.40 times
+slower at SS than at TT, which leaves 61 to 65 ps of slowdown that the 10%
+derate does not cover, so SRAM paths keep 65 ps of slack beyond sign-off.
+The write bus's hold buffers (75 to 100 ps at SS) sit ahead of the fan-out to
+the five SRAMs and count in their setup budget.
 
 Size
 ====
 
-The plan's estimate before scan and buffering, in ASAP7 cells, is four lanes of
+Our estimate before scan and buffering, in ASAP7 cells, is four lanes of
 about 4,000, the register file 3,000, the demapper 6,000, the combiner 1,500,
 the coefficient memory 2,000, the soft-bit buffer 1,500 and the unpacker and
-sequencer 1,500, about 32,000 against the stated 50,000. Trial synthesis
+sequencer 1,500, about 32,000 against the roughly 50,000 cells the block is
+sized for. Trial synthesis
 counts the cells, LANES is set to the value that comes nearest 50,000, and the
 planned size is corrected rather than padded or cut.

@@ -1,0 +1,206 @@
+=============================
+Tomintoul-MD design review
+=============================
+
+Before design work the plan was reviewed by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through ordinary operation, limits and mode changes, and the budgets, and
+reported only faults they could show. Each fix below is as built in the
+Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Subcarrier 5 is written in frame 4, frame 5 is empty, and subcarrier 6
+       is put in context 2 by its count. Pass 1 reads context 2 in frame 6
+       before it is written, and every later subcarrier is one context off.
+       About 45% of frames are empty at the 100 MHz carrier's rate.
+     - serious
+     - Contexts follow the frame counter. In frame f the unpacker writes
+       context (f+1) mod 4, and a valid bit and a bundle-start flag travel
+       with each context (specification, section Register file and
+       schedule).
+     - ``test=gaps`` (random input gaps) and ``test=rate100``
+   * - R2
+     - A 273-RB carrier is 68.25 bundles. Counting whole bundles of 48, the
+       block expects 3,312 subcarriers a symbol against 3,276, and 504 beats a
+       slot are missing.
+     - serious
+     - The header carries rlast, the RB count of the last bundle (1 to 4), so
+       a symbol has 48 (K - 1) + 12 rlast subcarriers (interface, section
+       Header, and specification, section Slots).
+     - ``test=sizes`` (1 RB and 4 RB slots) and ``test=workload`` (273 RB)
+   * - R3
+     - With llr_ready registered, the beat taken at the edge after ready rose
+       is presented again, and the beat presented as ready fell is
+       overwritten.
+     - serious
+     - llr_ready drives the output stage's load enables in its own cycle,
+       with about 540 ps for the enable tree. smp_ready and coef_ready stay
+       registered (specification, section Ports and handshakes).
+     - ``test=backpressure`` (random llr_ready, every beat checked once and
+       in order)
+   * - R4
+     - The block alone is reset while slot k runs on table A, B holds slot
+       k+1 and the neighbor offers slot k+2's first beat. Slot k+2's table
+       goes into A and the next header runs on it. A reset mid-table rotates
+       every bundle word, a rejected header keeps its table, and coef_last at
+       beat 50 gives a 10-bundle table that a 69-bundle header accepts.
+     - serious
+     - A reset empties both tables and the neighbors restart their streams
+       with it. Each table records its whole-bundle count, the beat count
+       restarts after every coef_last, and a bad header, a count mismatch or
+       a table ending inside a bundle drops the slot and releases its table
+       (specification, sections Admission and flow control and Reset).
+     - ``test=faults``, ``test=reset_table`` and ``test=reset_slot``
+   * - R5
+     - rst_n is sampled low at edge 1 and the synchronized reset is high from
+       edge 2, but the ready and valid flops clear only at edge 3. A beat
+       transfers at edge 3 into logic that is being reset, and one LLR beat
+       leaves in reset.
+     - serious
+     - smp_ready, coef_ready and llr_valid are forced low in the cycle the
+       synchronized reset asserts. The first input transfer after a reset can
+       complete at the third edge after rst_n is sampled high (interface,
+       section Reset).
+     - ``test=reset_ports`` (reset with valid and ready high on all three
+       ports, and an access in the first cycle after reset ends)
+   * - R6
+     - With llr_ready low and the output stage full, the stage's clock gate is
+       closed during reset, so llr_valid stays high and a stale beat leaves
+       afterwards. Context valid bits behind a register-file gate survive a
+       reset while the input is stalled.
+     - serious
+     - Control, valid and count registers are never gated, and a gate whose
+       group holds a reset register has the reset in its enable
+       (specification, section Clocks and test).
+     - ``test=reset_stall`` (reset under output back-pressure)
+   * - R7
+     - With the clock trunk fed from the west end (about 0.4 ps/um at SS), the
+       ``coef_`` registers arrive 22 to 80 ps early and the gated ``llr_`` registers
+       67 to 120 ps late against the mean, outside the 50 ps window.
+     - serious
+     - The clock is carried to the centre of the strip and fans out through a
+       balanced tree with a skew bound. Port registers are never gated
+       (specification, section Clocks and test).
+     - The sign-off command's clocks check of port-register arrival at SS and
+       FF, planned for the first full sign-off run and not yet run
+   * - R8
+     - The slicer clamped only to 15, so a QPSK output of 600 sliced to 3 and
+       regeneration subtracted 3H.
+     - minor
+     - Each decision is clamped to its layer's largest level (1, 3, 7 or 15),
+       in the reference model too (specification, section Slicer).
+     - ``test=mods``, against the reference model
+   * - R9
+     - Choosing the older full table picks the running slot's table again in
+       the steady state.
+     - minor
+     - Alternating fill and use pointers (specification, section Slots).
+     - ``test=workload`` (consecutive slots)
+   * - R10
+     - Fetching bundle k+1 as soon as pass 1 loads bundle k gives
+       regeneration, pass 2 and the demapper the wrong bundle.
+     - minor
+     - Bundle k+1's word is read only after the demapper has loaded bundle
+       k's gains (specification, section Bundles).
+     - ``test=workload``
+   * - R11
+     - Pass 2's row 1 and the demapper's last layer run into the next frame,
+       so a coefficient load at the frame start changes coefficients under
+       work in flight.
+     - minor
+     - Each phase loads in its own first read slot of the bundle, and the
+       lanes capture the coefficient with the operand (specification, section
+       Bundles).
+     - ``test=workload``
+   * - R12
+     - 32-to-1 read ports cost about 3,600 multiplexer equivalents that no
+       read uses, and add three levels to the loop's read path.
+     - minor
+     - Lane port a is 4-to-1 over the contexts, and the demapper port selects
+       words 4 to 7 (specification, section Register file and schedule).
+     - By construction, no separate test
+   * - R13
+     - Saturation to -32 to 31 is asymmetric, and a decoder that negates -32
+       gets -32.
+     - minor
+     - LLRs saturate to -31 to 31 (specification, section Demapper).
+     - ``test=mods``, against the reference model
+   * - R14
+     - The kit SRAM drives rd_out for one cycle only, so a read into a busy
+       output stage is lost.
+     - minor
+     - The output stage captures rd_out in the next cycle, a read starts
+       only with room counting reads in flight, and the demapper's write has
+       priority (specification, section Memories).
+     - ``test=backpressure``
+   * - R15
+     - The coefficient fan-out runs up to about 260 um, not 150 um, and every
+       bit crosses SRAMs on M6.
+     - minor
+     - SRAM a holds lane a's coefficients and SRAM 4 the rest and the gains,
+       so each read register feeds one lane (specification, section
+       Coefficient word).
+     - The global-route check of M6 use over the SRAMs, planned and not yet
+       run
+   * - R16
+     - A 10% derate on the typical-only SRAM model covers about a third of the
+       SS slowdown of the cells (1.38 to 1.40 times TT).
+     - minor
+     - 60 ps of slack is kept beyond sign-off on SRAM paths, and their figures
+       are marked as estimates (specification, section Timing budgets).
+     - No separate test, the margin is read from the SS timing report
+   * - R17
+     - 7,000 um2 of cells matches about 52,000 cells, not the 34,000
+       estimated, so the outline was too large.
+     - minor
+     - About 5,000 um2 of cells and a core of about 292 by 98 um, fixed from
+       the measured netlist at RTL freeze (specification, section Outline).
+     - ``scripts/check_floorplan`` (utilization and outline)
+   * - R18
+     - West pins at mid-height land on SRAM 0's M1 to M4 obstruction.
+     - minor
+     - The west pins are placed in the strip above the coefficient SRAMs
+       (specification, section Placement of units).
+     - ``scripts/check_floorplan`` (pin sides)
+   * - R19
+     - M6 and M8 are both horizontal, so without M7 straps the upper grid is
+       not joined to the lower one.
+     - minor
+     - Sparse M7 straps join M6 to M8 (specification, section Power grid).
+     - The sign-off power-grid and IR-drop checks, at the first full run, not
+       yet run
+   * - R20
+     - Two soft-bit SRAMs facing the same way have no channel for the pins of
+       one of them.
+     - minor
+     - A channel is kept beside each pin side (specification, section
+       Placement of units).
+     - ``scripts/check_floorplan`` (keep-outs)
+   * - R21
+     - The plan gave the wrong reason for forbidding another loop stage. One
+       more stage fits 15 cycles but moves the residual write into slot 2,
+       onto a weak filter output.
+     - minor
+     - The reason is given as the collision on write port 1 (specification,
+       section Cancellation loop).
+     - The cancellation loop test (``tests/loop``) and the register file's
+       write-port assertion
+   * - R22
+     - SRAM inputs need about 50 ps of hold at FF, three to four buffers each,
+       which cost 75 to 100 ps of setup at SS.
+     - minor
+     - The hold buffers are placed on the coefficient write bus before it fans out
+       to the five SRAMs (specification, section Placement of units).
+     - Sign-off setup at SS and hold at FF, at the first full run, not yet run
+
+Runs named ``test=`` are runs of the top-level testbench
+(``tb/tomintoul_tb.sv``), which the sign-off command's bench check runs.
