@@ -74,7 +74,9 @@ Sample beats
 ============
 
 A beat with smp_header low carries one subcarrier: four antennas of 12-bit I
-and Q. A slot's beats follow its header symbol by symbol, N_sym N_sc of them,
+and Q. Within a good slot smp_header is ignored, so a beat with smp_header
+high that arrives before the slot has taken its N_sym N_sc beats is taken as a
+subcarrier. A slot's beats follow its header symbol by symbol, N_sym N_sc of them,
 where N_sc = 48 (K - 1) + 12 rlast.
 
 Coefficient beats

@@ -83,8 +83,11 @@ not a multiple of five) or when more than 69 bundles arrive before coef_last
 the table is released at once, and the sample beats up to the next header are
 accepted without output. Sample beats outside a slot (after a slot has taken
 all its beats and before the next header, or after a reset before the first
-header) are accepted and discarded. Within a good slot smp_header is not
-examined, and the slot takes exactly N_sym N_sc beats.
+header) are accepted and discarded. After a bad header no beats are counted,
+and every beat up to the next beat with smp_header high is discarded, however
+many the header's fields imply. Within a good slot smp_header is ignored, and
+the slot takes exactly N_sym N_sc beats (a beat with smp_header high that
+arrives before then is taken as a subcarrier).
 
 Reset
 -----
@@ -209,7 +212,9 @@ x / 256 (nearest in the distance from x to 256 o). The raw LLR is::
 
     L_raw = (|x - 256 o1|^2 - |x - 256 o0|^2) / 1024 = ((o0 - o1) / 2) (x - 128 (o0 + o1))
 
-which is an exact integer. For QPSK it is simply x. Its magnitude is at most
+which is an exact integer. When two levels with the same bit value are equally
+near x, either can be taken, because L_raw depends only on the two distances.
+For QPSK it is simply x. Its magnitude is at most
 51,200, so it fits 17 bits in two's complement. The scaled LLR is::
 
     LLR = clamp( floor( (L_raw G_l + 2^(15 + e_l)) / 2^(16 + e_l) ), -31, 31 )
