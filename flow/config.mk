@@ -1,0 +1,41 @@
+# Design and build settings shared by every stage
+
+DESIGN := tomintoul
+THREADS ?= 8
+LANES ?=
+BUILD ?= build/flow
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.v))
+SDC_FUNC := constraints/tomintoul_func.sdc
+SDC_SHIFT := constraints/tomintoul_shift.sdc
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# LVT is the base flavour and SLVT is allowed; other flavours are read only for the port driver
+corner_libs = $(foreach vt,LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIB_SS_CELLS := $(call corner_libs,SS)
+LIB_FF_CELLS := $(call corner_libs,FF)
+LIB_SS_DRIVER := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+LIB_FF_DRIVER := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+LIB_SRAM := $(LIB_DIR)/fakeram_256x128.lib
+SRAM_VERILOG := $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LEF := $(LEF_DIR)/fakeram_256x128.lef
+
+# Weak cells as the kit's flow bars them, DFFHQx4 (no scan twin), negative-edge and
+# set/reset flops, latches, scan flops (swapped in after the floorplan) and clock gates
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
+
+export DESIGN THREADS LANES BUILD RTL_FILES SDC_FUNC SDC_SHIFT PLATFORM_DIR
+export LIB_SS_CELLS LIB_FF_CELLS LIB_SS_DRIVER LIB_FF_DRIVER LIB_SRAM SRAM_VERILOG
+export TECH_LEF CELL_LEFS SRAM_LEF DONT_USE

@@ -1,0 +1,44 @@
+# Supply grid from the M1 and M2 rails up to the M9 straps, which are the block's supply pins
+
+source flow/setup.tcl
+load_stage 2_floorplan
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins $::settings(supply_pin_layer)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::settings(m5_pitch) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::settings(m6_pitch) -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $::settings(m7_pitch) -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $::settings(m8_pitch) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $::settings(m9_pitch) -offset 8.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between the M6 and M7 straps, and between M8 and M9, are spread out because pdngen's
+# default arrays break the kit's via spacing rules there.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid
+# M5 straps run over each SRAM to reach its horizontal M4 supply pins.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::settings(sram_master) \
+    -halo [lrepeat 4 $::settings(sram_halo)]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::settings(m5_pitch) -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# Every supply pin must reach the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

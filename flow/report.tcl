@@ -1,0 +1,69 @@
+# Placed timing of one mode at the slow corner, with the layout figures that the run table takes
+
+source flow/setup.tcl
+set mode $::env(MODE)
+set stage $::env(REPORT_STAGE)
+load_stage $stage
+read_constraints $::env(SDC_[string toupper $mode])
+check_constrained
+estimate_parasitics -placement
+
+set reports $::build/reports
+file mkdir $reports
+set prefix $reports/${stage}_$mode
+
+# Paths
+with_output_to_variable paths {
+    report_checks -path_delay max -corner ss -group_path_count 30 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+set file [open $prefix.paths.rpt w]
+puts $file $paths
+close $file
+
+with_output_to_variable endpoints {
+    report_checks -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 -format end -digits 1
+}
+set file [open $prefix.endpoints.rpt w]
+puts $file $endpoints
+close $file
+
+# Figures
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+set flops 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    if {[string match SDFH* [$master getName]]} { incr flops }
+}
+set core [$block getCoreArea]
+set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
+
+set figures [dict create \
+    mode $mode corner ss \
+    setup_wns_ps [format %.1f [worst_slack -max -corner ss]] \
+    setup_tns_ps [format %.1f [total_negative_slack -max -corner ss]] \
+    hold_wns_ps [format %.1f [worst_slack -min -corner ff]] \
+    cells $cells scan_flops $flops slvt_share [format %.3f [expr {double($slvt) / $cells}]] \
+    cell_area_um2 [format %.1f $cell_area] \
+    utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]]
+set file [open $prefix.figures w]
+dict for {key value} $figures {
+    puts $file "$key $value"
+}
+close $file
+dict for {key value} $figures {
+    puts "report: $key $value"
+}

@@ -1,0 +1,157 @@
+# Scan flops and chains, by odb edits; the layout tools insert no scan of their own
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "port $name not found"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The twin has more pins than the plain flop, which dbInst swapMaster refuses, so the instance
+# is made anew under its own name with the same nets.
+proc replace_master {inst master} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$iterm isSpecial]} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set replacement [odb::dbInst_create $block $master $name]
+    foreach {pin net} $connections {
+        [$replacement findITerm $pin] connect $net
+    }
+    return $replacement
+}
+
+# Plain flops become their scan twins with SE on scan_en. The ASAP7 twins have only QN, as
+# the plain flops here do, so D and QN keep their nets.
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set scan_enable [port_net scan_en]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavour]} {
+            set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+            if {$twin eq "NULL"} {
+                error "no scan twin for $name"
+            }
+            set flop [replace_master $inst $twin]
+            [$flop findITerm SE] connect $scan_enable
+            incr swapped
+        } elseif {![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential] && ![string match SDFH* $name] && ![string match ICG* $name]} {
+            error "flop [$inst getName] ($name) has no scan twin"
+        }
+    }
+    puts "swap_scan_flops: $swapped flops swapped"
+    return $swapped
+}
+
+# A flop whose D comes from rst_n, directly or through one buffer or inverter, is the first stage
+# of the reset synchronizer, which must not drive a scan output.
+proc is_reset_first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "rst_n"} { return 1 }
+        }
+        set inputs {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin isInputSignal]} { lappend inputs [$pin getNet] }
+            }
+        }
+        if {[llength $inputs] != 1} { return 0 }
+        set net [lindex $inputs 0]
+    }
+    return 0
+}
+
+# Remove a net that drives nothing any more, with the tie cell or buffers that fed it
+proc prune_net {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        set next NULL
+        if {$driver ne "NULL"} {
+            set master [[$driver getMaster] getName]
+            if {![string match TIE* $master] && ![string match BUF* $master]} { return }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# Chains by location: the flops are cut into equal bands by height, and each chain runs east
+# through the lower half of its band and back west through the upper half, so both of its
+# ends lie near the scan pins on the west edge.
+proc stitch_scan_chains {count} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+    set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+    set total [llength $flops]
+    set lengths {}
+    set start 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set end [expr {($chain + 1) * $total / $count}]
+        set band [lrange $flops $start [expr {$end - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set outbound [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+        set inbound [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+        set order [lmap item [concat $outbound $inbound] { lindex $item 0 }]
+        if {[is_reset_first_stage [lindex $order end]]} {
+            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+        }
+
+        set net [port_net "scan_in\[$chain\]"]
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [output_net $inst QN]
+        }
+        set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+        set tied [$bterm getNet]
+        if {$tied ne "NULL"} {
+            $bterm disconnect
+            prune_net $tied
+        }
+        $bterm connect $net
+
+        lappend lengths [llength $order]
+        set start $end
+    }
+    puts "stitch_scan_chains: $total flops in chains of [lsort -integer -unique $lengths]"
+    return $lengths
+}

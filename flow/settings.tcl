@@ -1,0 +1,41 @@
+# Layout settings of tomintoul, by stage; lengths in um
+
+# Floorplan
+set ::settings(utilization) 0.52
+set ::settings(aspect_ratio) 3.0
+set ::settings(core_margin) 2.16
+set ::settings(sram_master) fakeram_256x128
+set ::settings(sram_channel) 7.0
+set ::settings(sram_halo) 1.08
+set ::settings(coefficient_srams) 5
+set ::settings(softbit_srams) 2
+set ::settings(coefficient_orient) MY
+set ::settings(softbit_orient) R0
+set ::settings(tap_master) TAPCELL_ASAP7_75t_L
+set ::settings(tap_distance) 25
+set ::settings(site) asap7sc7p5t
+
+# Pins
+set ::settings(pin_layer_horizontal) M4
+set ::settings(pin_layer_vertical) M5
+set ::settings(west_pins) {clk rst_n test_mode scan_en scan_in scan_out}
+set ::settings(north_pins) {smp_ coef_}
+set ::settings(south_pins) {llr_}
+
+# Power grid
+set ::settings(supply_pin_layer) M9
+set ::settings(m5_pitch) 5.4
+set ::settings(m6_pitch) 5.4
+set ::settings(m7_pitch) 21.6
+set ::settings(m8_pitch) 16.2
+set ::settings(m9_pitch) 32.4
+
+# Scan
+set ::settings(scan_chains) 8
+
+# Routing
+set ::settings(min_signal_layer) M2
+set ::settings(max_signal_layer) M7
+
+# Placement
+set ::settings(placement_density) 0.60

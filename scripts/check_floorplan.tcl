@@ -1,0 +1,279 @@
+# Floorplan and scan targets of a placed tomintoul, run by OpenROAD on the flow's DEFs.
+# FLOORPLAN_DEF is the first placement and PLACED_DEF the repaired one; every failed item prints FAIL.
+
+source flow/settings.tcl
+
+set failures 0
+proc verdict {ok name detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+foreach name {TECH_LEF CELL_LEFS SRAM_LEF FLOORPLAN_DEF PLACED_DEF} {
+    if {![info exists ::env($name)]} {
+        puts "FAIL setup: $name is not set"
+        exit 1
+    }
+}
+foreach path [concat $::env(FLOORPLAN_DEF) $::env(PLACED_DEF)] {
+    if {![file readable $path]} {
+        puts "FAIL setup: $path cannot be read"
+        exit 1
+    }
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_lef $::env(SRAM_LEF)
+read_def $::env(PLACED_DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+proc um {value} {
+    expr {double($value) / $::units}
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Outline
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+set core_ratio [expr {double([$core dx]) / [$core dy]}]
+set aspect $::settings(aspect_ratio)
+verdict [expr {abs($die_ratio / $aspect - 1) <= 0.01 && abs($core_ratio / $aspect - 1) <= 0.01}] outline \
+    [format "die %.3f x %.3f um (%.3f:1), core %.3f:1, wanted %.1f:1 within 1%%" \
+        [um [$die dx]] [um [$die dy]] $die_ratio $core_ratio $aspect]
+
+# Utilization at first placement
+# The first placement is read as text, so that both layouts can be judged in one session.
+set text [read [open $::env(FLOORPLAN_DEF)]]
+set section [string range $text [string first "\nCOMPONENTS" $text] [string first "\nEND COMPONENTS" $text]]
+set area 0.0
+set counted 0
+foreach {line name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $section] {
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} {
+        verdict 0 utilization "master $master of $name is not in the libraries"
+        continue
+    }
+    set area [expr {$area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+    incr counted
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$area / $core_area}]
+verdict [expr {$counted > 0 && abs($utilization - $::settings(utilization)) <= 0.03}] utilization \
+    [format "%.3f of the core at first placement (%d instances), wanted %.2f within 0.03" \
+        $utilization $counted $::settings(utilization)]
+
+# SRAM columns, orientations and keep-outs
+set groups {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::settings(sram_master)} continue
+    dict lappend groups [lindex [split [$inst getName] "./"] 0] $inst
+}
+set halo [expr {round($::settings(sram_halo) * $units)}]
+set blockages [$block getBlockages]
+set rows [$block getRows]
+dict for {unit insts} $groups {
+    set count [llength $insts]
+    if {$count == $::settings(coefficient_srams)} {
+        set orient $::settings(coefficient_orient)
+        set edge south
+    } elseif {$count == $::settings(softbit_srams)} {
+        set orient $::settings(softbit_orient)
+        set edge north
+    } else {
+        verdict 0 srams "unit $unit holds $count SRAMs, which matches no column"
+        continue
+    }
+    foreach inst $insts {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        verdict [expr {[$inst getOrient] eq $orient}] orientation "$name is [$inst getOrient], wanted $orient"
+        set flush [expr {$edge eq "south" ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
+        verdict $flush edge "$name flush with the $edge core edge"
+
+        set covered 0
+        foreach blockage $blockages {
+            set keepout [$blockage getBBox]
+            if {[$keepout xMin] <= [$box xMin] - $halo && [$keepout yMin] <= max([$box yMin] - $halo, [$core yMin])
+                && [$keepout xMax] >= [$box xMax] + $halo && [$keepout yMax] >= min([$box yMax] + $halo, [$core yMax])} {
+                set covered 1
+            }
+        }
+        set crossed 0
+        foreach row $rows {
+            set site [$row getBBox]
+            if {[$site xMin] < [$box xMax] + $halo && [$site xMax] > [$box xMin] - $halo
+                && [$site yMin] < [$box yMax] + $halo && [$site yMax] > [$box yMin] - $halo} {
+                incr crossed
+            }
+        }
+        verdict [expr {$covered && !$crossed}] keepout \
+            [format "%s has a placement blockage and no row within %.2f um (%d rows cross)" $name [um $halo] $crossed]
+    }
+}
+verdict [expr {[dict size $groups] == 2}] srams "[dict size $groups] SRAM columns found"
+
+# Pins by prefix and edge
+set sides {}
+foreach prefix $::settings(north_pins) { lappend sides $prefix north }
+foreach prefix $::settings(south_pins) { lappend sides $prefix south }
+foreach prefix $::settings(west_pins) { lappend sides $prefix west }
+set misplaced {}
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set wanted ""
+    foreach {prefix side} $sides {
+        if {[string match $prefix* $name]} { set wanted $side }
+    }
+    set pins [$bterm getBPins]
+    if {$wanted eq "" || [llength $pins] == 0} {
+        lappend misplaced "$name (no side)"
+        continue
+    }
+    foreach pin $pins {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set side ""
+            if {[$box yMax] == [$die yMax]} { set side north }
+            if {[$box yMin] == [$die yMin]} { set side south }
+            if {[$box xMin] == [$die xMin]} { set side west }
+            if {[$box xMax] == [$die xMax]} { set side east }
+            if {$side ne $wanted} {
+                lappend misplaced "$name on $side, wanted $wanted"
+            }
+            if {[[$box getTechLayer] getRoutingLevel] > [[[$db getTech] findLayer $::settings(max_signal_layer)] getRoutingLevel]} {
+                lappend misplaced "$name on $layer"
+            }
+        }
+    }
+    incr checked
+}
+verdict [expr {![llength $misplaced]}] pins "$checked signal pins checked; [lrange $misplaced 0 9]"
+
+# Routing layers
+set top [[[$db getTech] findLayer $::settings(max_signal_layer)] getRoutingLevel]
+verdict [expr {$top <= [[[$db getTech] findLayer M7] getRoutingLevel]}] layers \
+    "signal routing is set to end on $::settings(max_signal_layer)"
+set high 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
+            incr high
+            break
+        }
+    }
+}
+verdict [expr {$high == 0}] wires "$high signal nets have wires above $::settings(max_signal_layer)"
+
+# Scan chains
+# Each chain is followed from scan_in through SI and QN, and through any buffers or inverters that
+# repair put on the way, until it reaches its scan_out.
+proc next_link {net end depth} {
+    if {[$end getNet] eq $net} {
+        return end
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            return $inst
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend buffers $inst
+        }
+    }
+    if {$depth >= 8} {
+        return ""
+    }
+    foreach inst $buffers {
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                set found [next_link [$other getNet] $end [expr {$depth + 1}]]
+                if {$found ne ""} { return $found }
+            }
+        }
+    }
+    return ""
+}
+
+# The first stage of the reset synchronizer takes rst_n, directly or through one buffer or inverter
+proc from_reset_pin {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "rst_n"} { return 1 }
+        }
+        set inputs {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin isInputSignal]} { lappend inputs [$pin getNet] }
+            }
+        }
+        if {[llength $inputs] != 1} { return 0 }
+        set net [lindex $inputs 0]
+    }
+    return 0
+}
+
+set lengths {}
+set seen 0
+for {set chain 0} {$chain < $::settings(scan_chains)} {incr chain} {
+    set start [$block findBTerm "scan_in\[$chain\]"]
+    set end [$block findBTerm "scan_out\[$chain\]"]
+    if {$start eq "NULL" || $end eq "NULL" || [$start getNet] eq "NULL" || [$end getNet] eq "NULL"} {
+        verdict 0 chain "chain $chain has no ports"
+        continue
+    }
+    set net [$start getNet]
+    set length 0
+    set closed 0
+    set last ""
+    while {$length <= 1000000} {
+        set link [next_link $net $end 0]
+        if {$link eq "end"} {
+            set closed 1
+            break
+        }
+        if {$link eq ""} break
+        incr length
+        set last $link
+        set net [[$link findITerm QN] getNet]
+        if {$net eq "NULL"} break
+    }
+    verdict $closed chain "chain $chain from scan_in\[$chain\] to scan_out\[$chain\] holds $length flops"
+    if {$last ne ""} {
+        verdict [expr {![from_reset_pin $last]}] chain_end "chain $chain ends on [$last getName]"
+    }
+    lappend lengths $length
+    incr seen $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+}
+set balanced [expr {[llength $lengths] == $::settings(scan_chains)
+    && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
+verdict $balanced balance "[llength $lengths] chains of [lsort -integer -unique $lengths] flops"
+verdict [expr {$seen == $flops && $flops > 0}] coverage "$seen of $flops scan flops are on a chain"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
