@@ -1,0 +1,220 @@
+// Five single-port SRAMs hold two coefficient tables of up to 69 bundle words,
+// table A at addresses 0 to 68 and table B at 128 to 196. The coefficient
+// stream fills the table under the fill pointer through a two-entry skid
+// buffer, and the unpacker reads whole bundles of the table under the use
+// pointer into a clock-gated 640-bit read register. A bundle read takes the
+// SRAMs for its cycle, and the waiting write stays in the skid.
+module tmd_coef_mem (
+    input  logic         clk,
+    input  logic         reset,
+    input  logic         reset_early,
+    input  logic         scan_en,
+
+    // Coefficient port
+    input  logic         coef_valid,
+    input  logic         coef_last,
+    input  logic [127:0] coef_data,
+    output logic         coef_ready,
+
+    // Unpacker
+    input  logic         fetch,
+    input  logic [6:0]   fetch_bundle,
+    input  logic         release_table,
+    output logic         use_full,
+    output logic [6:0]   use_bundles,
+    output logic         use_bad,
+    output logic         word_ready,
+    output logic [639:0] coef_word
+);
+
+    localparam int MAX_BUNDLES = 69;
+
+    // Skid buffer, whose head register drives the write bus
+    logic         head_valid;
+    logic         head_last;
+    logic [127:0] head_data;
+    logic         spare_valid;
+    logic         spare_last;
+    logic [127:0] spare_data;
+    logic         pop;
+    logic [1:0]   held;
+    logic [1:0]   held_bound;
+
+    // Tables
+    logic         fill_table;
+    logic         use_table;
+    logic [1:0]   full;
+    logic [6:0]   bundles [2];
+    logic [1:0]   bad;
+    logic [1:0]   full_next;
+    logic         fill_next;
+    logic [2:0]   beat;
+    logic [6:0]   bundle;
+    logic         discard;
+    logic         write;
+    logic         bundle_done;
+
+    // SRAM side
+    logic         read;
+    logic [6:0]   read_bundle;
+    logic [7:0]   address;
+    logic [127:0] read_data [5];
+    logic         read_pending;
+    logic [4:0]   register_clock;
+
+    // Beat acceptance
+    assign discard = bundle == MAX_BUNDLES[6:0];
+    assign pop = head_valid && !full[fill_table] && (discard || !read);
+    assign write = pop && !discard;
+    assign bundle_done = beat == 3'd4;
+
+    // Table state after this cycle
+    always_comb begin
+        full_next = full;
+        if (pop && head_last) begin
+            full_next[fill_table] = 1'b1;
+        end
+        if (release_table) begin
+            full_next[use_table] = 1'b0;
+        end
+    end
+
+    assign fill_next = fill_table ^ (pop && head_last);
+
+    // Ready is computed as if a beat arrives at every edge where ready is high,
+    // which keeps coef_valid out of the ready flop's logic.
+    assign held = {1'b0, head_valid} + {1'b0, spare_valid};
+    assign held_bound = held - {1'b0, pop} + {1'b0, coef_ready};
+
+    always_ff @(posedge clk) begin
+        if (reset_early) begin
+            coef_ready <= 1'b0;
+        end else if (reset) begin
+            coef_ready <= 1'b1;
+        end else begin
+            coef_ready <= !full_next[fill_next] && held_bound <= 2'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            head_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (!head_valid || pop) begin
+            head_valid <= spare_valid || (coef_valid && coef_ready);
+            spare_valid <= spare_valid && coef_valid && coef_ready;
+        end else begin
+            spare_valid <= spare_valid || (coef_valid && coef_ready);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!head_valid || pop) begin
+            head_last <= spare_valid ? spare_last : coef_last;
+            head_data <= spare_valid ? spare_data : coef_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (coef_ready && (spare_valid || (head_valid && !pop))) begin
+            spare_last <= coef_last;
+            spare_data <= coef_data;
+        end
+    end
+
+    // Beat and bundle counters and table state
+    // A table that ran past 69 bundles keeps its bundle count at 69, so discard
+    // stays set until its coef_last and marks the table bad.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beat <= 3'd0;
+            bundle <= 7'd0;
+            fill_table <= 1'b0;
+            use_table <= 1'b0;
+            full <= 2'b00;
+            bad <= 2'b00;
+        end else begin
+            full <= full_next;
+            fill_table <= fill_next;
+            if (pop && head_last) begin
+                beat <= 3'd0;
+                bundle <= 7'd0;
+                bundles[fill_table] <= bundle + {6'd0, bundle_done && !discard};
+                bad[fill_table] <= !bundle_done || discard;
+            end else if (pop && bundle_done) begin
+                beat <= 3'd0;
+                bundle <= bundle + {6'd0, !discard};
+            end else if (pop) begin
+                beat <= beat + 3'd1;
+            end
+            if (release_table) begin
+                use_table <= !use_table;
+            end
+        end
+    end
+
+    assign use_full = full[use_table];
+    assign use_bundles = bundles[use_table];
+    assign use_bad = bad[use_table];
+
+    // Bundle reads start a cycle after the request, so the unpacker's decision
+    // does not reach the SRAM pins and the skid in the same cycle.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read <= 1'b0;
+        end else begin
+            read <= fetch;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_bundle <= fetch_bundle;
+    end
+
+    // SRAMs, one word of each bundle apiece
+    assign address = read ? {use_table, read_bundle} : {fill_table, bundle};
+
+    for (genvar s = 0; s < 5; s++) begin : g_sram
+        tmd_sram_256x128 u_sram (
+            .clk   (clk),
+            .ce    (read || (write && beat == s)),
+            .we    (write && beat == s),
+            .addr  (address),
+            .wdata (head_data),
+            .rdata (read_data[s])
+        );
+    end
+
+    // Read register, one gated slice behind each SRAM
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_pending <= 1'b0;
+            word_ready <= 1'b0;
+        end else begin
+            read_pending <= read;
+            if (fetch) begin
+                word_ready <= 1'b0;
+            end else if (read_pending) begin
+                word_ready <= 1'b1;
+            end
+        end
+    end
+
+    for (genvar s = 0; s < 5; s++) begin : g_word
+        logic [127:0] slice;
+
+        tmd_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (read_pending),
+            .test_enable (scan_en),
+            .gated_clk   (register_clock[s])
+        );
+
+        always_ff @(posedge register_clock[s]) begin
+            slice <= read_data[s];
+        end
+
+        assign coef_word[128*s+127:128*s] = slice;
+    end
+
+endmodule
