@@ -1,10 +1,12 @@
-# Tomintoul-MD flow: make synth, floorplan, place, equivalence, early, check-floorplan, ci-flow
+# Tomintoul-MD: make ci runs what continuous integration checks; see README.md
 
 include flow/config.mk
 include tools/tools.mk
 
 VIEWER := openroad -exit -no_init -no_splash
+PICTURE := magick
 SIGNOFF := signoff
+EARLY := build/signoff-early
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
@@ -19,7 +21,7 @@ define layout_stage
 endef
 
 .PHONY: all synth unit-counts floorplan place reports equivalence early check-floorplan check-floorplan-bad \
-	images ci-flow clean-flow
+	images flow-faults ci-flow clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,17 +68,21 @@ $(REPORTS)/5_place_%.figures: $(BUILD)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(ca
 		|| (tail -30 $(LOGS)/report_$*.log; exit 1)
 
 # Pictures
-images: $(BUILD)/5_place.png
+# The viewer leaves out cells smaller than a pixel, so the layout is drawn at three times the
+# README width and scaled down, with the supply grid laid faintly under the cells.
+images: $(BUILD)/images/5_place.png
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
 
-$(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
-	@IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
-		$(VIEWER) flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || (tail -30 $(LOGS)/image_$*.log; exit 1)
+$(BUILD)/images/%.png: $(BUILD)/%.def flow/image.tcl
+	@mkdir -p $(LOGS) $(@D)
+	@IMAGE_DEF=$< IMAGE_CELLS=$(@D)/$*_cells.png IMAGE_GRID=$(@D)/$*_grid.png IMAGE_WIDTH=2700 \
+		QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || (tail -30 $(LOGS)/image_$*.log; exit 1)
+	@$(PICTURE) $(@D)/$*_cells.png \( $(@D)/$*_grid.png -evaluate multiply 0.5 \) \
+		-compose lighten -composite -strip $@
 
-doc/layout_placed.png: $(BUILD)/5_place.def flow/image.tcl
-	@IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
-		$(VIEWER) flow/image.tcl > $(LOGS)/image_doc.log 2>&1 || (tail -30 $(LOGS)/image_doc.log; exit 1)
+doc/layout_placed.png: $(BUILD)/images/5_place.png
+	@$(PICTURE) $< -filter box -resize 900x -colors 128 -strip $@
 
 # Equivalence of the placed netlist
 equivalence: $(BUILD)/equivalence/pass
@@ -90,7 +96,10 @@ $(BUILD)/equivalence/pass: $(BUILD)/5_place.odb $(RTL_FILES) $(EQUIVALENCE_SCRIP
 
 # Sign-off's early checks on the placed layout
 early: $(BUILD)/5_place.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/5_place.def
+	@mkdir -p $(LOGS)
+	@echo "sign-off early checks"
+	@$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/5_place.def --out $(EARLY) -j $(THREADS) \
+		> $(LOGS)/early.log 2>&1; status=$$?; tail -12 $(LOGS)/early.log; exit $$status
 
 # Floorplan and scan targets on the placed layout; the bad case must fail
 check-floorplan: $(BUILD)/5_place.odb
@@ -107,7 +116,52 @@ check-floorplan-bad: $(BUILD)/5_place.odb
 		grep "^FAIL" $(LOGS)/check_floorplan_bad.log; echo "check_floorplan failed the bad layout, as it should"; \
 	fi
 
-ci-flow: place equivalence check-floorplan check-floorplan-bad early
+# Negative tests of the flow: each run plants one fault in a copy and must stop on it
+FAULTS := $(BUILD)-bad
+
+define expect_failure
+	@rm -rf $(FAULTS)/$(1) && mkdir -p $(FAULTS)/$(1)
+	@if ( $(2) ) > $(FAULTS)/$(1)/run.log 2>&1; then \
+		echo "fault $(1): the flow passed it"; exit 1; \
+	elif ! grep -q -i -E '$(3)' $(FAULTS)/$(1)/run.log; then \
+		tail -20 $(FAULTS)/$(1)/run.log; echo "fault $(1): the flow failed for another reason"; exit 1; \
+	else \
+		echo "fault $(1): stopped at: $$(grep -m1 -i -E '$(3)' $(FAULTS)/$(1)/run.log)"; \
+	fi
+endef
+
+flow-faults: $(BUILD)/4_scan.odb $(BUILD)/5_place.odb
+	$(call expect_failure,unmatched,\
+		sed 's/get_ports smp_ready/get_ports smp_ready_n/' $(SDC_FUNC) > $(FAULTS)/unmatched/func.sdc && \
+		ln -s $(abspath $(BUILD))/5_place.odb $(FAULTS)/unmatched/ && \
+		BUILD=$(FAULTS)/unmatched SDC_FUNC=$(FAULTS)/unmatched/func.sdc MODE=func REPORT_STAGE=5_place \
+		$(LAYOUT_RUN) flow/report.tcl,matches nothing)
+	$(call expect_failure,unconstrained,\
+		sed '/llr_outputs$$/d' $(SDC_FUNC) > $(FAULTS)/unconstrained/func.sdc && \
+		ln -s $(abspath $(BUILD))/5_place.odb $(FAULTS)/unconstrained/ && \
+		BUILD=$(FAULTS)/unconstrained SDC_FUNC=$(FAULTS)/unconstrained/func.sdc MODE=func REPORT_STAGE=5_place \
+		$(LAYOUT_RUN) flow/report.tcl,unconstrained endpoints)
+	$(call expect_failure,macro,\
+		FAULT=macro FAULT_STAGE=4_scan FAULT_BUILD=$(FAULTS)/macro $(LAYOUT_RUN) flow/faults.tcl && \
+		BUILD=$(FAULTS)/macro $(LAYOUT_RUN) flow/place.tcl,macros .* overlap)
+	$(call expect_failure,supply,\
+		FAULT=supply FAULT_STAGE=4_scan FAULT_BUILD=$(FAULTS)/supply $(LAYOUT_RUN) flow/faults.tcl && \
+		BUILD=$(FAULTS)/supply $(LAYOUT_RUN) flow/place.tcl,has no via to M5)
+
+ci-flow: place equivalence check-floorplan check-floorplan-bad flow-faults early
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Verification and the continuous-integration run
+include tests/loop/loop.mk
+include tests/verify.mk
+
+.PHONY: ci tools-check
+
+tools-check:
+	@for tool in $(SYNTH) $(LAYOUT) $(EQUIVALENCE) verilator openroad python3 $(SIGNOFF); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+ci: verify ci-flow

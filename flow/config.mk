@@ -1,4 +1,4 @@
-# Design and build settings shared by every stage
+# Design and build settings common to every stage
 
 DESIGN := tomintoul
 THREADS ?= 8

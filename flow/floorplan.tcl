@@ -80,7 +80,6 @@ foreach inst $coefficient {
         -orientation $::settings(coefficient_orient)
     set x [expr {$x + $step}]
 }
-set coefficient_end $x
 
 # The soft-bit SRAMs stand at the east end on the north edge, pins west, each with its channel on the west
 set x [expr {0.216 * floor(($core_right - $halo - $sram_width) / 0.216)}]
@@ -89,7 +88,6 @@ foreach inst [lreverse $softbit] {
         -orientation $::settings(softbit_orient)
     set x [expr {$x - $step}]
 }
-set softbit_start [expr {$x + $step - $::settings(sram_channel)}]
 
 # Rows and keep-outs
 # Rows are cut around each SRAM by the halo, so no cell is placed against the macro edge.
@@ -104,22 +102,18 @@ tapcell -distance $::settings(tap_distance) \
     -tapcell_master $::settings(tap_master) -endcap_master $::settings(tap_master)
 
 # Pins
-# North: coef_ over the coefficient SRAMs, smp_ over the centre. South: llr_ under the
-# soft-bit buffer's output stage. West: clock, reset and scan above the coefficient SRAMs.
-set die [$block getDieArea]
-set die_top [micron [$die yMax]]
-set centre [expr {($core_left + $core_right) / 2}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$core_left + 2}] [expr {$coefficient_end - 2}]] \
-    -pin_names [get_ports {coef_*}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$centre - 50}] [expr {$centre + 50}]] \
-    -pin_names [get_ports {smp_*}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$softbit_start - 20}] [expr {$core_right - 2}]] \
-    -pin_names [get_ports {llr_*}]
-set west_bottom [expr {$core_bottom + $sram_height + 2 * $halo}]
-set_io_pin_constraint -region [format "left:%.3f-%.3f" $west_bottom [expr {$core_top - 1}]] \
-    -pin_names [get_ports {clk rst_n test_mode scan_en scan_in[*] scan_out[*]}]
-place_pins -hor_layers $::settings(pin_layer_horizontal) -ver_layers $::settings(pin_layer_vertical) \
-    -min_distance 0.192
+# Each group is spread evenly over its region in bus order. place_pins, run before any cell has
+# a location, packed every group into a short stretch of its region.
+lassign [macro_extent $coefficient] west_left west_bottom west_right west_top
+lassign [macro_extent $softbit] east_left
+set west_end [expr {$west_right + $::settings(sram_channel)}]
+set east_end [expr {$east_left - $::settings(sram_channel)}]
+spread_pins {coef_*} top $core_left $west_end
+spread_pins {smp_*} top $west_end $east_end
+# The llr_ pins reach into the centre only as far as their pitch needs.
+set llr_start [expr {$core_right - [llength [get_ports {llr_*}]] * $::settings(south_pin_pitch)}]
+spread_pins {llr_*} bottom [expr {min($east_end, $llr_start)}] $core_right
+spread_pins [lmap name $::settings(west_pins) { string cat $name * }] left [expr {$west_top + 2 * $halo}] $core_top
 
 check_macros
 save_stage 2_floorplan

@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/scan.tcl
 load_stage 4_scan
+check_macros
 read_constraints $::env(SDC_FUNC)
 set_routing_layers -signal $::settings(min_signal_layer)-$::settings(max_signal_layer)
 
@@ -23,8 +24,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 check_macros
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supply
 
 save_stage 5_place
 write_verilog -remove_cells [list $::settings(tap_master)] $::build/5_place.v

@@ -28,7 +28,22 @@ set file [open $prefix.endpoints.rpt w]
 puts $file $endpoints
 close $file
 
+# Worst slack of the paths through one kind of endpoint
+proc worst_setup {args} {
+    set paths [find_timing_paths -path_delay max -corner ss {*}$args]
+    if {![llength $paths]} {
+        error "no path found for $args"
+    }
+    format %.1f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+
 # Figures
+set srams [get_cells -filter "ref_name == $::settings(sram_master)" *]
+set ports_in [worst_setup -from [all_inputs]]
+set ports_out [worst_setup -to [all_outputs]]
+set srams_in [worst_setup -to $srams]
+set srams_out [worst_setup -from $srams]
+
 set block [ord::get_db_block]
 set cells 0
 set slvt 0
@@ -56,6 +71,7 @@ set figures [dict create \
     setup_wns_ps [format %.1f [worst_slack -max -corner ss]] \
     setup_tns_ps [format %.1f [total_negative_slack -max -corner ss]] \
     hold_wns_ps [format %.1f [worst_slack -min -corner ff]] \
+    input_wns_ps $ports_in output_wns_ps $ports_out sram_in_wns_ps $srams_in sram_out_wns_ps $srams_out \
     cells $cells scan_flops $flops slvt_share [format %.3f [expr {double($slvt) / $cells}]] \
     cell_area_um2 [format %.1f $cell_area] \
     utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]]

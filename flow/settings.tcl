@@ -21,6 +21,7 @@ set ::settings(pin_layer_vertical) M5
 set ::settings(west_pins) {clk rst_n test_mode scan_en scan_in scan_out}
 set ::settings(north_pins) {smp_ coef_}
 set ::settings(south_pins) {llr_}
+set ::settings(south_pin_pitch) 0.384
 
 # Power grid
 set ::settings(supply_pin_layer) M9

@@ -79,6 +79,59 @@ proc check_constrained {} {
     }
 }
 
+# Both supply grids must be whole, and every M4 supply rail of every SRAM must carry a via to M5
+proc check_supply {} {
+    set block [ord::get_db_block]
+    set vias {}
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} continue
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} { set via [$wire getTechVia] }
+                if {[[$via getBottomLayer] getName] ne "M4"} continue
+                dict lappend vias [$net getName],[expr {[$wire yMin] + [$wire yMax]}] \
+                    [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            }
+        }
+    }
+
+    set rails 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set transform [$inst getTransform]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "supply pin [$mterm getName] of [$inst getName] is not connected"
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set rail [odb::Rect]
+                    $rail init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    $transform apply $rail
+                    set key [$net getName],[expr {[$rail yMin] + [$rail yMax]}]
+                    set reached 0
+                    foreach x [expr {[dict exists $vias $key] ? [dict get $vias $key] : {}}] {
+                        if {$x > [$rail xMin] && $x < [$rail xMax]} { set reached 1; break }
+                    }
+                    if {!$reached} {
+                        error [format "supply rail %s of %s at y %.3f um has no via to M5" \
+                            [$mterm getName] [$inst getName] [micron [expr {([$rail yMin] + [$rail yMax]) / 2}]]]
+                    }
+                    incr rails
+                }
+            }
+        }
+    }
+    puts "check_supply: $rails SRAM supply rails reached by the grid"
+
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+}
+
 # SRAM instances of one master, grouped by the unit that holds them: {unit {inst ..} ..}
 proc find_macros {master} {
     set named {}
@@ -92,6 +145,53 @@ proc find_macros {master} {
         dict lappend groups [lindex [split $name "./"] 0] $inst
     }
     return $groups
+}
+
+# Bounding box of a few instances in um: {left bottom right top}
+proc macro_extent {insts} {
+    set boxes [lmap inst $insts { $inst getBBox }]
+    list [micron [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]] \
+        [micron [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]] \
+        [micron [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]] \
+        [micron [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]]
+}
+
+# Ports of a few patterns, in bus order, at even spacing on one die edge between two
+# coordinates in um. Each pin sits on the nearest track of its layer.
+proc spread_pins {patterns side low high} {
+    set block [ord::get_db_block]
+    set names [lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]]
+    set vertical [expr {$side in {top bottom}}]
+    set layer_name [expr {$vertical ? $::settings(pin_layer_vertical) : $::settings(pin_layer_horizontal)}]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set origin [lindex $tracks 0]
+    set step [expr {[lindex $tracks 1] - $origin}]
+
+    # The pin is as wide as the layer's minimum and long enough for its minimum area.
+    set width [$layer getWidth]
+    set length [expr {4 * int(ceil(double([$layer getArea]) / $width / 4))}]
+    set size [expr {$vertical ? [list [micron $width] [micron $length]] : [list [micron $length] [micron $width]]}]
+    set die [$block getDieArea]
+    set edge [dict get {top yMax bottom yMin left xMin right xMax} $side]
+    set edge [micron [$die $edge]]
+
+    set pitch [expr {($high - $low) / [llength $names]}]
+    if {$pitch < 2 * [micron $step]} {
+        error "[llength $names] pins do not fit between $low and $high um on the $side edge"
+    }
+    set index 0
+    foreach name $names {
+        set position [expr {[dbu [expr {$low + ($index + 0.5) * $pitch}]] - $origin}]
+        set position [micron [expr {$origin + $step * round(double($position) / $step)}]]
+        set location [expr {$vertical ? [list $position $edge] : [list $edge $position]}]
+        place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size \
+            -force_to_die_boundary
+        incr index
+    }
+    puts [format "spread_pins: %d pins on the %s edge from %.3f to %.3f um, pitch %.3f um" \
+        [llength $names] $side $low $high $pitch]
 }
 
 proc micron {dbu} {

@@ -158,7 +158,29 @@ foreach bterm [$block getBTerms] {
     }
     incr checked
 }
-verdict [expr {![llength $misplaced]}] pins "$checked signal pins checked; [lrange $misplaced 0 9]"
+verdict [expr {![llength $misplaced]}] pins \
+    [expr {[llength $misplaced] ? "[llength $misplaced] misplaced: [lrange $misplaced 0 9]" : "$checked signal pins on their edges"}]
+
+# Each group spread evenly, without gaps wider than twice its mean pitch
+foreach {prefix side} $sides {
+    set positions {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $prefix* [$bterm getName]]} continue
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            lappend positions [expr {$side in {north south} ? [$box xCenter] : [$box yCenter]}]
+        }
+    }
+    set positions [lsort -integer $positions]
+    if {[llength $positions] < 3} continue
+    set mean [expr {double([lindex $positions end] - [lindex $positions 0]) / ([llength $positions] - 1)}]
+    set widest 0
+    foreach low [lrange $positions 0 end-1] high [lrange $positions 1 end] {
+        set widest [expr {max($widest, $high - $low)}]
+    }
+    verdict [expr {$widest <= 2 * $mean}] spread [format "%s pins: %d over %.1f um, widest gap %.2f um, mean pitch %.2f um" \
+        $prefix [llength $positions] [um [expr {[lindex $positions end] - [lindex $positions 0]}]] [um $widest] [um $mean]]
+}
 
 # Routing layers
 set top [[[$db getTech] findLayer $::settings(max_signal_layer)] getRoutingLevel]

@@ -1,0 +1,47 @@
+# Copy of a saved stage with one planted fault, for the negative tests of the flow
+
+source flow/setup.tcl
+set fault $::env(FAULT)
+load_stage $::env(FAULT_STAGE)
+set block [ord::get_db_block]
+dict for {unit insts} [find_macros $::settings(sram_master)] {
+    if {[llength $insts] == $::settings(coefficient_srams)} { set coefficient $insts }
+}
+
+switch $fault {
+    macro {
+        # The second coefficient SRAM moves west onto the first
+        set inst [lindex $coefficient 1]
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+        $inst setPlacementStatus FIRM
+    }
+    supply {
+        # Every via from the M4 supply rails of the third coefficient SRAM up to M5 is removed
+        set box [[lindex $coefficient 2] getBBox]
+        set removed 0
+        foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {![$wire isVia]} continue
+                    set via [$wire getBlockVia]
+                    if {$via eq "NULL"} { set via [$wire getTechVia] }
+                    if {[[$via getBottomLayer] getName] ne "M4"} continue
+                    if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]} {
+                        odb::dbSBox_destroy $wire
+                        incr removed
+                    }
+                }
+            }
+        }
+        puts "faults: $removed vias removed"
+    }
+    default {
+        error "unknown fault $fault"
+    }
+}
+
+set ::build $::env(FAULT_BUILD)
+file mkdir $::build
+save_stage $::env(FAULT_STAGE)

@@ -1,0 +1,24 @@
+# Verification targets: model, generated cases, cancellation loop, testbench and mutants
+
+SIGNOFF_CONFIG := signoff/tomintoul.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: model-test cases cases-check bench mutants early-signoff verify
+
+model-test:
+	python3 -m unittest -q model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# The committed cases must be exactly what the generator writes
+cases-check:
+	python3 model/gen_cases.py --check
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-mutants
+
+verify: model-test cases-check loop loop-bad mutants
