@@ -27,7 +27,7 @@ Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
        context (f+1) mod 4, and a valid bit and a bundle-start flag travel
        with each context (specification, section Register file and
        schedule).
-     - ``test=gaps`` (random input gaps) and ``test=rate100``
+     - ``test=gaps`` (random input gaps) and ``test=carrier`` (samples at the 100 MHz carrier's rate)
    * - R2
      - A 273-RB carrier is 68.25 bundles. Counting whole bundles of 48, the
        block expects 3,312 subcarriers a symbol against 3,276, and 504 beats a
@@ -59,7 +59,7 @@ Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
        restarts after every coef_last, and a bad header, a count mismatch or
        a table ending inside a bundle drops the slot and releases its table
        (specification, sections Admission and flow control and Reset).
-     - ``test=faults``, ``test=reset_table`` and ``test=reset_slot``
+     - ``test=faults`` (bad headers and tables, then resets mid-table and mid-slot) and ``test=mixed`` (reset at a random beat)
    * - R5
      - rst_n is sampled low at edge 1 and the synchronized reset is high from
        edge 2, but the ready and valid flops clear only at edge 3. A beat
@@ -81,7 +81,7 @@ Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
      - Control, valid and count registers are never gated, and a gate whose
        group holds a reset register has the reset in its enable
        (specification, section Clocks and test).
-     - ``test=reset_stall`` (reset under output back-pressure)
+     - ``test=reset_backpressure`` (reset under output back-pressure)
    * - R7
      - With the clock trunk fed from the west end (about 0.4 ps/um at SS), the
        ``coef_`` registers arrive 22 to 80 ps early and the gated ``llr_`` registers
@@ -104,7 +104,7 @@ Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
        the steady state.
      - minor
      - Alternating fill and use pointers (specification, section Slots).
-     - ``test=workload`` (consecutive slots)
+     - ``test=sizes`` and ``test=gaps`` (consecutive slots on both tables)
    * - R10
      - Fetching bundle k+1 as soon as pass 1 loads bundle k gives
        regeneration, pass 2 and the demapper the wrong bundle.
