@@ -1,0 +1,131 @@
+# Tomintoul-MD
+
+Tomintoul-MD is the interference-canceling four-layer MIMO detector of a 5G
+handset modem, built as one flat ASAP7 hard macro at 1.0 GHz. In a multi-TRP
+downlink two transmission points each send two layers on the same resource
+elements. For every subcarrier the block filters the four-antenna vector with
+the strong point's MMSE rows, slices those two layers, cancels them from the
+received vector, filters the residual with the weak point's rows and demaps all
+four layers to 6-bit LLRs for the LDPC decoder. It takes one subcarrier every
+6 cycles (167 million a second), against 92 million for a 100 MHz carrier.
+
+![Placed block](doc/layout_placed.png)
+
+The placed block, 285 by 95 um of core: the five coefficient SRAMs at the west
+end, the two soft-bit SRAMs at the east end, the lanes, register file and
+demapper between them. Samples and coefficients enter on the north edge, soft
+bits leave on the south edge, clock, reset and scan are on the west edge.
+
+## Status
+
+The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs) and placed on
+its designed floorplan. Nothing is routed yet, so the block is not signed off.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Placed setup slack at SS, func | within 50 ps of the 1.0 ns period (>= -50 ps) | +49.1 ps, TNS 0, ideal clock | pins-spread | 5b78f50 |
+| Placed setup slack at SS, shift | 5.0 ns | +1,921 ps | pins-spread | 5b78f50 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | testbench test=workload | 6e0d8eb |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | loop | 3e6b806 |
+| Size | about 50,000 cells | 25,470 synthesized, 26,946 placed with scan | pins-spread | 5b78f50 |
+| Starting utilization | 52% | 53.0% at first placement | pins-spread | 5b78f50 |
+| Outline | 3:1, long side east-west | 285.12 x 95.04 um core (3.000:1) | pins-spread | 5b78f50 |
+| SLVT share | 35% of cells at most | 7.3% | pins-spread | 5b78f50 |
+| SRAM area | 9,831 um2 | 7 x 1,404.5 = 9,831.4 um2 | pins-spread | 5b78f50 |
+| Hold at SS and FF | no violation | not yet met: -13.2 ps at FF before the clock tree and hold repair | pins-spread | 5b78f50 |
+| Static IR drop | 3% per rail | not yet measured | | |
+| Signal routing | up to M7 | not yet routed | | |
+
+Figures from the layout come from the runs recorded in `runs/` (table
+`runs/runs.csv`, notes in `runs/*.rst`). SRAM path figures rest on the SRAM's
+typical-only timing model and are estimates.
+
+What is closed: the specification, the interface description and the review
+table (`doc/`), the bit-exact model and its cases, the RTL of every unit, the
+testbench with its mutant check, the constraints by mode, and the flow through
+placement with scan chains, equivalence and early sign-off in CI. What is open:
+the clock tree, routing, GDS, the full sign-off run, hold, IR drop and the RTL
+freeze. The design is about half of the planned 50,000 cells even at the
+largest accepted LANES, because the plan's unit estimates were high; the
+planned size is to be corrected rather than the design padded (runs/
+first-placement.rst). `signoff/pending` lists every item that is not met.
+
+## Tests
+
+The test command, which continuous integration runs from a clean checkout:
+
+    make ci
+
+It runs the model's self-test, checks that the generated cases match their
+generator, measures the cancellation loop, runs the testbench and its mutants
+through the sign-off command, and runs the flow through placement with its
+checks: the equivalence of the placed netlist with the RTL, the floorplan and
+scan check (and its bad case), the flow's fault tests and the sign-off early
+checks on the placed DEF. `.ci/run` installs what these use and calls it.
+
+The testbench (`tb/tomintoul_tb.sv`) was written from the specification,
+apart from the RTL. It plays the cases in `tests/cases/` into the block and
+checks every LLR beat against the model's expected stream, in order and
+exactly once, and it plans each case from its own headers and tables and fails
+if that plan disagrees with the case's counts. Every run also checks the
+handshake rules of the interface description: an offered beat holds until it
+is taken, no beat comes before its sample, and the readies and llr_valid follow
+the reset's cycle rules. The runs are listed in `design.json`:
+
+| Run | Checks |
+|---|---|
+| test=workload | one 273-RB slot with the input always valid and llr_ready high; prints `FIGURE subcarrier_cycles` |
+| test=mods | every modulation on every layer and all six layer masks |
+| test=sizes | 273-RB slots of two symbols, a 1-RB slot of 14 symbols, 4-RB and 2-bundle slots |
+| test=gaps | random gaps on both input streams |
+| test=carrier | samples at the 100 MHz carrier's rate |
+| test=backpressure | random llr_ready, and a long stop that fills the soft-bit buffer |
+| test=faults | bad headers, count mismatch, coef_last inside a bundle, an overfull table, then resets mid-table and mid-slot |
+| test=reset_ports | reset with valid and ready high on every port, first transfers after reset, a one-cycle reset, the test-mode reset |
+| test=reset_backpressure | reset with the output stage full and llr_ready low |
+| test=mixed | random gaps and llr_ready with a reset at a random beat |
+
+All ten runs take about 1.1 s of simulation. The mutant check catches 29 of 30
+mutants over all modules and 19 of 20 in control logic (testbench commit
+6e0d8eb). Of the two survivors, one indexes the s1 slicer limit out of range in
+a way the simulator reads as the original field, so no stimulus reaches it,
+and one holds beats outside a slot until the slot in flight drains, which
+changes only the timing of smp_ready that the interface allows.
+
+## Building
+
+| Command | What it does |
+|---|---|
+| `make synth` | synthesis of the flat netlist (`build/flow/1_synth.v`) |
+| `make unit-counts` | cell count per unit from a synthesis that keeps each unit |
+| `make floorplan` | floorplan, pins, taps and supply grid |
+| `make place` | scan swap, global placement, eight scan chains, repair, detailed placement and timing reports |
+| `make equivalence` | the placed netlist against the RTL |
+| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make early` | the sign-off command's early checks on the placed DEF |
+| `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
+| `make bench`, `make mutants` | the testbench, and the testbench with mutants, through the sign-off command |
+| `make loop` | the cancellation loop test |
+
+build/ holds every generated file and is never committed. The tools each step
+uses, with their versions, are listed in `tools/README.rst`. The sign-off
+command `signoff` must be installed; the project's sign-off configuration is
+`signoff/tomintoul.toml`, which includes the specification's limits in
+`signoff/tomintoul.limits.toml`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface description, design review table |
+| `rtl/` | the RTL, one module per file, top `tomintoul` |
+| `model/` | bit-exact model, test-case generator and the model's self-test |
+| `tests/cases/` | generated test inputs and expected outputs |
+| `tests/loop/` | the cancellation loop test |
+| `tb/` | the top-level testbench, and a clock-gate cell model for the project's own simulations |
+| `constraints/` | SDC for the func and shift modes |
+| `flow/` | the layout scripts and settings, by stage |
+| `scripts/` | the floorplan and scan check, the cell count per unit |
+| `tools/` | the tool layer: make include, synthesis script, equivalence script, tool notes |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `runs/` | the run table and the records of decisive runs |
