@@ -79,6 +79,10 @@ high that arrives before the slot has taken its N_sym N_sc beats is taken as a
 subcarrier. A slot's beats follow its header symbol by symbol, N_sym N_sc of them,
 where N_sc = 48 (K - 1) + 12 rlast.
 
+Beats outside a slot are taken at up to one a cycle and never wait for the
+slot before them to drain. With smp_valid high, such a beat transfers within
+12 cycles (two frames) of being offered, unless the soft-bit buffer is full.
+
 Coefficient beats
 =================
 
@@ -193,7 +197,9 @@ smp_header high inside a good slot                 the beat is taken as a sample
 Bad header, count mismatch or bad table            the slot is dropped, its table is released
                                                    at once, and its beats up to the next
                                                    header are accepted with no output
-Sample beats outside a slot                        accepted and discarded
+Sample beats outside a slot                        accepted and discarded as they arrive,
+                                                   without waiting for a slot in flight to
+                                                   drain
 Output after back-pressure                         beats leave as llr_ready allows, on
                                                    consecutive edges or with gaps
 =================================================  ===========================================

@@ -17,6 +17,8 @@ module tomintoul_tb;
   localparam int TAIL_CYCLES = 400;
   localparam int STALL_LIMIT = 6000;
   localparam int ERROR_LIMIT = 10;
+  localparam int OUTSIDE_WAIT = 12;
+  localparam int OUTSIDE_ROOM = 248;
   localparam real CARRIER_RATE_PER_NS = 0.092;
   localparam logic [191:0] LLR_SENTINEL = {32{6'b100000}};
 
@@ -79,6 +81,7 @@ module tomintoul_tb;
   // case plan
   int smp_llr [SMP_DEPTH];
   int llr_smp [LLR_DEPTH];
+  bit smp_outside [SMP_DEPTH];
   int table_end [SLOT_DEPTH];
   int table_bundles [SLOT_DEPTH];
   bit table_bad [SLOT_DEPTH];
@@ -117,6 +120,9 @@ module tomintoul_tb;
   int ready_low_run;
   bit fill_checked;
   int smp_accept_cycle [SMP_DEPTH];
+  int outside_wait;
+  int outside_checked;
+  int outside_longest;
   int llr_cycle [LLR_DEPTH];
   logic seen_smp_ready;
   logic seen_coef_ready;
@@ -133,6 +139,7 @@ module tomintoul_tb;
   ready_t ready_mode;
   int ready_percent;
   int segment_end;
+  int outside_beats;
 
   // reporting
   function automatic void fail(input string message);
@@ -198,6 +205,7 @@ module tomintoul_tb;
       fail("a vector file holds fewer beats than count.hex gives");
     plan_case();
     if (file_exists({directory, "slots.hex"})) check_slot_file({directory, "slots.hex"});
+    if (outside_beats > 0) add_outside_beats(outside_beats);
   endtask
 
   // slots.hex gives the sample index, first LLR index and LLR count of every header
@@ -213,8 +221,32 @@ module tomintoul_tb;
                        slot_header[s], slot_first[s], slot_length[s]));
   endtask
 
+  // Extra beats with smp_header low before the first header and after every good slot, 1 to most_beats each
+  task automatic add_outside_beats(input int most_beats);
+    logic [99:0] stream [$];
+    int slot;
+    int extra;
+    slot = 0;
+    for (int i = 0; i <= smp_count; i++) begin
+      if ((i == 0) || (slot < slot_count && slot_good[slot] && i == slot_header[slot] + slot_length[slot] + 1)) begin
+        extra = 1 + int'(next_random() % most_beats);
+        repeat (extra) stream.push_back({4'd0, next_random(), next_random(), next_random()});
+      end
+      while (slot < slot_count && i >= slot_header[slot] + slot_length[slot] + 1) slot++;
+      if (i < smp_count) stream.push_back(smp_words[i]);
+    end
+    if (stream.size() >= SMP_DEPTH) begin
+      fail("too many sample beats for the bench");
+      finish_run();
+    end
+    smp_count = stream.size();
+    foreach (stream[i]) smp_words[i] = stream[i];
+    plan_case();
+  endtask
+
   // Slot plan from the headers and tables, kept apart from the expected stream so that the two can be compared.
   task automatic plan_case();
+    bit outside;
     int beats;
     int remaining;
     int next_llr;
@@ -239,17 +271,25 @@ module tomintoul_tb;
       end
     end
 
+    // Beats before the first header and after a good slot's last beat are outside a slot with nothing
+    // ahead of them that may wait. Those after a bad header may queue behind that header.
     slot_count = 0;
     remaining = 0;
     next_llr = 0;
+    outside = 1'b1;
     for (int i = 0; i < smp_count; i++) begin
       smp_llr[i] = -1;
+      smp_outside[i] = 1'b0;
       if (remaining > 0) begin
         smp_llr[i] = next_llr;
         llr_smp[next_llr] = i;
         next_llr++;
         remaining--;
-      end else if (smp_words[i][96]) begin
+        outside = remaining == 0;
+      end else if (!smp_words[i][96]) begin
+        smp_outside[i] = outside;
+      end else begin
+        outside = 1'b0;
         if (slot_count == SLOT_DEPTH || slot_count >= table_count) begin
           fail($sformatf("header at sample beat %0d has no table", i));
           finish_run();
@@ -345,6 +385,20 @@ module tomintoul_tb;
     llr_fire = reset_seen && seen_llr_valid && llr_ready;
     llr_held = reset_seen && seen_llr_valid && !llr_ready;
     held_data = seen_llr_data;
+
+    // A beat outside a slot must not wait for the slot before it to drain. The slot's last beats can still
+    // wait a frame each for admission, and the soft-bit buffer for room, so only a long wait is an error.
+    if (stream_live && !in_reset && smp_real && smp_valid && !smp_fire && smp_outside[smp_taken] &&
+        llr_due - llr_taken < OUTSIDE_ROOM) begin
+      outside_wait++;
+      if (outside_wait == OUTSIDE_WAIT)
+        fail($sformatf("sample beat %0d, outside a slot, offered for %0d cycles without being taken", smp_taken, outside_wait));
+    end
+    if (smp_fire && smp_real && smp_outside[smp_taken]) begin
+      outside_checked++;
+      if (outside_wait > outside_longest) outside_longest = outside_wait;
+    end
+    if (smp_fire || !smp_real) outside_wait = 0;
 
     if (smp_fire && smp_real) begin
       smp_accept_cycle[smp_taken] = cycle;
@@ -739,6 +793,25 @@ module tomintoul_tb;
     finish_case();
   endtask
 
+  // Beats outside a slot, between slots and before the first header, with the output free and then throttled
+  task automatic test_outside();
+    outside_beats = 9;
+    reset_block(6, "mods");
+    finish_case();
+    check_spacing();
+    ready_mode = READY_SEGMENTS;
+    reset_block(4, "faults");
+    finish_case();
+    smp_pace = PACE_RANDOM;
+    smp_percent = 70;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    reset_block(3, "random");
+    finish_case();
+    $display("beats outside a slot: %0d taken, longest wait %0d cycles", outside_checked, outside_longest);
+    if (outside_checked == 0) fail("no beat outside a slot was offered");
+  endtask
+
   initial begin
     // bench state
     errors = 0;
@@ -774,6 +847,10 @@ module tomintoul_tb;
     ready_mode = READY_HIGH;
     ready_percent = 100;
     segment_end = 0;
+    outside_beats = 0;
+    outside_wait = 0;
+    outside_checked = 0;
+    outside_longest = 0;
     slot_count = 0;
     table_count = 0;
     case_name = "none";
@@ -851,6 +928,7 @@ module tomintoul_tb;
         finish_case();
       end
       "faults": test_faults();
+      "outside": test_outside();
       "reset_ports": test_reset_ports();
       "reset_backpressure": test_reset_backpressure();
       default: fail({"unknown test ", test_name});

@@ -1,4 +1,4 @@
-# Verification targets: model, generated cases, cancellation loop, testbench and mutants
+# Verification targets: model, generated cases, cancellation loop, testbench, coverage and mutants
 
 SIGNOFF_CONFIG := signoff/tomintoul.toml
 SIGNOFF_JOBS ?= 8
@@ -19,6 +19,6 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 verify: model-test cases-check loop loop-bad mutants

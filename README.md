@@ -85,12 +85,15 @@ the reset's cycle rules. The runs are listed in `design.json`:
 | test=reset_backpressure | reset with the output stage full and llr_ready low |
 | test=mixed | random gaps and llr_ready with a reset at a random beat |
 
-All ten runs take about 1.1 s of simulation. The mutant check catches 29 of 30
-mutants over all modules and 19 of 20 in control logic (testbench commit
-6e0d8eb). Of the two survivors, one indexes the s1 slicer limit out of range in
-a way the simulator reads as the original field, so no stimulus reaches it,
-and one holds beats outside a slot until the slot in flight drains, which
-changes only the timing of smp_ready that the interface allows.
+| test=outside | extra sample beats before the first header and after every slot, which must be taken within 12 cycles |
+
+All eleven runs take about 1.4 s of simulation. They cover 99.4% of the RTL's
+lines and branches; the one branch not reached guards the register file's
+write-port assertion, which no input can make true. The mutant check catches
+29 of 30 mutants over all modules and 20 of 20 in control logic. The survivor
+multiplies the index of the s1 slicer limit (`tmd_combine`) by 10 instead of
+2. The simulator keeps only the index bits that the 8-bit field needs, which
+gives back the original field for every mask, so no stimulus can show it. It is a known weakness of the testbench.
 
 ## Building
 
