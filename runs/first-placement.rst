@@ -32,8 +32,18 @@ total                          25,976  5,536  7
 ==================  =========  ======  =====  ======
 
 LANES = 4 is the larger of the two accepted values and already the nearest to
-50,000 cells, so it stays. The design is about half the planned size, so the
-planned size rather than the design needs correcting.
+50,000 cells, so it stays. The design is still off: 25,470 cells at synthesis
+and 26,946 placed are 49% and 46% below 50,000. The plan's own unit estimates
+added up to about 32,000 cells before scan and buffering, and about 44,000
+with scan, the clock tree and hold buffers. Against those estimates the lanes
+came out at 2,375 cells each instead of 4,000 (a 12 by 14 bit complex multiply
+in two stages is smaller than planned), the register file at 2,000 instead of
+3,000, and the control units at about half their estimates, while the
+demapper is 8,682 against 6,000 because of its eight 17 by 16 bit gain
+multipliers. Scan does not add cells here, because the scan swap replaces each
+flop by its scan twin. The clock tree and hold repair are still to come and
+will add a few thousand cells at most. The planned size should therefore be
+corrected to about 30,000 cells, rather than the design padded to 50,000.
 
 Floorplan
 ---------

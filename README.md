@@ -11,7 +11,7 @@ four layers to 6-bit LLRs for the LDPC decoder. It takes one subcarrier every
 
 ![Placed block](doc/layout_placed.png)
 
-The placed block, 285 by 95 um of core: the five coefficient SRAMs at the west
+The placed block, 286 by 95 um of core: the five coefficient SRAMs at the west
 end, the two soft-bit SRAMs at the east end, the lanes, register file and
 demapper between them. Samples and coefficients enter on the north edge, soft
 bits leave on the south edge, clock, reset and scan are on the west edge.
@@ -29,7 +29,7 @@ its designed floorplan. Nothing is routed yet, so the block is not signed off.
 | Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | loop | 3e6b806 |
 | Size | about 50,000 cells | 25,470 synthesized, 26,946 placed with scan | pins-spread | 5b78f50 |
 | Starting utilization | 52% | 53.0% at first placement | pins-spread | 5b78f50 |
-| Outline | 3:1, long side east-west | 285.12 x 95.04 um core (3.000:1) | pins-spread | 5b78f50 |
+| Outline | 3:1, long side east-west | 285.98 x 95.04 um core (3.009:1), fixed at RTL freeze | pins-spread | 5b78f50 |
 | SLVT share | 35% of cells at most | 7.3% | pins-spread | 5b78f50 |
 | SRAM area | 9,831 um2 | 7 x 1,404.5 = 9,831.4 um2 | pins-spread | 5b78f50 |
 | Hold at SS and FF | no violation | not yet met: -13.2 ps at FF before the clock tree and hold repair | pins-spread | 5b78f50 |
@@ -45,10 +45,11 @@ table (`doc/`), the bit-exact model and its cases, the RTL of every unit, the
 testbench with its mutant check, the constraints by mode, and the flow through
 placement with scan chains, equivalence and early sign-off in CI. What is open:
 the clock tree, routing, GDS, the full sign-off run, hold, IR drop and the RTL
-freeze. The design is about half of the planned 50,000 cells even at the
-largest accepted LANES, because the plan's unit estimates were high; the
-planned size is to be corrected rather than the design padded (runs/
-first-placement.rst). `signoff/pending` lists every item that is not met.
+freeze. The design is 46% below the planned 50,000 cells even at the largest
+accepted LANES, because the lanes, the register file and the control units
+came out well under the plan's estimates. The planned size is to be corrected
+to about 30,000 cells rather than the design padded (run record First
+placement in `runs/`). `signoff/pending` lists every item that is not met.
 
 ## Tests
 
