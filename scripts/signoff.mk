@@ -1,0 +1,111 @@
+# Project sign-off scripts on the last layout run: make scripts-signoff, and make
+# scripts-signoff-bad, in which every script must fail on a broken input
+
+include tools/sim.mk
+
+SCRIPTS_BUILD := build/scripts
+SCRIPTS_BAD := build/scripts-bad
+SCRIPTS_THREADS ?= 3
+TIMER := openroad -exit -no_init -no_splash
+
+# Files of the last layout run: the final layout, or else the latest whole stage that wrote one
+last_layout = $(firstword $(wildcard $(BUILD)/final.$(1)) $(lastword $(sort $(wildcard $(BUILD)/[5-9]_[a-z]*.$(1)))) \
+	$(BUILD)/5_place.$(1))
+SIGNOFF_DEF ?= $(call last_layout,def)
+SIGNOFF_NETLIST ?= $(call last_layout,v)
+SIGNOFF_SPEF ?= $(wildcard $(SIGNOFF_DEF:.def=.spef))
+FIRST_PLACEMENT_DEF ?= $(BUILD)/5_1_global.def
+REGFILE_MODULE := tmd_regfile
+LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+.PHONY: scripts-signoff scripts-signoff-bad scan-shift scan-shift-bad reset-4state reset-4state-bad \
+	slvt-share slvt-share-bad utilization-outline utilization-outline-bad regfile-report regfile-report-bad
+
+scripts-signoff: scan-shift reset-4state slvt-share utilization-outline regfile-report loop
+
+scripts-signoff-bad: scan-shift-bad reset-4state-bad slvt-share-bad utilization-outline-bad regfile-report-bad loop-bad
+
+# A bad case passes only when its script fails with a FAIL line that matches the fault
+define expect_script_failure
+	@if $(2) > $(SCRIPTS_BAD)/$(1).log 2>&1; then \
+		cat $(SCRIPTS_BAD)/$(1).log; echo "$(1): the script passed a bad input"; exit 1; \
+	elif ! grep -q -E '^FAIL .*$(3)' $(SCRIPTS_BAD)/$(1).log; then \
+		cat $(SCRIPTS_BAD)/$(1).log; echo "$(1): the script failed for another reason"; exit 1; \
+	fi
+	@grep -m3 '^FAIL' $(SCRIPTS_BAD)/$(1).log
+	@echo "$(1): failed the bad input, as it should"
+endef
+
+# Scan shift through every chain of the netlist
+scan-shift:
+	@python3 scripts/scan_shift.py --netlist $(SIGNOFF_NETLIST) --liberty $(LIB_SS_CELLS) \
+		--sram-model $(SRAM_VERILOG) --work $(SCRIPTS_BUILD)/scan-shift --threads $(SCRIPTS_THREADS)
+
+# One netlist has a flop's scan input tied low, the other a flop's scan enable
+scan-shift-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	@sed -e "0,/\.SI(_[0-9]*_)/s//.SI(1'b0)/" $(SIGNOFF_NETLIST) > $(SCRIPTS_BAD)/scan_cut.v
+	@sed -e "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(SIGNOFF_NETLIST) > $(SCRIPTS_BAD)/scan_enable_cut.v
+	$(call expect_script_failure,scan-shift-cut,python3 scripts/scan_shift.py --netlist $(SCRIPTS_BAD)/scan_cut.v \
+		--liberty $(LIB_SS_CELLS) --sram-model $(SRAM_VERILOG) --work $(SCRIPTS_BAD)/scan-shift-cut \
+		--threads $(SCRIPTS_THREADS),breaks after)
+	$(call expect_script_failure,scan-shift-enable,python3 scripts/scan_shift.py --netlist $(SCRIPTS_BAD)/scan_enable_cut.v \
+		--liberty $(LIB_SS_CELLS) --sram-model $(SRAM_VERILOG) --work $(SCRIPTS_BAD)/scan-shift-enable \
+		--threads $(SCRIPTS_THREADS),wrong bit)
+
+# Four-state reset of the RTL
+RESET_4STATE = python3 scripts/reset_4state.py --design design.json --sram-model $(SRAM_VERILOG) \
+	--models tb/models/ICGx1_ASAP7_75t_L.v --bench scripts/reset_4state_tb.sv --simulator $(SIM4_RUN)
+
+reset-4state:
+	@$(RESET_4STATE) --work $(SCRIPTS_BUILD)/reset-4state
+
+# The copy of the RTL never resets the output stage's valid flop
+reset-4state-bad:
+	@rm -rf $(SCRIPTS_BAD)/reset-rtl && mkdir -p $(SCRIPTS_BAD)/reset-rtl
+	@cp rtl/*.sv $(SCRIPTS_BAD)/reset-rtl/
+	@sed -i -e "s/if (reset_early || reset) begin/if (1'b0) begin/" $(SCRIPTS_BAD)/reset-rtl/tmd_softbit_buf.sv
+	@grep -q "if (1'b0) begin" $(SCRIPTS_BAD)/reset-rtl/tmd_softbit_buf.sv || (echo "reset-4state-bad: no reset to remove"; exit 1)
+	$(call expect_script_failure,reset-4state,$(RESET_4STATE) --rtl-dir $(SCRIPTS_BAD)/reset-rtl \
+		--work $(SCRIPTS_BAD)/reset-4state,llr_valid is x)
+
+# SLVT share of the final layout
+slvt-share:
+	@python3 scripts/slvt_share.py --def $(SIGNOFF_DEF) --lef $(LAYOUT_LEFS)
+
+slvt-share-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	@sed -e '/^COMPONENTS/,/^END COMPONENTS/{/TAPCELL\|FILLER\|DECAP/!s/_ASAP7_75t_L /_ASAP7_75t_SL /}' \
+		$(SIGNOFF_DEF) > $(SCRIPTS_BAD)/slvt.def
+	$(call expect_script_failure,slvt-share,python3 scripts/slvt_share.py --def $(SCRIPTS_BAD)/slvt.def \
+		--lef $(LAYOUT_LEFS),SLVT share)
+
+# Utilization at first placement and the outline
+utilization-outline:
+	@python3 scripts/utilization_outline.py --def $(FIRST_PLACEMENT_DEF) --settings flow/settings.tcl --lef $(LAYOUT_LEFS)
+
+# The die is made 10% taller
+utilization-outline-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	@awk '$$1 == "DIEAREA" { $$8 = int($$8 * 1.1) } { print }' $(FIRST_PLACEMENT_DEF) > $(SCRIPTS_BAD)/outline.def
+	$(call expect_script_failure,utilization-outline,python3 scripts/utilization_outline.py \
+		--def $(SCRIPTS_BAD)/outline.def --settings flow/settings.tcl --lef $(LAYOUT_LEFS),die ratio)
+
+# Register file area, read-path slack and exceptions
+REGFILE_REPORT = REGFILE_MODULE=$(REGFILE_MODULE) REGFILE_DEF=$(SIGNOFF_DEF) REGFILE_SPEF=$(SIGNOFF_SPEF) \
+	THREADS=$(SCRIPTS_THREADS) $(TIMER) scripts/regfile_report.tcl
+
+regfile-report:
+	@mkdir -p $(SCRIPTS_BUILD)
+	@REGFILE_SDC=$(SDC_FUNC) $(REGFILE_REPORT) > $(SCRIPTS_BUILD)/regfile_report.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE|FAIL|regfile-report:)' $(SCRIPTS_BUILD)/regfile_report.log; \
+		if [ $$status -eq 0 ] && grep -q '^regfile-report: ' $(SCRIPTS_BUILD)/regfile_report.log; then exit 0; fi; \
+		grep -q '^FAIL' $(SCRIPTS_BUILD)/regfile_report.log || { tail -20 $(SCRIPTS_BUILD)/regfile_report.log; \
+		echo "FAIL regfile-report: the report stopped, see $(SCRIPTS_BUILD)/regfile_report.log"; }; exit 1
+
+regfile-report-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	@cp $(SDC_FUNC) $(SCRIPTS_BAD)/regfile_func.sdc
+	@echo 'set_multicycle_path 2 -setup -from [get_cells {u_regfile.*}]' >> $(SCRIPTS_BAD)/regfile_func.sdc
+	$(call expect_script_failure,regfile-report,REGFILE_SDC=$(SCRIPTS_BAD)/regfile_func.sdc $(REGFILE_REPORT),\
+		exception on the read paths)
