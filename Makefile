@@ -5,6 +5,7 @@ include tools/tools.mk
 
 VIEWER := openroad -exit -no_init -no_splash
 PICTURE := magick
+STREAM := klayout -zz
 SIGNOFF := signoff
 EARLY := build/signoff-early
 LOGS := $(BUILD)/logs
@@ -20,8 +21,15 @@ define layout_stage
 	@$(LAYOUT_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
 endef
 
+# The same with a mode of the constraints: $(1) script, $(2) mode
+define mode_stage
+	@mkdir -p $(LOGS)
+	@echo "stage $(1) $(2)"
+	@MODE=$(2) $(LAYOUT_RUN) flow/$(1).tcl > $(LOGS)/$(1)_$(2).log 2>&1 || (tail -30 $(LOGS)/$(1)_$(2).log; exit 1)
+endef
+
 .PHONY: all synth unit-counts floorplan place reports equivalence early check-floorplan check-floorplan-bad \
-	images flow-faults ci-flow clean-flow
+	images flow-faults ci-flow clean-flow cts route gds layout route-reports check-layout check-layout-bad equivalence-final
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,6 +75,77 @@ $(REPORTS)/5_place_%.figures: $(BUILD)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(ca
 	@MODE=$* REPORT_STAGE=5_place $(LAYOUT_RUN) flow/report.tcl > $(LOGS)/report_$*.log 2>&1 \
 		|| (tail -30 $(LOGS)/report_$*.log; exit 1)
 
+# Clock tree, then repair in functional mode and hold repair of the shift paths in scan mode
+cts: $(BUILD)/6_cts.odb
+
+$(BUILD)/6_1_tree.odb: $(BUILD)/5_place.odb $(SDC_FUNC) $(call STAGE_DEPS,clock) flow/scan.tcl
+	$(call layout_stage,clock)
+
+$(BUILD)/6_2_repair.odb: $(BUILD)/6_1_tree.odb $(SDC_FUNC) $(call STAGE_DEPS,repair) flow/scan.tcl
+	$(call mode_stage,repair,func)
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_2_repair.odb $(SDC_SHIFT) $(call STAGE_DEPS,repair) flow/scan.tcl
+	$(call mode_stage,repair,shift)
+
+# Global and detailed route, fill
+route: $(BUILD)/7_route.odb
+
+$(BUILD)/7_1_groute.odb: $(BUILD)/6_cts.odb $(SDC_FUNC) $(call STAGE_DEPS,groute) flow/scan.tcl
+	$(call layout_stage,groute)
+
+$(BUILD)/7_route.odb: $(BUILD)/7_1_groute.odb $(SDC_FUNC) $(call STAGE_DEPS,route)
+	$(call layout_stage,route)
+
+$(BUILD)/%.spef: $(BUILD)/%.odb $(call STAGE_DEPS,extract)
+	@mkdir -p $(LOGS)
+	@echo "extract $*"
+	@REPORT_STAGE=$* $(LAYOUT_RUN) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 || (tail -30 $(LOGS)/extract_$*.log; exit 1)
+
+# ECO on the routed block and the final files
+$(BUILD)/final.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC_FUNC) $(call STAGE_DEPS,eco) flow/scan.tcl
+	$(call layout_stage,eco)
+
+gds: $(BUILD)/final.gds
+
+# The kit has no layout of the SRAM, which stays an empty cell in the GDS
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	@mkdir -p $(LOGS)
+	@echo "stream final.gds"
+	@$(STREAM) -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_out=$@ -rd top=$(DESIGN) \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+		-rd cell_gds="$(CELL_GDS)" > $(LOGS)/gds.log 2>&1 || (tail -30 $(LOGS)/gds.log; exit 1)
+
+route-reports: $(REPORTS)/final_func.figures $(REPORTS)/final_shift.figures
+
+$(REPORTS)/final_%.figures: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) $(call STAGE_DEPS,report)
+	@mkdir -p $(LOGS)
+	@echo "report final $*"
+	@MODE=$* REPORT_STAGE=final $(LAYOUT_RUN) flow/report.tcl > $(LOGS)/report_final_$*.log 2>&1 \
+		|| (tail -30 $(LOGS)/report_final_$*.log; exit 1)
+
+# The floorplan and scan checks hold for the routed block too, with its wires at M7 and below
+check-layout: $(BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	@FLOORPLAN_DEF=$(BUILD)/5_1_global.def PLACED_DEF=$(BUILD)/final.def \
+		$(VIEWER) scripts/check_floorplan.tcl > $(LOGS)/check_layout.log 2>&1 || (grep "^FAIL" $(LOGS)/check_layout.log; exit 1)
+	@tail -1 $(LOGS)/check_layout.log
+
+# The bad case lifts one signal wire to M8 and must fail
+check-layout-bad: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/bad $(LOGS)
+	@awk '/^NETS / { nets = 1 } nets && !lifted && sub(/ M7 /, " M8 ") { lifted = 1 } { print }' \
+		$(BUILD)/final.def > $(BUILD)/bad/final.def
+	@if FLOORPLAN_DEF=$(BUILD)/5_1_global.def PLACED_DEF=$(BUILD)/bad/final.def \
+		$(VIEWER) scripts/check_floorplan.tcl > $(LOGS)/check_layout_bad.log 2>&1; then \
+		echo "check_floorplan passed a layout with a signal wire on M8"; exit 1; \
+	else \
+		grep "^FAIL" $(LOGS)/check_layout_bad.log; echo "check_floorplan failed the bad layout, as it should"; \
+	fi
+
+layout: gds route-reports check-layout doc/layout_routed.png
+
 # Pictures
 # The viewer leaves out cells smaller than a pixel, so the layout is drawn at three times the
 # README width and scaled down, with the supply grid laid faintly under the cells.
@@ -84,6 +163,9 @@ $(BUILD)/images/%.png: $(BUILD)/%.def flow/image.tcl
 doc/layout_placed.png: $(BUILD)/images/5_place.png
 	@$(PICTURE) $< -filter box -resize 900x -colors 128 -strip $@
 
+doc/layout_routed.png: $(BUILD)/images/final.png
+	@$(PICTURE) $< -filter box -resize 900x -colors 128 -strip $@
+
 # Equivalence of the placed netlist
 equivalence: $(BUILD)/equivalence/pass
 
@@ -92,6 +174,17 @@ $(BUILD)/equivalence/pass: $(BUILD)/5_place.odb $(RTL_FILES) $(EQUIVALENCE_SCRIP
 	@echo "equivalence"
 	@rm -f $@
 	@$(EQUIVALENCE_RUN) $(BUILD)/5_place.v $(BUILD)/equivalence > $(LOGS)/equivalence.log 2>&1 || (tail -30 $(LOGS)/equivalence.log; exit 1)
+	@touch $@
+
+# Equivalence of the final netlist, with the tree, repairs and ECO in it
+equivalence-final: $(BUILD)/equivalence_final/pass
+
+$(BUILD)/equivalence_final/pass: $(BUILD)/final.odb $(RTL_FILES) $(EQUIVALENCE_SCRIPT)
+	@mkdir -p $(LOGS)
+	@echo "equivalence of the final netlist"
+	@rm -f $@
+	@$(EQUIVALENCE_RUN) $(BUILD)/final.v $(BUILD)/equivalence_final > $(LOGS)/equivalence_final.log 2>&1 \
+		|| (tail -30 $(LOGS)/equivalence_final.log; exit 1)
 	@touch $@
 
 # Sign-off's early checks on the placed layout

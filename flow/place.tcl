@@ -5,11 +5,19 @@ source flow/scan.tcl
 load_stage 4_scan
 check_macros
 read_constraints $::env(SDC_FUNC)
-set_routing_layers -signal $::settings(min_signal_layer)-$::settings(max_signal_layer)
 
 # First placement
 global_placement -density $::settings(placement_density) -timing_driven
 stitch_scan_chains $::settings(scan_chains)
+buffer_scan_enable $::settings(scan_enable_leaf_buffer) $::settings(scan_enable_buffer) \
+    $::settings(scan_enable_fanout)
+
+# Port buffers
+# buffer_ports leaves out inputs under case analysis: scan_en has its tree, and test_mode gets
+# its buffer here.
+buffer_ports -inputs -outputs -buffer_cell $::settings(port_buffer)
+insert_buffer -net test_mode -buffer_cell $::settings(port_buffer) -buffer_name test_mode_buffer \
+    -net_name test_mode_buffered
 global_connect
 save_stage 5_1_global
 
@@ -23,6 +31,7 @@ repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+check_scan_enable $::settings(scan_enable_fanout) $::settings(scan_enable_depth)
 check_macros
 check_supply
 

@@ -1,12 +1,23 @@
-# Placed timing of one mode at the slow corner, with the layout figures that the run table takes
+# Timing of one stage in one mode, with the layout figures that the run table takes
 
 source flow/setup.tcl
 set mode $::env(MODE)
 set stage $::env(REPORT_STAGE)
 load_stage $stage
+set ::clock_tree_built [expr {![string match {[45]_*} $stage]}]
 read_constraints $::env(SDC_[string toupper $mode])
 check_constrained
-estimate_parasitics -placement
+# Routed stages are timed on their extraction, the others on placement estimates
+set spef $::build/$stage.spef
+if {[file exists $spef] && [file mtime $spef] >= [file mtime $::build/$stage.odb]} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+    set parasitics extracted
+} else {
+    estimate_parasitics -placement
+    set parasitics placement
+}
 
 set reports $::build/reports
 file mkdir $reports
@@ -66,15 +77,34 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
 
+# Limits on slew, load and fanout
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set file [open $prefix.limits.rpt w]
+puts $file $limits
+close $file
+
 set figures [dict create \
-    mode $mode corner ss \
+    mode $mode corner ss parasitics $parasitics \
     setup_wns_ps [format %.1f [worst_slack -max -corner ss]] \
     setup_tns_ps [format %.1f [total_negative_slack -max -corner ss]] \
+    setup_wns_ff_ps [format %.1f [worst_slack -max -corner ff]] \
     hold_wns_ps [format %.1f [worst_slack -min -corner ff]] \
+    hold_tns_ps [format %.1f [total_negative_slack -min -corner ff]] \
+    hold_wns_ss_ps [format %.1f [worst_slack -min -corner ss]] \
+    limit_misses [regexp -all -line {VIOLATED} $limits] \
     input_wns_ps $ports_in output_wns_ps $ports_out sram_in_wns_ps $srams_in sram_out_wns_ps $srams_out \
     cells $cells scan_flops $flops slvt_share [format %.3f [expr {double($slvt) / $cells}]] \
     cell_area_um2 [format %.1f $cell_area] \
     utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]]
+set drc $reports/${stage}_drc.rpt
+if {[file exists $drc]} {
+    set channel [open $drc]
+    dict set figures router_violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+if {$::clock_tree_built} {
+    dict set figures port_offset_ps [format %.1f [report_port_arrivals $prefix.arrivals.rpt]]
+}
 set file [open $prefix.figures w]
 dict for {key value} $figures {
     puts $file "$key $value"

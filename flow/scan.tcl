@@ -155,3 +155,111 @@ proc stitch_scan_chains {count} {
     puts "stitch_scan_chains: $total flops in chains of [lsort -integer -unique $lengths]"
     return $lengths
 }
+
+# Split {object x y} items in halves across their longer spread until no group holds more than size
+proc cluster_by_location {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [cluster_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [cluster_by_location [lrange $sorted $half end] $size]
+}
+
+# Loads of a net behind any buffers and inverters on it, which are removed with their nets.
+# Timing-driven placement may have put inverter pairs there, so a load behind an odd number
+# of them is an error.
+proc strip_buffers {net {inverted 0}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE" && [regexp {^(BUF|INV)} [$master getName] -> kind]} {
+            set output [[$inst findITerm Y] getNet]
+            $iterm disconnect
+            odb::dbInst_destroy $inst
+            lappend loads {*}[strip_buffers $output [expr {$inverted ^ ($kind eq "INV")}]]
+            odb::dbNet_destroy $output
+        } elseif {$inverted} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# scan_en is distributed by a tree of its own: clusters of loads by location, each driven by
+# a buffer at its centre, and so on up to the port. Buffers that earlier repairs put on the
+# net are taken out first. The tree is kept from later repairs, which rebuilt it into long chains
+# of buffers, but the port's own net is left to them.
+proc buffer_scan_enable {leaf_cell cell fanout} {
+    set net [port_net scan_en]
+    set loads [strip_buffers $net]
+    foreach iterm $loads {
+        if {[$iterm getNet] eq "NULL"} { $iterm connect $net }
+    }
+    set level 0
+    set buffers {}
+    while {[llength [$net getITerms]] > $fanout} {
+        set items {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend items [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+        set index 0
+        foreach group [cluster_by_location $items $fanout] {
+            set x [micron [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]]
+            set y [micron [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]]
+            set pins [get_pins [lmap item $group { lindex $item 0 }]]
+            lappend buffers [insert_buffer -buffer_cell [expr {$level ? $cell : $leaf_cell}] -load_pins $pins \
+                -location [list $x $y] -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index]
+            incr index
+        }
+        incr level
+    }
+    set_dont_touch $buffers
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]]
+    puts "buffer_scan_enable: [llength $loads] loads under $level levels of buffers"
+}
+
+# scan_en reaches every load through buffers alone, none of which drives more than fanout
+proc check_scan_enable {fanout depth} {
+    set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+    set nets [list $net]
+    set loads 0
+    set widest 0
+    for {set level 0} {[llength $nets]} {incr level} {
+        if {$level > $depth} {
+            error "scan_en tree is deeper than $depth levels"
+        }
+        set next {}
+        foreach net $nets {
+            set count 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                incr count
+                set master [[$iterm getInst] getMaster]
+                if {[string match BUF* [$master getName]]} {
+                    lappend next [[[$iterm getInst] findITerm Y] getNet]
+                } elseif {[$master isSequential] || [[$iterm getMTerm] getName] in {SE}} {
+                    incr loads
+                } else {
+                    error "scan_en reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] through logic"
+                }
+            }
+            set widest [expr {max($widest, $count)}]
+        }
+        set nets $next
+    }
+    if {$widest > $fanout} {
+        error "a net of the scan_en tree drives $widest loads, over $fanout"
+    }
+    puts "check_scan_enable: $loads loads, $level levels, fanout up to $widest"
+}

@@ -33,6 +33,10 @@ set ::settings(m9_pitch) 32.4
 
 # Scan
 set ::settings(scan_chains) 8
+set ::settings(scan_enable_leaf_buffer) BUFx4f_ASAP7_75t_L
+set ::settings(scan_enable_buffer) BUFx12f_ASAP7_75t_L
+set ::settings(scan_enable_fanout) 32
+set ::settings(scan_enable_depth) 6
 
 # Routing
 set ::settings(min_signal_layer) M2
@@ -40,3 +44,22 @@ set ::settings(max_signal_layer) M7
 
 # Placement
 set ::settings(placement_density) 0.60
+set ::settings(port_buffer) BUFx4f_ASAP7_75t_L
+
+# Clock tree
+set ::settings(min_clock_layer) M4
+set ::settings(clock_wire_layer) M5
+set ::settings(clock_trunk_buffer) BUFx12f_ASAP7_75t_L
+set ::settings(clock_trunk_step) 45.0
+set ::settings(clock_buffers) {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::settings(clock_max_skew) 20
+set ::settings(sram_clock_pin) clk
+set ::settings(port_window) 50
+
+# Repair
+set ::settings(setup_margin) 0
+set ::settings(hold_margin) 10
+
+# Routing
+set ::settings(routing_adjustment) 0.20
+set ::settings(filler_masters) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

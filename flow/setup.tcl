@@ -32,6 +32,8 @@ proc set_wire_values {} {
     # The kit's values stop at M7; M8 and M9 carry only supply straps.
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+    # The kit's estimate for clock wires (51 ohm/um) is almost three times M5's, where the tree is routed.
+    set_wire_rc -clock -layer $::settings(clock_wire_layer)
 }
 
 # Queries in the constraints that find nothing are errors, not warnings
@@ -61,6 +63,8 @@ proc load_stage {name} {
     read_timing_libraries
     read_db $::build/$name.odb
     set_wire_values
+    set_routing_layers -signal $::settings(min_signal_layer)-$::settings(max_signal_layer) \
+        -clock $::settings(min_clock_layer)-$::settings(max_signal_layer)
 }
 
 proc save_stage {name} {
@@ -225,4 +229,115 @@ proc check_macros {} {
         lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
     puts "check_macros: [expr {[llength $boxes] / 5}] macros fixed inside the core without overlap"
+}
+
+# Clock arrival of the registers on each port group's paths against the mean of all
+# registers, at each corner, from the same measure that the port budgets use. Writes one
+# line for each group and corner and returns the largest offset in ps.
+proc report_port_arrivals {file} {
+    set latencies [::clock_arrival::sinks clk]
+    if {![dict size $latencies]} {
+        error "no clock arrivals: the tree is not built"
+    }
+    set groups [dict create \
+        smp [list [get_ports {smp_valid smp_header smp_data[*]}] [get_ports smp_ready]] \
+        coef [list [get_ports {coef_valid coef_last coef_data[*]}] [get_ports coef_ready]] \
+        llr [list [get_ports llr_ready] [get_ports {llr_valid llr_data[*]}]]]
+    set worst 0.0
+    set channel [open $file w]
+    puts $channel [format "%-6s %-6s %9s %9s %9s %9s" group corner registers mean_ps early_ps late_ps]
+    dict for {corner pins} $latencies {
+        set times {}
+        dict for {pin time} $pins { dict set times [get_full_name $pin] $time }
+        set mean [::clock_arrival::mean $pins]
+        dict for {group ports} $groups {
+            lassign $ports inputs outputs
+            set registers {}
+            foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                    [get_fanin -to $outputs -startpoints_only -flat]] {
+                set cell [get_cells -quiet -of_objects $pin]
+                if {![llength $cell]} continue
+                dict set registers [get_full_name $cell] $cell
+            }
+            set offsets {}
+            dict for {name cell} $registers {
+                foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+                    set name [get_full_name $clock_pin]
+                    if {[dict exists $times $name]} {
+                        lappend offsets [expr {[dict get $times $name] - $mean}]
+                    }
+                }
+            }
+            if {![llength $offsets]} {
+                error "no registers found on the $group ports"
+            }
+            set early [tcl::mathfunc::min {*}$offsets]
+            set late [tcl::mathfunc::max {*}$offsets]
+            set worst [expr {max($worst, abs($early), abs($late))}]
+            puts $channel [format "%-6s %-6s %9d %9.1f %+9.1f %+9.1f" $group $corner [llength $offsets] $mean $early $late]
+        }
+    }
+    close $channel
+    puts "report_port_arrivals: largest offset [format %.1f $worst] ps, see $file"
+    return $worst
+}
+
+# Use of one routing layer over the SRAMs, from the global router's guides: the guide length that
+# lies over each SRAM against the track length the layer offers there
+proc report_layer_over_macros {layer_name file} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set pitch [micron [$layer getPitch]]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    set used [dict create]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ne $layer_name} continue
+            set box [$guide getBox]
+            foreach inst $macros {
+                set macro [$inst getBBox]
+                set dx [expr {min([$box xMax], [$macro xMax]) - max([$box xMin], [$macro xMin])}]
+                set dy [expr {min([$box yMax], [$macro yMax]) - max([$box yMin], [$macro yMin])}]
+                if {$dx <= 0 || $dy <= 0} continue
+                dict incr used [$inst getName] [expr {$horizontal ? $dx : $dy}]
+                dict set nets [$inst getName] [$net getName] 1
+            }
+        }
+    }
+    set channel [open $file w]
+    puts $channel [format "%-40s %10s %10s %7s %5s" macro used_um tracks_um share nets]
+    set total_used 0.0
+    set total_capacity 0.0
+    foreach inst $macros {
+        set macro [$inst getBBox]
+        set along [micron [expr {$horizontal ? [$macro dx] : [$macro dy]}]]
+        set across [micron [expr {$horizontal ? [$macro dy] : [$macro dx]}]]
+        set capacity [expr {$along * floor($across / $pitch)}]
+        set length [expr {[dict exists $used [$inst getName]] ? [micron [dict get $used [$inst getName]]] : 0.0}]
+        set count [expr {[dict exists $nets [$inst getName]] ? [dict size [dict get $nets [$inst getName]]] : 0}]
+        set total_used [expr {$total_used + $length}]
+        set total_capacity [expr {$total_capacity + $capacity}]
+        puts $channel [format "%-40s %10.1f %10.1f %6.1f%% %5d" [$inst getName] $length $capacity \
+            [expr {100 * $length / $capacity}] $count]
+    }
+    puts $channel [format "%-40s %10.1f %10.1f %6.1f%%" total $total_used $total_capacity \
+        [expr {100 * $total_used / $total_capacity}]]
+    close $channel
+    puts [format "report_layer_over_macros: %s over the SRAMs %.1f of %.1f um of tracks (%.1f%%), see %s" \
+        $layer_name $total_used $total_capacity [expr {100 * $total_used / $total_capacity}] $file]
+}
+
+# The global router leaves a marker on each gcell edge over capacity
+proc check_overflow {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL" && [$category getMarkerCount] > 0} {
+        error "global route overflows on [$category getMarkerCount] gcell edges"
+    }
+    puts "check_overflow: no gcell edge over capacity"
 }

@@ -191,8 +191,11 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    # Opcode 12 ends the wire; every other step reports the layer it stands on
+    while {[set opcode [$decoder next]] != 12} {
+        if {[[$decoder getLayer] getRoutingLevel] > $top} {
             incr high
             break
         }
