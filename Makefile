@@ -246,11 +246,12 @@ ci-flow: place equivalence check-floorplan check-floorplan-bad flow-faults early
 clean-flow:
 	rm -rf $(BUILD)
 
-# Verification and the continuous-integration run
+# Verification, sign-off and the continuous-integration run
 include tests/loop/loop.mk
 include tests/verify.mk
+include scripts/signoff.mk
 
-.PHONY: ci tools-check
+.PHONY: ci tools-check signoff
 
 tools-check:
 	@for tool in $(SYNTH) $(LAYOUT) $(EQUIVALENCE) verilator openroad python3 $(SIGNOFF); do \
@@ -258,3 +259,12 @@ tools-check:
 	done
 
 ci: verify ci-flow
+
+# Whole sign-off: the layout to GDS, the sign-off command, then the project's own scripts
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory scripts-signoff SIGNOFF_DEF=$(BUILD)/final.def \
+		SIGNOFF_NETLIST=$(BUILD)/final.v SIGNOFF_SPEF=$(BUILD)/final.spef || status=1; \
+	exit $$status
+
