@@ -106,7 +106,7 @@ foreach iterm $sram_clocks {
     if {$best eq "NULL"} {
         error "no register leaf of the clock tree found"
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_$index]
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]

@@ -37,11 +37,22 @@ switch $fault {
         }
         puts "faults: $removed vias removed"
     }
+    clash {
+        # The output net of the first scan flop takes the flop's own name
+        foreach inst [$block getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]]} break
+        }
+        set net [[$inst findITerm QN] getNet]
+        puts "faults: net [$net getName] renamed [$inst getName]"
+        $net rename [$inst getName]
+    }
     default {
         error "unknown fault $fault"
     }
 }
 
+# Written without the stage checks, which would stop on the planted fault here
 set ::build $::env(FAULT_BUILD)
 file mkdir $::build
-save_stage $::env(FAULT_STAGE)
+write_db $::build/$::env(FAULT_STAGE).odb
+write_def $::build/$::env(FAULT_STAGE).def

@@ -12,8 +12,22 @@ read_constraints $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Cell area with scan twins
-# The outline is sized for the netlist after the scan swap, so each plain flop counts at its twin's size.
+# Outline
+# Core height and width are multiples of 2.16 um and 0.216 um, so rows (0.27 um), M4 tracks
+# (0.048 um) and the site (0.054 um) all line up with both core edges.
+set core_width $::settings(core_width)
+set core_height $::settings(core_height)
+foreach {size step} [list $core_width 0.216 $core_height 2.16] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "core size $size um is not a multiple of $step um"
+    }
+}
+# The side margins are three times the top and bottom ones, so the die keeps the core's shape.
+set margin $::settings(core_margin)
+set side_margin [expr {$::settings(aspect_ratio) * $margin}]
+
+# Utilization of the fixed outline
+# Each plain flop counts at its scan twin's size, because the swap follows the floorplan.
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -27,22 +41,9 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
 }
-
-# Outline
-# Core height and width are multiples of 2.16 um and 0.216 um, so rows (0.27 um), M4 tracks
-# (0.048 um) and the site (0.054 um) all line up with both core edges.
-set core_area [expr {($cell_area + $sram_area) / $::settings(utilization)}]
-set aspect $::settings(aspect_ratio)
-set core_height [expr {2.16 * round(sqrt($core_area / $aspect) / 2.16)}]
-set core_width [expr {0.216 * round($core_area / $core_height / 0.216)}]
-if {$core_width / $core_height > $aspect * 1.01 || $core_width / $core_height < $aspect * 0.99} {
-    set core_width [expr {0.216 * round($aspect * $core_height / 0.216)}]
-}
-# The side margins are three times the top and bottom ones, so the die keeps the core's shape.
-set margin $::settings(core_margin)
-set side_margin [expr {$aspect * $margin}]
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um" \
-    $cell_area $sram_area $core_width $core_height]
+puts [format "floorplan: core %.3f x %.3f um (%.1f um2), cells %.1f um2, SRAMs %.1f um2, utilization %.3f" \
+    $core_width $core_height [expr {$core_width * $core_height}] $cell_area $sram_area \
+    [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site $::settings(site) \
     -die_area [list 0 0 [expr {$core_width + 2 * $side_margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $side_margin $margin [expr {$core_width + $side_margin}] [expr {$core_height + $margin}]]

@@ -172,19 +172,19 @@ proc cluster_by_location {items size} {
 }
 
 # Loads of a net behind any buffers and inverters on it, which are removed with their nets.
-# Timing-driven placement may have put inverter pairs there, so a load behind an odd number
-# of them is an error.
+# Timing-driven placement may have put inverter pairs there, clock inverters (CKINVDC) among
+# them, so a load behind an odd number of them is an error.
 proc strip_buffers {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master getType] eq "CORE" && [regexp {^(BUF|INV)} [$master getName] -> kind]} {
+        if {[$master getType] eq "CORE" && [regexp {^(BUF|INV|CKINVDC)} [$master getName] -> kind]} {
             set output [[$inst findITerm Y] getNet]
             $iterm disconnect
             odb::dbInst_destroy $inst
-            lappend loads {*}[strip_buffers $output [expr {$inverted ^ ($kind eq "INV")}]]
+            lappend loads {*}[strip_buffers $output [expr {$inverted ^ ($kind ne "BUF")}]]
             odb::dbNet_destroy $output
         } elseif {$inverted} {
             error "[$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"

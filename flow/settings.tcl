@@ -3,6 +3,9 @@
 # Floorplan
 set ::settings(utilization) 0.52
 set ::settings(aspect_ratio) 3.0
+# Fixed at RTL freeze from the first placed netlist with scan flops, 52% at 3:1
+set ::settings(core_width) 285.12
+set ::settings(core_height) 95.04
 set ::settings(core_margin) 2.16
 set ::settings(sram_master) fakeram_256x128
 set ::settings(sram_channel) 7.0

@@ -68,8 +68,35 @@ proc load_stage {name} {
 }
 
 proc save_stage {name} {
+    check_names
     write_db $::build/$name.odb
     write_def $::build/$name.def
+}
+
+# Verilog gives instances, nets and ports one name space, and netlist readers reject or
+# misread a cell named like a net, so no instance may share its name with a net or port
+proc check_names {} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    foreach net [$block getNets] {
+        dict set names [$net getName] net
+    }
+    foreach bterm [$block getBTerms] {
+        dict set names [$bterm getName] port
+    }
+    set clashes {}
+    set count 0
+    foreach inst [$block getInsts] {
+        incr count
+        set name [$inst getName]
+        if {[dict exists $names $name]} {
+            lappend clashes "$name ([dict get $names $name])"
+        }
+    }
+    if {[llength $clashes]} {
+        error "[llength $clashes] instances share their name with a net or port: [join [lrange $clashes 0 9] {, }]"
+    }
+    puts "check_names: $count instances, none named like one of [dict size $names] nets and ports"
 }
 
 # Every endpoint must be timed

@@ -5,3 +5,4 @@ pins-spread,placed,4,26946,5536,4455.5,0.526,49.1,0.0,-13.2,,,0.073,pins spread 
 route-first,routed,4,32037,5536,4895.7,0.542,30.8,0.0,7.3,0,0,0.084,first GDS; extracted at SS and FF; sign-off failed clock slew (63 ps at TT) and port buffers (65 ports)
 route-port-buffers,routed,4,31802,5536,4879.2,0.541,30.8,0.0,8.1,3,0,0.086,port buffers and own SRAM clock buffers; six sign-off groups pass; 3 gcell edges over the adjusted capacity at global route
 route-adjusted,routed,4,31806,5536,4880.5,0.541,32.3,0.0,8.1,0,0,0.086,routing adjustment 0.20 and an overflow check at global route
+rtl-freeze,routed,4,31960,5536,4894.1,0.543,28.8,0.0,9.0,0,0,0.081,core fixed at 285.12 x 95.04 um; SRAM clock buffers named apart from their nets; no instance named like a net

@@ -49,6 +49,9 @@ set aspect $::settings(aspect_ratio)
 verdict [expr {abs($die_ratio / $aspect - 1) <= 0.01 && abs($core_ratio / $aspect - 1) <= 0.01}] outline \
     [format "die %.3f x %.3f um (%.3f:1), core %.3f:1, wanted %.1f:1 within 1%%" \
         [um [$die dx]] [um [$die dy]] $die_ratio $core_ratio $aspect]
+verdict [expr {abs([um [$core dx]] - $::settings(core_width)) < 1e-6 && abs([um [$core dy]] - $::settings(core_height)) < 1e-6}] \
+    frozen [format "core %.3f x %.3f um, fixed at %.3f x %.3f um" \
+        [um [$core dx]] [um [$core dy]] $::settings(core_width) $::settings(core_height)]
 
 # Utilization at first placement
 # The first placement is read as text, so that both layouts can be judged in one session.
