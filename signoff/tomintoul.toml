@@ -46,3 +46,32 @@ name = "llr_*"
 modes = ["shift"]
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches eight chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer of tmd_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan test test_mode is high, the synchronizer is bypassed and the tester drives rst_n as a static control"
+
+# Outline fixed at RTL freeze from the first placed netlist
+[[goal]]
+figure = "core_width_um"
+min = 285.11
+max = 285.13
+
+[[goal]]
+figure = "core_height_um"
+min = 95.03
+max = 95.05
