@@ -59,12 +59,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer of tmd_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan test test_mode is high, the synchronizer is bypassed and the tester drives rst_n as a static control"
-
 # Outline fixed at RTL freeze from the first placed netlist
 [[goal]]
 figure = "core_width_um"
