@@ -240,6 +240,9 @@ flow-faults: $(BUILD)/4_scan.odb $(BUILD)/5_place.odb
 	$(call expect_failure,supply,\
 		FAULT=supply FAULT_STAGE=4_scan FAULT_BUILD=$(FAULTS)/supply $(LAYOUT_RUN) flow/faults.tcl && \
 		BUILD=$(FAULTS)/supply $(LAYOUT_RUN) flow/place.tcl,has no via to M5)
+	$(call expect_failure,clash,\
+		FAULT=clash FAULT_STAGE=4_scan FAULT_BUILD=$(FAULTS)/clash $(LAYOUT_RUN) flow/faults.tcl && \
+		BUILD=$(FAULTS)/clash $(LAYOUT_RUN) flow/place.tcl,share their name with a net)
 
 ci-flow: place equivalence check-floorplan check-floorplan-bad flow-faults early
 

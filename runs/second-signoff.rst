@@ -2,7 +2,7 @@ Second sign-off
 ===============
 
 The second whole run of the sign-off command, with ``--record``, on the layout
-of the frozen outline (commits 3c1b1d7 onwards, run rtl-freeze), rebuilt from
+of the frozen outline (commit 0ee0943, run rtl-freeze), rebuilt from
 an empty build folder by ``make layout``.
 
 Result
