@@ -91,7 +91,8 @@ Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
        balanced tree with a skew bound. Port registers are never gated
        (specification, section Clocks and test).
      - The sign-off command's clocks check of port-register arrival at SS and
-       FF, planned for the first full sign-off run and not yet run
+       FF (second sign-off run: port-register skew 4.6 ps, clock skew 13.0 ps),
+       and the port arrivals recorded after the tree (run First route)
    * - R8
      - The slicer clamped only to 15, so a QPSK output of 600 sliced to 3 and
        regeneration subtracted 3H.
@@ -149,8 +150,9 @@ Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
      - SRAM a holds lane a's coefficients and SRAM 4 the rest and the gains,
        so each read register feeds one lane (specification, section
        Coefficient word).
-     - The global-route check of M6 use over the SRAMs, planned and not yet
-       run
+     - The global-route stage, which fails on any overflow and reports M6
+       use over the SRAMs (run First route: 15.7% overall, 29.6% over
+       SRAM 4)
    * - R16
      - A 10% derate on the typical-only SRAM model covers about a third of the
        SS slowdown of the cells (1.38 to 1.40 times TT).
@@ -176,8 +178,8 @@ Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
        not joined to the lower one.
      - minor
      - Sparse M7 straps join M6 to M8 (specification, section Power grid).
-     - The sign-off power-grid and IR-drop checks, at the first full run, not
-       yet run
+     - The sign-off grid and IR-drop checks (second sign-off run: both rails
+       in one piece, 1.20% static drop, an estimate)
    * - R20
      - Two soft-bit SRAMs facing the same way have no channel for the pins of
        one of them.
@@ -200,7 +202,8 @@ Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
      - minor
      - The hold buffers are placed on the coefficient write bus before it fans out
        to the five SRAMs (specification, section Placement of units).
-     - Sign-off setup at SS and hold at FF, at the first full run, not yet run
+     - Sign-off setup at SS and hold at FF (second sign-off run: +36.9 ps and
+       +9.2 ps; SRAM paths are estimates)
 
 Runs named ``test=`` are runs of the top-level testbench
 (``tb/tomintoul_tb.sv``), which the sign-off command's bench check runs.

@@ -1,8 +1,10 @@
-run,stage,lanes,cells,scan_flops,cell_area_um2,utilization,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,slvt_share,note
-first-placement,placed,4,26558,5526,4405.1,0.525,17.0,0.0,-13.2,,,0.122,ideal clock at SS; hold at FF before the tree and before hold repair
-pins-packed,placed,4,26905,5536,4444.3,0.525,57.5,0.0,-13.1,,,0.125,edge units in; pins packed by the pin placer before placement; same netlist as pins-spread
-pins-spread,placed,4,26946,5536,4455.5,0.526,49.1,0.0,-13.2,,,0.073,pins spread evenly over their regions; SRAM straps inside the pin span; ideal clock at SS
-route-first,routed,4,32037,5536,4895.7,0.542,30.8,0.0,7.3,0,0,0.084,first GDS; extracted at SS and FF; sign-off failed clock slew (63 ps at TT) and port buffers (65 ports)
-route-port-buffers,routed,4,31802,5536,4879.2,0.541,30.8,0.0,8.1,3,0,0.086,port buffers and own SRAM clock buffers; six sign-off groups pass; 3 gcell edges over the adjusted capacity at global route
-route-adjusted,routed,4,31806,5536,4880.5,0.541,32.3,0.0,8.1,0,0,0.086,routing adjustment 0.20 and an overflow check at global route
-rtl-freeze,routed,4,31960,5536,4894.1,0.543,28.8,0.0,9.0,0,0,0.081,core fixed at 285.12 x 95.04 um; SRAM clock buffers named apart from their nets; no instance named like a net
+run,stage,lanes,cells,scan_flops,cell_area_um2,utilization,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,slvt_share,power_mw,ir_drop_pct,note
+first-placement,placed,4,26558,5526,4405.1,0.525,17.0,0.0,-13.2,,,0.122,,,ideal clock at SS; hold at FF before the tree and before hold repair
+pins-packed,placed,4,26905,5536,4444.3,0.525,57.5,0.0,-13.1,,,0.125,,,edge units in; pins packed by the pin placer before placement; same netlist as pins-spread
+pins-spread,placed,4,26946,5536,4455.5,0.526,49.1,0.0,-13.2,,,0.073,,,pins spread evenly over their regions; SRAM straps inside the pin span; ideal clock at SS
+route-first,routed,4,32037,5536,4895.7,0.542,30.8,0.0,7.3,0,0,0.084,,,first GDS; extracted at SS and FF; sign-off failed clock slew (63 ps at TT) and port buffers (65 ports)
+route-port-buffers,routed,4,31802,5536,4879.2,0.541,30.8,0.0,8.1,3,0,0.086,,,port buffers and own SRAM clock buffers; six sign-off groups pass; 3 gcell edges over the adjusted capacity at global route
+route-adjusted,routed,4,31806,5536,4880.5,0.541,32.3,0.0,8.1,0,0,0.086,,,routing adjustment 0.20 and an overflow check at global route
+rtl-freeze,routed,4,31960,5536,4894.1,0.543,28.8,0.0,9.0,0,0,0.081,,,core fixed at 285.12 x 95.04 um; SRAM clock buffers named apart from their nets; no instance named like a net
+first-signoff,sign-off,4,31806,5536,4884.5,0.541,36.3,0.0,7.7,0,0,0.086,,,sign-off on route-adjusted; setup and hold from sign-off's extraction; seven checks stopped on a name clash in the netlist
+second-signoff,sign-off,4,31960,5536,4898.1,0.549,36.9,0.0,9.2,0,0,0.081,60.0,1.20,sign-off on rtl-freeze; 27 checks pass; crossings failed on an unmatched shift-mode entry; power and IR are estimates

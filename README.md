@@ -9,47 +9,61 @@ received vector, filters the residual with the weak point's rows and demaps all
 four layers to 6-bit LLRs for the LDPC decoder. It takes one subcarrier every
 6 cycles (167 million a second), against 92 million for a 100 MHz carrier.
 
-![Placed block](doc/layout_placed.png)
+![Routed block](doc/layout_routed.png)
 
-The placed block, 286 by 95 um of core: the five coefficient SRAMs at the west
-end, the two soft-bit SRAMs at the east end, the lanes, register file and
-demapper between them. Samples and coefficients enter on the north edge, soft
-bits leave on the south edge, clock, reset and scan are on the west edge.
+The routed block, 298 by 99 um: the five coefficient SRAMs at the west end,
+the two soft-bit SRAMs at the east end, the lanes, register file and demapper
+between them. Samples and coefficients enter on the north edge, soft bits leave
+on the south edge, clock, reset and scan are on the west edge.
 
 ## Status
 
-The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs) and placed on
-its designed floorplan. Nothing is routed yet, so the block is not signed off.
+The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs), frozen, and
+taken through the clock tree, routing and GDS on the frozen outline. The
+second whole sign-off run passed every check but one configuration entry,
+which was then corrected (run record Second sign-off); SIGNOFF_STATUS
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Placed setup slack at SS, func | within 50 ps of the 1.0 ns period (>= -50 ps) | +49.1 ps, TNS 0, ideal clock | pins-spread | 5b78f50 |
-| Placed setup slack at SS, shift | 5.0 ns | +1,921 ps | pins-spread | 5b78f50 |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | testbench test=workload | 6e0d8eb |
+| Setup at SS, func, routed | no violation at 1.0 GHz | +36.9 ps | second sign-off | c02ca0f |
+| Setup at SS, shift | 5.0 ns | +1,728 ps | second sign-off | c02ca0f |
+| Hold at SS and FF | no violation | +9.2 ps (FF), +25.0 ps (SS) | second sign-off | c02ca0f |
+| Port registers against the mean clock arrival | within 50 ps | 4.6 ps | second sign-off | c02ca0f |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | second sign-off | c02ca0f |
+| Power, workload at TT | | 60.0 mW, estimate | second sign-off | c02ca0f |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | second sign-off | c02ca0f |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | testbench test=workload | 9438ebb |
 | Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | loop | 3e6b806 |
-| Size | about 50,000 cells | 25,470 synthesized, 26,946 placed with scan | pins-spread | 5b78f50 |
-| Starting utilization | 52% | 53.0% at first placement | pins-spread | 5b78f50 |
-| Outline | 3:1, long side east-west | 285.98 x 95.04 um core (3.009:1), fixed at RTL freeze | pins-spread | 5b78f50 |
-| SLVT share | 35% of cells at most | 7.3% | pins-spread | 5b78f50 |
-| SRAM area | 9,831 um2 | 7 x 1,404.5 = 9,831.4 um2 | pins-spread | 5b78f50 |
-| Hold at SS and FF | no violation | not yet met: -13.2 ps at FF before the clock tree and hold repair | pins-spread | 5b78f50 |
-| Static IR drop | 3% per rail | not yet measured | | |
-| Signal routing | up to M7 | not yet routed | | |
+| SLVT share | 35% of cells at most | 8.1% (2,596 of 31,960) | make scripts-signoff | c02ca0f |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement | rtl-freeze | 0ee0943 |
+| Register file | no multicycle or false path | 542.6 um2; read slack +666.5 ps (SS), +814.2 ps (FF); no exception | make scripts-signoff | c02ca0f |
+| Size | about 50,000 cells | 25,463 synthesized, 31,960 routed | second sign-off | c02ca0f |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | second sign-off | c02ca0f |
+| Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
 Figures from the layout come from the runs recorded in `runs/` (table
-`runs/runs.csv`, notes in `runs/*.rst`). SRAM path figures rest on the SRAM's
-typical-only timing model and are estimates.
+`runs/runs.csv`, notes in `runs/*.rst`, sign-off figures in
+`runs/signoff.csv`). Paths that touch an SRAM, and the power and IR figures,
+rest on the SRAM's typical-only model and are estimates.
 
-What is closed: the specification, the interface description and the review
-table (`doc/`), the bit-exact model and its cases, the RTL of every unit, the
-testbench with its mutant check, the constraints by mode, and the flow through
-placement with scan chains, equivalence and early sign-off in CI. What is open:
-the clock tree, routing, GDS, the full sign-off run, hold, IR drop and the RTL
-freeze. The design is 46% below the planned 50,000 cells even at the largest
-accepted LANES, because the lanes, the register file and the control units
-came out well under the plan's estimates. The planned size is to be corrected
-to about 30,000 cells rather than the design padded (run record First
-placement in `runs/`). `signoff/pending` lists every item that is not met.
+## RTL freeze
+
+The RTL is frozen at commit cb81441, its last change. The first placed
+netlist with the scan flops in has 4,469.9 um2 of standard cells, and the
+seven SRAMs take 9,831.36 um2. At 52% utilization that needs a core of
+27,502 um2, or 287.24 by 95.75 um at 3:1. On the row and track grid (core
+height a multiple of 2.16 um) the frozen outline is a core of 285.12 by
+95.04 um (27,098 um2, 52.8%) and a die of 298.08 by 99.36 um (29,617 um2), and
+the floorplan uses it from now on (run record RTL freeze). The first sign-off
+runs called for no RTL change: every timing and electrical check passed, and
+the failures were in the flow and the configuration. A later RTL change needs
+a reason from a report, a review or a failing test.
+
+The design is 49% below the planned 50,000 cells at synthesis even at the
+largest accepted LANES, because the lanes, the register file and the control
+units came out well under the plan's estimates. The planned size should be
+corrected to about 30,000 cells rather than the design padded (run record
+First placement). `signoff/pending` lists every item that is not met.
 
 ## Tests
 
@@ -58,8 +72,8 @@ The test command, which continuous integration runs from a clean checkout:
     make ci
 
 It runs the model's self-test, checks that the generated cases match their
-generator, measures the cancellation loop, runs the testbench and its mutants
-through the sign-off command, and runs the flow through placement with its
+generator, measures the cancellation loop, runs the testbench with its
+coverage and mutants through the sign-off command, and runs the flow through placement with its
 checks: the equivalence of the placed netlist with the RTL, the floorplan and
 scan check (and its bad case), the flow's fault tests and the sign-off early
 checks on the placed DEF. `.ci/run` installs what these use and calls it.
@@ -104,6 +118,9 @@ gives back the original field for every mask, so no stimulus can show it. It is 
 | `make unit-counts` | cell count per unit from a synthesis that keeps each unit |
 | `make floorplan` | floorplan, pins, taps and supply grid |
 | `make place` | scan swap, global placement, eight scan chains, repair, detailed placement and timing reports |
+| `make layout` | clock tree, repair, routing, extraction, the ECO stage and the GDS (`build/flow/final.*`) |
+| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the whole sign-off run, then the project's own scripts |
+| `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, loop length; `make scripts-signoff-bad` shows each failing on a broken input |
 | `make equivalence` | the placed netlist against the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make early` | the sign-off command's early checks on the placed DEF |
