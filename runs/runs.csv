@@ -8,3 +8,4 @@ route-adjusted,routed,4,31806,5536,4880.5,0.541,32.3,0.0,8.1,0,0,0.086,,,routing
 rtl-freeze,routed,4,31960,5536,4894.1,0.543,28.8,0.0,9.0,0,0,0.081,,,core fixed at 285.12 x 95.04 um; SRAM clock buffers named apart from their nets; no instance named like a net
 first-signoff,sign-off,4,31806,5536,4884.5,0.541,36.3,0.0,7.7,0,0,0.086,,,sign-off on route-adjusted; setup and hold from sign-off's extraction; seven checks stopped on a name clash in the netlist
 second-signoff,sign-off,4,31960,5536,4898.1,0.549,36.9,0.0,9.2,0,0,0.081,60.0,1.20,sign-off on rtl-freeze; 27 checks pass; crossings failed on an unmatched shift-mode entry; power and IR are estimates
+make-signoff,sign-off,4,31960,5536,4898.1,0.549,36.9,0.0,9.2,0,0,0.081,60.0,1.20,make signoff from a clean checkout of fd7c3d4; SIGNOFF PASS; power and IR are estimates

@@ -19,32 +19,48 @@ on the south edge, clock, reset and scan are on the west edge.
 ## Status
 
 The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs), frozen, and
-taken through the clock tree, routing and GDS on the frozen outline. The
-second whole sign-off run passed every check but one configuration entry,
-which was then corrected (run record Second sign-off); SIGNOFF_STATUS
+taken through the clock tree, routing and GDS on the frozen outline. `make
+signoff` on a clean checkout of commit fd7c3d4 gave SIGNOFF PASS, and the
+project's own scripts passed (run record Sign-off from a clean checkout).
+Paths that touch an SRAM, the power and the IR drop rest on the SRAM's
+typical-only model, so those figures are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.0 GHz | +36.9 ps | second sign-off | c02ca0f |
-| Setup at SS, shift | 5.0 ns | +1,728 ps | second sign-off | c02ca0f |
-| Hold at SS and FF | no violation | +9.2 ps (FF), +25.0 ps (SS) | second sign-off | c02ca0f |
-| Port registers against the mean clock arrival | within 50 ps | 4.6 ps | second sign-off | c02ca0f |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | second sign-off | c02ca0f |
-| Power, workload at TT | | 60.0 mW, estimate | second sign-off | c02ca0f |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | second sign-off | c02ca0f |
+| Setup at SS, func, routed | no violation at 1.0 GHz | +36.9 ps | make-signoff | fd7c3d4 |
+| Setup at SS, shift | 5.0 ns | +1,728 ps | make-signoff | fd7c3d4 |
+| Hold at SS and FF | no violation | +9.2 ps (FF), +25.0 ps (SS) | make-signoff | fd7c3d4 |
+| Port registers against the mean clock arrival | within 50 ps | 4.6 ps | make-signoff | fd7c3d4 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | make-signoff | fd7c3d4 |
+| Power, workload at TT | | 60.0 mW, estimate | make-signoff | fd7c3d4 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | make-signoff | fd7c3d4 |
 | Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | testbench test=workload | 9438ebb |
 | Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | loop | 3e6b806 |
-| SLVT share | 35% of cells at most | 8.1% (2,596 of 31,960) | make scripts-signoff | c02ca0f |
+| SLVT share | 35% of cells at most | 8.1% (2,596 of 31,960) | make-signoff | fd7c3d4 |
 | Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement | rtl-freeze | 0ee0943 |
-| Register file | no multicycle or false path | 542.6 um2; read slack +666.5 ps (SS), +814.2 ps (FF); no exception | make scripts-signoff | c02ca0f |
-| Size | about 50,000 cells | 25,463 synthesized, 31,960 routed | second sign-off | c02ca0f |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | second sign-off | c02ca0f |
+| Register file | no multicycle or false path | 542.6 um2; read slack +666.5 ps (SS), +814.2 ps (FF); no exception | make-signoff | fd7c3d4 |
+| Size | about 50,000 cells | 25,463 synthesized, 31,960 routed | make-signoff | fd7c3d4 |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | make-signoff | fd7c3d4 |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
 Figures from the layout come from the runs recorded in `runs/` (table
 `runs/runs.csv`, notes in `runs/*.rst`, sign-off figures in
 `runs/signoff.csv`). Paths that touch an SRAM, and the power and IR figures,
 rest on the SRAM's typical-only model and are estimates.
+
+Closed: the specification, the model, the RTL of every unit, the testbench with
+coverage and mutants, the constraints by mode, the layout to GDS and the whole
+sign-off. Still open or not fully shown:
+
+- The planned size. The specification's limits plan 100,000 cells and the
+  statement of work about 50,000, while the design has 25,463 at synthesis
+  (`signoff/pending`, row planned_cells).
+- The SRAM has a typical-only timing model and no layout in the kit, so SRAM
+  path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
+  only as its LEF pins.
+- The equivalence of the final netlist with the RTL rests on random cycles for
+  799 of 17,862 compare points (bits of the lanes' multipliers).
+- One mutant survives, for the reason given under Tests.
 
 ## RTL freeze
 
