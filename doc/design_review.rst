@@ -205,5 +205,54 @@ Tomintoul-MD specification or the Tomintoul-MD interface, in the section named.
      - Sign-off setup at SS and hold at FF (second sign-off run: +36.9 ps and
        +9.2 ps; SRAM paths are estimates)
 
+A second reading of the plan, after the first sign-off, found R23 and R24.
+Both held for the plan as written. Their fixes add the llr_slot port and
+change how a slot ends, and the specification and the reference model were
+changed before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - Slots 5 and 6 are both 273 RB by 14 symbols (45,864 beats each). Slot
+       5's header disagrees with its table's bundle count, so the slot is
+       dropped and its beats are discarded. The next LLR beat is slot 6's
+       first, and nothing on the port marks it, so the decoder takes slot 6
+       as slot 5 and stays a slot behind until a reset.
+     - serious
+     - Every header takes a slot number, 0 for the first after a reset and
+       one more, modulo 16, for each later header, good or bad. Every LLR beat
+       carries its number on the new llr_slot port, stored with the beat in
+       spare bits of the soft-bit SRAMs. A dropped slot shows as a skipped
+       number (interface, sections Header and Soft-bit beats).
+     - ``test=resync`` (the case itself, and the number wrapping past 15),
+       ``test=faults`` (every kind of dropped slot), and the slot number of
+       every beat in every run
+   * - R24
+     - A header for one RB and 14 symbols (168 beats) is followed by only
+       156 beats and the next header. The slot waits for 12 subcarriers that
+       never come, the header waits for the slot to drain, and smp_ready
+       stays low until a reset. The coefficient port stops too once the other
+       table is full. The first specification avoided the stall by taking a
+       header inside a slot as a sample, but the short slot then took the
+       next header and 11 of its beats, and the rest of that slot was
+       discarded.
+     - serious
+     - A beat with smp_header high always ends a good slot. The admitted
+       subcarriers drain with the slot's number, the table is released once
+       a count of subcarriers in flight reaches zero, and the header is then
+       taken. Beats past the slot's count are discarded (specification,
+       section Admission and flow control).
+     - ``test=resync`` (the case itself, a slot with 30 beats too many, a
+       header straight after a header, a slot ended two beats into its second
+       bundle, and a watchdog on the sample stream), ``test=faults`` (a
+       header-flagged sample inside a good slot)
+
 Runs named ``test=`` are runs of the top-level testbench
 (``tb/tomintoul_tb.sv``), which the sign-off command's bench check runs.

@@ -32,14 +32,17 @@ coef_data   in   128    north  one SRAM word of one bundle
 coef_ready  out  1      north  beat accepted at an edge where valid and ready are high
 llr_valid   out  1      south  soft-bit beat valid
 llr_data    out  192    south  layer l at [48l+47:48l], LLR of bit j at [48l+6j+5:48l+6j]
+llr_slot    out  4      south  slot number of the beat, modulo 16
 llr_ready   in   1      south  beat taken at an edge where valid and ready are high
 ==========  ===  =====  =====  ==============================================================
 
 The three streams follow the usual valid/ready rules. A beat transfers at a
 rising edge where valid and ready are both high. A sender keeps valid and the
 data stable until the beat transfers. The block holds llr_valid and llr_data
-stable until the beat is taken, except at a reset (section Reset). smp_ready and coef_ready may fall at any edge
-without a transfer.
+stable until the beat is taken, except at a reset (section Reset).
+llr_slot belongs to the beat and follows the same rule, and like llr_data it
+has a meaning only while llr_valid is high. smp_ready and
+coef_ready may fall at any edge without a transfer.
 
 Header
 ======
@@ -70,14 +73,18 @@ Modulation codes are 0 for QPSK, 1 for 16QAM, 2 for 64QAM and 3 for 256QAM
 exactly two bits set, or with K, rlast or nsym out of range, is malformed and
 drops its slot.
 
+Every header starts a new slot number. The first header after a reset is
+slot 0, and each later header, good or bad, adds 1 modulo 16.
+
 Sample beats
 ============
 
 A beat with smp_header low carries one subcarrier: four antennas of 12-bit I
-and Q. Within a good slot smp_header is ignored, so a beat with smp_header
-high that arrives before the slot has taken its N_sym N_sc beats is taken as a
-subcarrier. A slot's beats follow its header symbol by symbol, N_sym N_sc of them,
-where N_sc = 48 (K - 1) + 12 rlast.
+and Q. A slot's beats follow its header symbol by symbol, N_sym N_sc of them,
+where N_sc = 48 (K - 1) + 12 rlast. A beat with smp_header high is always a
+header. One that arrives before the slot has taken its N_sym N_sc beats ends
+the slot short, and the beats already taken still leave as LLR beats. Beats
+with smp_header low past N_sym N_sc are outside a slot.
 
 Beats outside a slot are taken at up to one a cycle and never wait for the
 slot before them to drain. With smp_valid high, such a beat transfers within
@@ -109,6 +116,19 @@ Each LLR beat carries one subcarrier in the order the samples arrived. Layer l
 occupies llr_data[48l+47:48l] and the LLR of its bit j occupies
 llr_data[48l+6j+5:48l+6j], a 6-bit two's complement value from -31 to 31,
 positive favouring 0. Fields above the layer's modulation order are zero.
+llr_slot gives the number of the slot the beat belongs to.
+
+============================  ================================================
+Upstream event                What the decoder sees on ``llr_``
+============================  ================================================
+good slot                     N_sym N_sc beats with the slot's number
+bad header, count mismatch    no beats, so the slot's number is skipped
+or bad table
+header after fewer than       the beats taken so far with the slot's number,
+N_sym N_sc beats              then the next slot's beats with the next number
+more than N_sym N_sc beats    N_sym N_sc beats, the extra beats are discarded
+reset                         beats in flight lost, numbering from 0 again
+============================  ================================================
 
 Throughput
 ==========
@@ -189,11 +209,15 @@ Table release                                      a good slot releases its tabl
                                                    subcarrier is written to the soft-bit
                                                    buffer, a bad slot when it is found bad
 Header while a slot drains                         the header waits in the skid buffer until
-                                                   the slot's last subcarrier has left the
-                                                   demapper and its table is released
+                                                   the slot's last admitted subcarrier has been
+                                                   written to the soft-bit buffer and its table
+                                                   is released. Later LLR beats of the slot may
+                                                   still be in the soft-bit buffer
 Header before its table is complete                the header waits until the table is complete
-smp_header high inside a good slot                 the beat is taken as a sample, the flag is
-                                                   not examined
+smp_header high inside a good slot                 the slot ends short. The beat waits in the
+                                                   skid buffer as a header until the admitted
+                                                   subcarriers have been written to the
+                                                   soft-bit buffer and the table is released
 Bad header, count mismatch or bad table            the slot is dropped, its table is released
                                                    at once, and its beats up to the next
                                                    header are accepted with no output

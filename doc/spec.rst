@@ -53,6 +53,13 @@ subcarriers, and subcarrier s of a symbol belongs to bundle floor(s / 48). A
 symbol. A slot carries N_sym N_sc sample beats and produces exactly as many
 LLR beats, in the same order.
 
+The block numbers the slots. The first header after a reset starts slot 0,
+and every later header, good or bad, starts the next number, modulo 16. Each
+LLR beat carries its slot's number on llr_slot. A dropped slot produces no
+LLR beats, so the decoder sees its number skipped and can realign on the next
+one (for example, beats of slot 4 followed by beats of slot 6 mean that slot 5
+was dropped). Sixteen or more dropped slots in a row cannot be told from none.
+
 The weight-computation neighbor writes one coefficient table per slot through
 the ``coef_`` port. A table holds one 640-bit word per bundle, sent as five
 128-bit beats (SRAM 0 first) and ended by coef_last on its final beat. The
@@ -70,9 +77,11 @@ Back-pressure on llr_ready therefore fills the 256-entry soft-bit buffer and
 then stops the sample input, and never a pipeline stage.
 
 At most one slot is in the datapath at a time. A header is taken only after
-the previous slot's last subcarrier has been written to the soft-bit buffer
-and its table has been released, and it waits until the use pointer's table
-is full. This costs about 30 cycles between slots.
+the previous slot's last admitted subcarrier has been written to the soft-bit
+buffer and its table has been released, and it waits until the use pointer's
+table is full. This costs about 30 cycles between slots. The unpacker counts
+the subcarriers in flight between admission and the soft-bit write, and a slot
+has drained when that count is zero.
 
 A header is bad when its layer mask does not have exactly two bits set, when
 K is outside 1 to 69, R_last outside 1 to 4 or N_sym outside 1 to 14, when K
@@ -85,9 +94,18 @@ accepted without output. Sample beats outside a slot (after a slot has taken
 all its beats and before the next header, or after a reset before the first
 header) are accepted and discarded. After a bad header no beats are counted,
 and every beat up to the next beat with smp_header high is discarded, however
-many the header's fields imply. Within a good slot smp_header is ignored, and
-the slot takes exactly N_sym N_sc beats (a beat with smp_header high that
-arrives before then is taken as a subcarrier).
+many the header's fields imply.
+
+A beat with smp_header high is always a header. When one arrives before a good
+slot has taken its N_sym N_sc beats, the slot ends short. The subcarriers
+already admitted leave as LLR beats with the slot's number, the table is
+released once they have drained, and the header is then taken as usual and
+starts the next slot number. A front end that sends too few beats therefore
+costs the decoder only the missing beats of that slot, which it sees as a
+short run of one slot number. Beats with smp_header low past the slot's
+N_sym N_sc are beats outside a slot and are discarded. Note that a sample
+beat wrongly flagged as a header is a header to the block, so it takes a slot
+number and the next table like any other.
 
 Reset
 -----
@@ -103,8 +121,9 @@ cycles are given in the Tomintoul-MD interface, section Reset. In scan test
 ports still come straight from their flops in that mode.
 
 A reset empties both coefficient tables (fill and use pointers return to A),
-the skid buffers and the soft-bit buffer, drops every subcarrier in flight and
-returns the unpacker to waiting for a header. Datapath registers are not
+the skid buffers and the soft-bit buffer, drops every subcarrier in flight,
+returns the unpacker to waiting for a header and restarts the slot numbers
+at 0. Datapath registers are not
 reset. After a reset the block takes the next coefficient beat as beat 0 of
 table A and expects a header as the first sample beat, so the front end and
 the weight computation restart their streams with the block's reset. Because
@@ -228,7 +247,7 @@ Output word
 
 Layer l occupies llr_data[48l+47:48l], and the LLR of its bit j occupies
 llr_data[48l+6j+5:48l+6j] (j = 0 to 7, bit j as numbered by TS 38.211). LLR
-fields for j >= Q_m(l) are zero.
+fields for j >= Q_m(l) are zero. llr_slot carries the slot number of the beat.
 
 Coefficient word
 ----------------
@@ -365,7 +384,9 @@ SRAM. The read takes the cycle and the write waits in the skid buffer. The
 soft-bit SRAMs drive rd_out for one cycle, so the output stage captures it in
 the cycle after the read, and a FIFO read is issued only when the output stage
 has room counting reads in flight. The demapper's write takes the soft-bit
-port when both want it.
+port when both want it. A FIFO entry is one LLR beat. The first SRAM holds
+llr_data[127:0], and the second holds llr_data[191:128] at [63:0] and the
+slot number at [67:64], which the unpacker holds for the whole slot.
 
 Ports and handshakes
 --------------------

@@ -89,6 +89,39 @@ def simple_bundle(model, gain=0x10000 >> 4):
     return model.Bundle(unit[0:2], zero, unit[2:4], [gain] * 4)
 
 
+def slot_checks(model):
+    """(name, got, expected) for streams of one-RB, one-symbol slots, each with a one-bundle table."""
+    good = model.encode_header(model.Header(0b0011, (0, 0, 0, 0), 1, 1, 1, (0, 0, 0, 0)))
+    bad = model.encode_header(model.Header(0b0111, (0, 0, 0, 0), 1, 1, 1, (0, 0, 0, 0)))
+    table = model.encode_bundle(simple_bundle(model))
+    sample = model.encode_samples([(256, -256), (-256, 256), (256, 256), (-256, -256)])
+    checks = []
+
+    def check(name, plan, slots, numbers):
+        coef = []
+        smp = []
+        for header, beats in plan:
+            coef += [(int(index == len(table) - 1), data) for index, data in enumerate(table)]
+            smp += [(1, header)] + [(0, sample)] * beats
+        result = model.simulate(coef, smp)
+        got = [(slot.number, slot.first_llr, slot.llr_beats, slot.fault) for slot in result.slots]
+        checks.append((name, (got, result.numbers), (slots, numbers)))
+
+    check("short slot", [(good, 5), (good, 12)],
+          [(0, 0, 5, None), (1, 5, 12, None)], [0] * 5 + [1] * 12)
+    check("empty slot", [(good, 0), (good, 12)],
+          [(0, 0, 0, None), (1, 0, 12, None)], [1] * 12)
+    check("extra beats", [(good, 14), (good, 12)],
+          [(0, 0, 12, None), (1, 12, 12, None)], [0] * 12 + [1] * 12)
+    check("skipped number", [(good, 12), (bad, 12), (good, 12)],
+          [(0, 0, 12, None), (1, 12, 0, "mask"), (2, 12, 12, None)], [0] * 12 + [2] * 12)
+    check("wrap", [(good, 12)] + [(bad, 3)] * 14 + [(good, 12), (good, 12), (bad, 0), (good, 12)],
+          [(0, 0, 12, None)] + [(number, 12, 0, "mask") for number in range(1, 15)]
+          + [(15, 12, 12, None), (0, 24, 12, None), (1, 36, 0, "mask"), (2, 36, 12, None)],
+          [0] * 12 + [15] * 12 + [0] * 12 + [2] * 12)
+    return checks
+
+
 class HandWorked(unittest.TestCase):
     def test_examples(self):
         for name, got, expected in hand_checks(tmd_model):
@@ -131,23 +164,32 @@ class HandWorked(unittest.TestCase):
         bad_mask = model.Header(0b0111, (0, 0, 0, 0), 1, 1, 1, (0, 0, 0, 0))
         table = model.encode_bundle(simple_bundle(model))
         coef = []
-        for beats in (table, table, table, table[:3], table, table + table):
+        for beats in (table, table, table, table, table[:3], table, table + table):
             coef += [(int(index == len(beats) - 1), data) for index, data in enumerate(beats)]
         sample = model.encode_samples([(256, -256), (-256, 256), (256, 256), (-256, -256)])
         smp = [(0, sample)]
         smp += [(1, model.encode_header(good))] + [(0, sample)] * 12 + [(0, sample)]
         smp += [(1, model.encode_header(bad_mask))] + [(0, sample)] * 12
-        smp += [(1, model.encode_header(good))] + [(1, sample)] + [(0, sample)] * 11
+        smp += [(1, model.encode_header(good))] + [(0, sample)] * 3 + [(1, sample)] + [(0, sample)] * 8
         smp += [(1, model.encode_header(good))] + [(0, sample)] * 2
         smp += [(1, model.encode_header(good))] + [(0, sample)] * 12
         smp += [(1, model.encode_header(good))] + [(0, sample)] * 2
         result = model.simulate(coef, smp)
+        # The flagged sample ends the third slot after three beats and is read as a header
         self.assertEqual([(slot.first_llr, slot.llr_beats, slot.fault) for slot in result.slots],
-                         [(0, 12, None), (12, 0, "mask"), (12, 12, None), (24, 0, "table"),
-                          (24, 12, None), (36, 0, "count")])
+                         [(0, 12, None), (12, 0, "mask"), (12, 3, None), (15, 0, "mask"),
+                          (15, 0, "table"), (15, 12, None), (27, 0, "count")])
+        self.assertEqual([slot.short for slot in result.slots],
+                         [False, False, True, False, False, False, False])
+        self.assertEqual(result.numbers, [0] * 12 + [2] * 3 + [5] * 12)
         # Gain 1/16 with exponent 0 turns QPSK at 256 into an LLR of 16
         expected = model.pack_llrs([[16, -16], [-16, 16], [16, 16], [-16, -16]])
         self.assertEqual(set(result.llr), {expected})
+
+    def test_slots(self):
+        for name, got, expected in slot_checks(tmd_model):
+            with self.subTest(name):
+                self.assertEqual(got, expected)
 
     def test_subcarrier(self):
         # Strong layers 1 (16QAM) and 2 (QPSK), weak layers 0 and 3, worked by hand
@@ -221,13 +263,14 @@ class CaseFiles(unittest.TestCase):
                 for (word,) in read_hex(os.path.join(directory, "coef.hex"))]
         smp = [(word >> 96, word & ((1 << 96) - 1))
                for (word,) in read_hex(os.path.join(directory, "smp.hex"))]
-        llr = [word for (word,) in read_hex(os.path.join(directory, "llr.hex"))]
+        llr = [(word >> 192, word & ((1 << 192) - 1))
+               for (word,) in read_hex(os.path.join(directory, "llr.hex"))]
         count = [word for (word,) in read_hex(os.path.join(directory, "count.hex"))]
         slots = read_hex(os.path.join(directory, "slots.hex"))
         result = tmd_model.simulate(coef, smp)
         self.assertEqual(count, [len(coef), len(smp), len(llr)])
-        self.assertEqual(result.llr, llr)
-        self.assertEqual([[slot.header_index, slot.first_llr, slot.llr_beats]
+        self.assertEqual(list(zip(result.numbers, result.llr)), llr)
+        self.assertEqual([[slot.header_index, slot.first_llr, slot.llr_beats, slot.number]
                           for slot in result.slots], slots)
 
     def test_faults(self):
@@ -264,6 +307,12 @@ class WrongVariants(unittest.TestCase):
         model.dim_level = lambda bits: original(tuple(reversed(bits)))
         model.LEVELS = {order: model.dim_levels(order) for order in model.ORDER_OF_CODE}
         self.assertIn("16qam raw I", failures(model))
+
+    def test_slot_numbers_without_wrap(self):
+        model = load_model()
+        model.SLOT_NUMBERS = 256
+        names = [name for name, got, expected in slot_checks(model) if got != expected]
+        self.assertIn("wrap", names)
 
     def test_twelve_subcarriers_per_bundle_rb(self):
         model = load_model()

@@ -9,6 +9,7 @@ BUNDLE_SUBCARRIERS = 48
 RB_SUBCARRIERS = 12
 MAX_BUNDLES = 69
 BEATS_PER_BUNDLE = 5
+SLOT_NUMBERS = 16
 ORDER_OF_CODE = (2, 4, 6, 8)
 LEVEL_LIMIT = {2: 1, 4: 3, 6: 7, 8: 15}
 
@@ -344,43 +345,53 @@ def split_tables(coef_beats):
 @dataclass
 class Slot:
     header_index: int
+    number: int
     first_llr: int
     llr_beats: int
     header: Header
     fault: str = None
     detections: list = field(default_factory=list)
 
+    @property
+    def short(self):
+        return self.fault is None and self.llr_beats < self.header.beats
+
 
 @dataclass
 class Result:
     llr: list
+    numbers: list
     slots: list
 
 
 def simulate(coef_beats, smp_beats, keep_detections=False):
-    """Expected LLR beats and the slot list for a coefficient stream and a sample stream."""
+    """Expected LLR beats, their slot numbers and the slot list for a coefficient stream and a sample stream.
+
+    Every header takes the next table and the next slot number. A good slot takes
+    its N_sym N_sc beats, or fewer when a header comes first.
+    """
     tables = split_tables(coef_beats)
     llr = []
+    numbers = []
     slots = []
     index = 0
-    table_index = 0
     while index < len(smp_beats):
         is_header, data = smp_beats[index]
         if not is_header:
             index += 1
             continue
 
-        if table_index >= len(tables):
+        if len(slots) >= len(tables):
             raise ValueError(f"header at sample beat {index} has no complete table")
-        table = tables[table_index]
-        table_index += 1
+        table = tables[len(slots)]
+        number = len(slots) % SLOT_NUMBERS
         header = decode_header(data)
         fault = header.fault()
         if fault is None and not table.good:
             fault = "table"
         if fault is None and table.whole_bundles != header.bundles:
             fault = "count"
-        slot = Slot(index, len(llr), 0, header, fault)
+        slot = Slot(index, number, len(llr), 0, header, fault)
         slots.append(slot)
         index += 1
         if fault is not None:
@@ -388,16 +399,17 @@ def simulate(coef_beats, smp_beats, keep_detections=False):
 
         subcarriers = header.subcarriers
         for beat in range(header.beats):
-            if index >= len(smp_beats):
+            if index >= len(smp_beats) or smp_beats[index][0]:
                 break
             bundle = table.bundles[(beat % subcarriers) // BUNDLE_SUBCARRIERS]
             detection = detect(header, bundle, decode_samples(smp_beats[index][1]))
             llr.append(detection.word)
+            numbers.append(number)
             if keep_detections:
                 slot.detections.append(detection)
             slot.llr_beats += 1
             index += 1
-    return Result(llr, slots)
+    return Result(llr, numbers, slots)
 
 
 def run_streams(coef_beats, smp_beats):
