@@ -23,7 +23,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=mods", "+test=sizes", "+test=gaps +seed=1", "+test=carrier +seed=2", "+test=backpressure +seed=3", "+test=faults +seed=4", "+test=reset_ports +seed=5", "+test=reset_backpressure +seed=6", "+test=mixed +seed=7", "+test=outside +seed=8"]
+    "plusargs": ["+test=workload", "+test=mods", "+test=sizes", "+test=gaps +seed=1", "+test=carrier +seed=2", "+test=backpressure +seed=3", "+test=faults +seed=4", "+test=reset_ports +seed=5", "+test=reset_backpressure +seed=6", "+test=mixed +seed=7", "+test=outside +seed=8", "+test=resync +seed=9"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tmd_model.py",

@@ -51,7 +51,7 @@ set_output_delay {*}$outside -min 0 [get_ports coef_ready]
 # Soft bits, south
 set_input_delay {*}$outside -max 400 [get_ports llr_ready]
 set_input_delay {*}$outside -min 0 [get_ports llr_ready]
-set llr_outputs [get_ports {llr_valid llr_data[*]}]
+set llr_outputs [get_ports {llr_valid llr_data[*] llr_slot[*]}]
 set_output_delay {*}$outside -max 400 $llr_outputs
 set_output_delay {*}$outside -min 0 $llr_outputs
 

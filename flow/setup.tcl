@@ -269,7 +269,7 @@ proc report_port_arrivals {file} {
     set groups [dict create \
         smp [list [get_ports {smp_valid smp_header smp_data[*]}] [get_ports smp_ready]] \
         coef [list [get_ports {coef_valid coef_last coef_data[*]}] [get_ports coef_ready]] \
-        llr [list [get_ports llr_ready] [get_ports {llr_valid llr_data[*]}]]]
+        llr [list [get_ports llr_ready] [get_ports {llr_valid llr_data[*] llr_slot[*]}]]]
     set worst 0.0
     set channel [open $file w]
     puts $channel [format "%-6s %-6s %9s %9s %9s %9s" group corner registers mean_ps early_ps late_ps]

@@ -9,7 +9,6 @@ module tmd_demapper (
     input  logic [2:0]   slot,
     input  logic         demap_valid,
     input  logic         demap_first,
-    input  logic         demap_last,
     input  logic [27:0]  demap_data,
     input  logic [3:0]   cfg_mask,
     input  logic [7:0]   cfg_mod,
@@ -17,8 +16,7 @@ module tmd_demapper (
     input  logic [63:0]  gains,
     output logic         gains_loaded,
     output logic         llr_we,
-    output logic [191:0] llr_word,
-    output logic         llr_last
+    output logic [191:0] llr_word
 );
 
     // Max-log pieces: L_raw = slope * v - 64 * offset, where v is x for c0 (offset
@@ -254,7 +252,6 @@ module tmd_demapper (
 
     // The last layer is gathered in slot 2 of the next frame
     logic pending_valid_q;
-    logic pending_last_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -265,21 +262,11 @@ module tmd_demapper (
     end
 
     always_ff @(posedge clk) begin
-        if (slot == 3'd3) begin
-            pending_last_q <= demap_last;
-        end
-    end
-
-    always_ff @(posedge clk) begin
         if (reset) begin
             llr_we <= 1'b0;
         end else begin
             llr_we <= slot == 3'd2 && pending_valid_q;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        llr_last <= pending_last_q;
     end
 
 endmodule

@@ -11,7 +11,6 @@ module tmd_sequencer #(
     input  logic       reset,
     input  logic       admit,
     input  logic       admit_first,
-    input  logic       admit_last,
     output logic [2:0] slot,
     output logic [1:0] frame,
     output logic [1:0] lane_context,
@@ -26,8 +25,7 @@ module tmd_sequencer #(
     output logic       load_h,
     output logic       load_w2,
     output logic       demap_valid,
-    output logic       demap_first,
-    output logic       demap_last
+    output logic       demap_first
 );
 
     // The three-lane schedule has not been worked out
@@ -51,17 +49,14 @@ module tmd_sequencer #(
     // Subcarrier flags, one stage per frame
     logic [4:0] valid_q;
     logic [4:0] first_q;
-    logic [4:0] last_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             valid_q <= '0;
             first_q <= '0;
-            last_q <= '0;
         end else if (slot == 3'd5) begin
             valid_q <= {valid_q[3:0], admit};
             first_q <= {first_q[3:0], admit && admit_first};
-            last_q <= {last_q[3:0], admit && admit_last};
         end
     end
 
@@ -88,6 +83,5 @@ module tmd_sequencer #(
 
     assign demap_valid = valid_q[4];
     assign demap_first = first_q[4];
-    assign demap_last = last_q[4];
 
 endmodule

@@ -1,5 +1,6 @@
-// Two single-port SRAMs form a 256-entry FIFO of 192-bit subcarrier words,
-// followed by a two-entry output stage that drives the llr_ port. A FIFO read
+// Two single-port SRAMs form a 256-entry FIFO of 192-bit subcarrier words and
+// their slot numbers, followed by a two-entry output stage that drives the llr_
+// port. A FIFO read
 // is issued only when the output stage can take its word with the reads
 // already in flight, and a demapper write takes the port when both want it. A
 // place counter, raised at admission and lowered when a beat leaves, tells the
@@ -12,6 +13,7 @@ module tmd_softbit_buf (
     // Demapper
     input  logic         llr_we,
     input  logic [191:0] llr_word,
+    input  logic [3:0]   slot_number,
 
     // Unpacker
     input  logic         reserve,
@@ -20,6 +22,7 @@ module tmd_softbit_buf (
     // Output port
     output logic         llr_valid,
     output logic [191:0] llr_data,
+    output logic [3:0]   llr_slot,
     input  logic         llr_ready
 );
 
@@ -34,11 +37,11 @@ module tmd_softbit_buf (
     logic       read;
     logic       read_pending;
     logic       spare_valid;
-    logic [191:0] spare_data;
+    logic [195:0] spare_data;
     logic       head_free;
     logic [127:0] low_word;
     logic [127:0] high_word;
-    logic [191:0] read_word;
+    logic [195:0] read_word;
 
     // FIFO read, only with room for it in the output stage
     assign read = (fill != 9'd0) && !llr_we && !spare_valid && !(llr_valid && read_pending);
@@ -76,11 +79,11 @@ module tmd_softbit_buf (
         .ce    (llr_we | read),
         .we    (llr_we),
         .addr  (llr_we ? write_pointer : read_pointer),
-        .wdata ({64'd0, llr_word[191:128]}),
+        .wdata ({60'd0, slot_number, llr_word[191:128]}),
         .rdata (high_word)
     );
 
-    assign read_word = {high_word[63:0], low_word};
+    assign read_word = {high_word[67:0], low_word};
 
     // Output stage
     // llr_ready reaches the load enables in its own cycle, so a beat is never
@@ -97,7 +100,7 @@ module tmd_softbit_buf (
 
     always_ff @(posedge clk) begin
         if (head_free) begin
-            llr_data <= spare_valid ? spare_data : read_word;
+            {llr_slot, llr_data} <= spare_valid ? spare_data : read_word;
         end
     end
 

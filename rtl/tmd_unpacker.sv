@@ -3,8 +3,9 @@
 // most one subcarrier per frame into register-file write port 0. A subcarrier
 // is admitted in slot 5 only when the read register holds its bundle and the
 // soft-bit buffer has a place for it, so the datapath never stalls. A bad
-// header releases its table and drops beats until the next header, and a good
-// slot drains from the demapper before the next header is taken.
+// header releases its table and drops beats until the next header. A good slot
+// ends at its beat count or at an early header, and drains into the soft-bit
+// buffer before the next header is taken. Every header takes a slot number.
 module tmd_unpacker (
     input  logic         clk,
     input  logic         reset,
@@ -35,14 +36,13 @@ module tmd_unpacker (
     // Demapper
     input  logic         gains_loaded,
     input  logic         llr_we,
-    input  logic         llr_last,
+    output logic [3:0]   slot_number,
 
     // Register file and sequencer
     output logic         wr0_en,
     output logic [111:0] wr0_data,
     output logic         admit,
     output logic         admit_first,
-    output logic         admit_last,
     output logic [3:0]   cfg_mask,
     output logic [7:0]   cfg_mod,
     output logic [15:0]  cfg_exp
@@ -77,6 +77,10 @@ module tmd_unpacker (
     logic [6:0]  upcoming;
     logic        fresh;
     logic        awaiting_gains;
+    logic [3:0]  in_flight;
+    logic [3:0]  next_slot_number;
+    logic        early_header;
+    logic        drained;
 
     // Header fields and checks
     logic [3:0]  mask;
@@ -92,6 +96,7 @@ module tmd_unpacker (
 
     logic        bundle_end;
     logic        symbol_end;
+    logic        admit_last;
 
     // Ready is computed as if a beat arrives at every edge where ready is high,
     // which keeps smp_valid out of the ready flop's logic.
@@ -166,13 +171,15 @@ module tmd_unpacker (
     assign take_header = state == CHECK_HEADER;
     assign start_slot = take_header && header_checked;
     assign discard = (state == WAIT_HEADER || state == DRAIN) && head_valid && !head_header;
+    assign early_header = state == RUN && head_valid && head_header;
 
     // Admission in slot 5
     assign admit_first = subcarrier == 6'd0;
     assign bundle_end = subcarrier == (bundle == last_bundle ? last_subcarrier : 6'd47);
     assign symbol_end = bundle_end && bundle == last_bundle;
     assign admit_last = symbol_end && symbol == last_symbol;
-    assign admit = state == RUN && slot == 3'd5 && head_valid && room && (!admit_first || (fresh && word_ready));
+    assign admit = state == RUN && slot == 3'd5 && head_valid && !head_header && room
+        && (!admit_first || (fresh && word_ready));
 
     assign pop = take_header || discard || admit;
     assign reserve = admit;
@@ -188,7 +195,7 @@ module tmd_unpacker (
     // has loaded the gains of the bundle before it.
     assign fetch = start_slot || (gains_loaded && awaiting_gains);
     assign fetch_bundle = start_slot ? 7'd0 : upcoming;
-    assign release_table = (take_header && !header_checked) || (state == DRAIN && llr_we && llr_last);
+    assign release_table = (take_header && !header_checked) || (state == DRAIN && drained);
 
     always_ff @(posedge clk) begin
         header_checked <= header_good;
@@ -204,7 +211,7 @@ module tmd_unpacker (
                 state <= CHECK_HEADER;
             end else if (start_slot) begin
                 state <= RUN;
-            end else if (admit && admit_last) begin
+            end else if ((admit && admit_last) || early_header) begin
                 state <= DRAIN;
             end else if (release_table) begin
                 state <= WAIT_HEADER;
@@ -219,6 +226,43 @@ module tmd_unpacker (
             end else if (gains_loaded) begin
                 awaiting_gains <= 1'b0;
             end
+        end
+    end
+
+    // Subcarriers between admission and the soft-bit write
+    // The slot has drained once the last of them is written, whether it ended
+    // at its beat count or at an early header.
+    assign drained = in_flight == {3'd0, llr_we};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            in_flight <= 4'd0;
+        end else begin
+            in_flight <= in_flight + {3'd0, admit} - {3'd0, llr_we};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(llr_we && in_flight == 4'd0));
+            assert (!(admit && in_flight == 4'd15));
+        end
+    end
+
+    // Slot numbers
+    // The number only changes at a header, which waits until the slot before
+    // it has drained, so it holds for every soft-bit write of its slot.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            next_slot_number <= 4'd0;
+        end else if (take_header) begin
+            next_slot_number <= next_slot_number + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take_header) begin
+            slot_number <= next_slot_number;
         end
     end
 

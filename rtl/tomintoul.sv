@@ -21,6 +21,7 @@ module tomintoul #(
 
     output logic         llr_valid,
     output logic [191:0] llr_data,
+    output logic [3:0]   llr_slot,
     input  logic         llr_ready
 );
 
@@ -42,7 +43,6 @@ module tomintoul #(
     logic                load_w2;
     logic                demap_valid;
     logic                demap_first;
-    logic                demap_last;
 
     // Unpacker and coefficient memory
     logic                fetch;
@@ -59,7 +59,6 @@ module tomintoul #(
     logic [111:0]        wr0_data;
     logic                admit;
     logic                admit_first;
-    logic                admit_last;
     logic [3:0]          cfg_mask;
     logic [7:0]          cfg_mod;
     logic [15:0]         cfg_exp;
@@ -77,7 +76,7 @@ module tomintoul #(
     logic                gains_loaded;
     logic                llr_we;
     logic [191:0]        llr_word;
-    logic                llr_last;
+    logic [3:0]          slot_number;
 
     // Scan chains are stitched in the layout
     assign scan_out = 8'd0;
@@ -110,12 +109,11 @@ module tomintoul #(
         .reserve       (reserve),
         .gains_loaded  (gains_loaded),
         .llr_we        (llr_we),
-        .llr_last      (llr_last),
+        .slot_number   (slot_number),
         .wr0_en        (wr0_en),
         .wr0_data      (wr0_data),
         .admit         (admit),
         .admit_first   (admit_first),
-        .admit_last    (admit_last),
         .cfg_mask      (cfg_mask),
         .cfg_mod       (cfg_mod),
         .cfg_exp       (cfg_exp)
@@ -147,7 +145,6 @@ module tomintoul #(
         .reset         (reset),
         .admit         (admit),
         .admit_first   (admit_first),
-        .admit_last    (admit_last),
         .slot          (slot),
         .frame         (),
         .lane_context  (lane_context),
@@ -162,8 +159,7 @@ module tomintoul #(
         .load_h        (load_h),
         .load_w2       (load_w2),
         .demap_valid   (demap_valid),
-        .demap_first   (demap_first),
-        .demap_last    (demap_last)
+        .demap_first   (demap_first)
     );
 
     tmd_regfile u_regfile (
@@ -226,7 +222,6 @@ module tomintoul #(
         .slot         (slot),
         .demap_valid  (demap_valid),
         .demap_first  (demap_first),
-        .demap_last   (demap_last),
         .demap_data   (demap_data),
         .cfg_mask     (cfg_mask),
         .cfg_mod      (cfg_mod),
@@ -234,8 +229,7 @@ module tomintoul #(
         .gains        (coef_word[639:576]),
         .gains_loaded (gains_loaded),
         .llr_we       (llr_we),
-        .llr_word     (llr_word),
-        .llr_last     (llr_last)
+        .llr_word     (llr_word)
     );
 
     tmd_softbit_buf u_softbit_buf (
@@ -244,10 +238,12 @@ module tomintoul #(
         .reset_early (reset_early),
         .llr_we      (llr_we),
         .llr_word    (llr_word),
+        .slot_number (slot_number),
         .reserve     (reserve),
         .room        (room),
         .llr_valid   (llr_valid),
         .llr_data    (llr_data),
+        .llr_slot    (llr_slot),
         .llr_ready   (llr_ready)
     );
 

@@ -13,6 +13,7 @@ module reset_4state_tb;
     logic         coef_ready;
     logic         llr_valid;
     logic [191:0] llr_data;
+    logic [3:0]   llr_slot;
     int           failures = 0;
 
     // Data inputs stay unknown, and the sink is not ready
@@ -33,6 +34,7 @@ module reset_4state_tb;
         .coef_ready (coef_ready),
         .llr_valid  (llr_valid),
         .llr_data   (llr_data),
+        .llr_slot   (llr_slot),
         .llr_ready  (1'b0)
     );
 

@@ -4,8 +4,8 @@
 module tomintoul_tb;
 
   localparam int COEF_DEPTH = 16384;
-  localparam int SMP_DEPTH = 65536;
-  localparam int LLR_DEPTH = 65536;
+  localparam int SMP_DEPTH = 262144;
+  localparam int LLR_DEPTH = 131072;
   localparam int SLOT_DEPTH = 512;
   localparam int MAX_BUNDLES = 69;
   localparam int FRAME_CYCLES = 6;
@@ -19,8 +19,17 @@ module tomintoul_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int OUTSIDE_WAIT = 12;
   localparam int OUTSIDE_ROOM = 248;
+  localparam int SLOT_NUMBERS = 16;
+
+  // An offered sample beat waits at most two frames for admission. A header also waits for the slot before it
+  // to drain (about 30 cycles, allowed twice over) and for its table, written one beat a cycle once the table
+  // before it is released, and the faults case has one of 70 bundles.
+  localparam int DRAIN_CYCLES = 64;
+  localparam int SAMPLE_WAIT = 2 * FRAME_CYCLES + DRAIN_CYCLES + 5 * (MAX_BUNDLES + 1);
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int RESYNC_CYCLES = 1000000;
   localparam real CARRIER_RATE_PER_NS = 0.092;
-  localparam logic [191:0] LLR_SENTINEL = {32{6'b100000}};
+  localparam logic [195:0] LLR_SENTINEL = {4'hf, {32{6'b100000}}};
 
   typedef enum int {PACE_FULL, PACE_RANDOM, PACE_CARRIER, PACE_STOP} pace_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_SEGMENTS} ready_t;
@@ -42,6 +51,7 @@ module tomintoul_tb;
   wire coef_ready;
   wire llr_valid;
   wire [191:0] llr_data;
+  wire [3:0] llr_slot;
   logic llr_ready;
 
   tomintoul dut (
@@ -61,6 +71,7 @@ module tomintoul_tb;
     .coef_ready (coef_ready),
     .llr_valid  (llr_valid),
     .llr_data   (llr_data),
+    .llr_slot   (llr_slot),
     .llr_ready  (llr_ready)
   );
 
@@ -69,7 +80,7 @@ module tomintoul_tb;
   // case vectors
   logic [131:0] coef_words [COEF_DEPTH];
   logic [99:0] smp_words [SMP_DEPTH];
-  logic [191:0] llr_words [LLR_DEPTH];
+  logic [195:0] llr_words [LLR_DEPTH];
   logic [31:0] counts [3];
   int coef_count;
   int smp_count;
@@ -89,9 +100,10 @@ module tomintoul_tb;
   int slot_header [SLOT_DEPTH];
   int slot_first [SLOT_DEPTH];
   int slot_length [SLOT_DEPTH];
+  int slot_full [SLOT_DEPTH];
   bit slot_good [SLOT_DEPTH];
   int slot_count;
-  logic [31:0] slot_words [3 * SLOT_DEPTH + 1];
+  logic [31:0] slot_words [4 * SLOT_DEPTH + 1];
 
   // run state
   string test_name;
@@ -123,11 +135,15 @@ module tomintoul_tb;
   int outside_wait;
   int outside_checked;
   int outside_longest;
+  int sample_wait;
+  int sample_longest;
+  int watchdog_cycles;
   int llr_cycle [LLR_DEPTH];
   logic seen_smp_ready;
   logic seen_coef_ready;
   logic seen_llr_valid;
   logic [191:0] seen_llr_data;
+  logic [3:0] seen_llr_slot;
 
   // stimulus modes
   pace_t smp_pace;
@@ -208,27 +224,29 @@ module tomintoul_tb;
     if (outside_beats > 0) add_outside_beats(outside_beats);
   endtask
 
-  // slots.hex gives the sample index, first LLR index and LLR count of every header
+  // slots.hex gives the sample index, first LLR index, LLR count and slot number of every header
   task automatic check_slot_file(input string path);
-    slot_words[3 * slot_count] = '1;
+    slot_words[4 * slot_count] = '1;
     $readmemh(path, slot_words);
-    if (slot_words[3 * slot_count] !== '1) fail("slots.hex lists more headers than the sample stream holds");
+    if (slot_words[4 * slot_count] !== '1) fail("slots.hex lists more headers than the sample stream holds");
     for (int s = 0; s < slot_count; s++)
-      if (slot_words[3 * s] !== slot_header[s] || slot_words[3 * s + 1] !== slot_first[s] ||
-          slot_words[3 * s + 2] !== slot_length[s])
-        fail($sformatf("slot %0d: slots.hex gives %0d %0d %0d, headers and tables give %0d %0d %0d", s,
-                       slot_words[3 * s], slot_words[3 * s + 1], slot_words[3 * s + 2],
-                       slot_header[s], slot_first[s], slot_length[s]));
+      if (slot_words[4 * s] !== slot_header[s] || slot_words[4 * s + 1] !== slot_first[s] ||
+          slot_words[4 * s + 2] !== slot_length[s] || slot_words[4 * s + 3] !== s % SLOT_NUMBERS)
+        fail($sformatf("slot %0d: slots.hex gives %0d %0d %0d %0d, headers and tables give %0d %0d %0d %0d", s,
+                       slot_words[4 * s], slot_words[4 * s + 1], slot_words[4 * s + 2], slot_words[4 * s + 3],
+                       slot_header[s], slot_first[s], slot_length[s], s % SLOT_NUMBERS));
   endtask
 
-  // Extra beats with smp_header low before the first header and after every good slot, 1 to most_beats each
+  // Extra beats with smp_header low before the first header and after every good slot that has all its beats,
+  // 1 to most_beats each. After a short slot they would become the slot's own beats.
   task automatic add_outside_beats(input int most_beats);
     logic [99:0] stream [$];
     int slot;
     int extra;
     slot = 0;
     for (int i = 0; i <= smp_count; i++) begin
-      if ((i == 0) || (slot < slot_count && slot_good[slot] && i == slot_header[slot] + slot_length[slot] + 1)) begin
+      if ((i == 0) || (slot < slot_count && slot_good[slot] && slot_length[slot] == slot_full[slot] &&
+                       i == slot_header[slot] + slot_length[slot] + 1)) begin
         extra = 1 + int'(next_random() % most_beats);
         repeat (extra) stream.push_back({4'd0, next_random(), next_random(), next_random()});
       end
@@ -247,6 +265,7 @@ module tomintoul_tb;
   // Slot plan from the headers and tables, kept apart from the expected stream so that the two can be compared.
   task automatic plan_case();
     bit outside;
+    int misnumbered;
     int beats;
     int remaining;
     int next_llr;
@@ -276,19 +295,24 @@ module tomintoul_tb;
     slot_count = 0;
     remaining = 0;
     next_llr = 0;
+    misnumbered = 0;
     outside = 1'b1;
     for (int i = 0; i < smp_count; i++) begin
       smp_llr[i] = -1;
       smp_outside[i] = 1'b0;
-      if (remaining > 0) begin
+      if (remaining > 0 && !smp_words[i][96]) begin
         smp_llr[i] = next_llr;
         llr_smp[next_llr] = i;
+        if (next_llr < llr_count && llr_words[next_llr][195:192] !== 4'(slot_count - 1)) misnumbered++;
         next_llr++;
         remaining--;
         outside = remaining == 0;
       end else if (!smp_words[i][96]) begin
         smp_outside[i] = outside;
       end else begin
+        // A header before the slot has all its beats ends it short
+        if (remaining > 0) slot_length[slot_count - 1] -= remaining;
+        remaining = 0;
         outside = 1'b0;
         if (slot_count == SLOT_DEPTH || slot_count >= table_count) begin
           fail($sformatf("header at sample beat %0d has no table", i));
@@ -303,11 +327,13 @@ module tomintoul_tb;
         slot_good[slot_count] = $countones(header[3:0]) == 2 && bundles >= 1 && bundles <= MAX_BUNDLES &&
                                 last_rbs >= 1 && last_rbs <= 4 && symbols >= 1 && symbols <= 14 &&
                                 !table_bad[slot_count] && table_bundles[slot_count] == bundles;
-        slot_length[slot_count] = slot_good[slot_count] ? symbols * (48 * (bundles - 1) + 12 * last_rbs) : 0;
+        slot_full[slot_count] = slot_good[slot_count] ? symbols * (48 * (bundles - 1) + 12 * last_rbs) : 0;
+        slot_length[slot_count] = slot_full[slot_count];
         remaining = slot_length[slot_count];
         slot_count++;
       end
     end
+    if (misnumbered > 0) fail($sformatf("llr.hex gives %0d LLR beats a slot number other than their header's", misnumbered));
     if (next_llr + remaining != llr_count)
       fail($sformatf("headers and tables give %0d LLR beats, count.hex gives %0d", next_llr + remaining, llr_count));
     if (remaining > 0) begin
@@ -370,6 +396,7 @@ module tomintoul_tb;
     bit llr_fire;
     bit llr_held;
     logic [191:0] held_data;
+    logic [3:0] held_slot;
     int j;
     int i;
     int limit;
@@ -385,6 +412,7 @@ module tomintoul_tb;
     llr_fire = reset_seen && seen_llr_valid && llr_ready;
     llr_held = reset_seen && seen_llr_valid && !llr_ready;
     held_data = seen_llr_data;
+    held_slot = seen_llr_slot;
 
     // A beat outside a slot must not wait for the slot before it to drain. The slot's last beats can still
     // wait a frame each for admission, and the soft-bit buffer for room, so only a long wait is an error.
@@ -400,6 +428,17 @@ module tomintoul_tb;
     end
     if (smp_fire || !smp_real) outside_wait = 0;
 
+    // Any offered sample beat, with the coefficients at full pace and room in the soft-bit buffer
+    if (stream_live && !in_reset && smp_real && smp_valid && !smp_fire && coef_pace == PACE_FULL &&
+        llr_due - llr_taken < OUTSIDE_ROOM) begin
+      sample_wait++;
+      if (sample_wait > sample_longest) sample_longest = sample_wait;
+      if (sample_wait == SAMPLE_WAIT)
+        fail($sformatf("sample beat %0d offered for %0d cycles without being taken", smp_taken, sample_wait));
+    end else begin
+      sample_wait = 0;
+    end
+
     if (smp_fire && smp_real) begin
       smp_accept_cycle[smp_taken] = cycle;
       if (smp_llr[smp_taken] >= 0) llr_due = smp_llr[smp_taken] + 1;
@@ -413,12 +452,17 @@ module tomintoul_tb;
     if (llr_fire) begin
       if (llr_taken >= llr_count) begin
         fail($sformatf("LLR beat taken after all %0d expected beats", llr_count));
-      end else if (seen_llr_data !== llr_words[llr_taken]) begin
-        fail($sformatf("LLR beat %0d (sample beat %0d) differs", llr_taken, llr_smp[llr_taken]));
-        for (int layer = 0; layer < 4; layer++)
-          if (seen_llr_data[48 * layer +: 48] !== llr_words[llr_taken][48 * layer +: 48])
-            $display("  layer %0d: got %012h expected %012h", layer, seen_llr_data[48 * layer +: 48],
-                     llr_words[llr_taken][48 * layer +: 48]);
+      end else begin
+        if (seen_llr_data !== llr_words[llr_taken][191:0]) begin
+          fail($sformatf("LLR beat %0d (sample beat %0d) differs", llr_taken, llr_smp[llr_taken]));
+          for (int layer = 0; layer < 4; layer++)
+            if (seen_llr_data[48 * layer +: 48] !== llr_words[llr_taken][48 * layer +: 48])
+              $display("  layer %0d: got %012h expected %012h", layer, seen_llr_data[48 * layer +: 48],
+                       llr_words[llr_taken][48 * layer +: 48]);
+        end
+        if (seen_llr_slot !== llr_words[llr_taken][195:192])
+          fail($sformatf("LLR beat %0d (sample beat %0d) has llr_slot %0d, expected %0d", llr_taken,
+                         llr_smp[llr_taken], seen_llr_slot, llr_words[llr_taken][195:192]));
       end
       if (llr_taken < llr_count) llr_cycle[llr_taken] = cycle;
       llr_taken++;
@@ -438,6 +482,7 @@ module tomintoul_tb;
     seen_coef_ready = coef_ready;
     seen_llr_valid = llr_valid;
     seen_llr_data = llr_data;
+    seen_llr_slot = llr_slot;
 
     if (reset_seen && in_reset) begin
       if (smp_ready !== 1'b0 || coef_ready !== 1'b0 || llr_valid !== 1'b0)
@@ -452,6 +497,7 @@ module tomintoul_tb;
       // an offered beat stays until taken
       if (llr_held && llr_valid !== 1'b1) fail($sformatf("llr_valid fell before LLR beat %0d was taken", llr_taken));
       if (llr_held && llr_data !== held_data) fail($sformatf("llr_data changed before LLR beat %0d was taken", llr_taken));
+      if (llr_held && llr_slot !== held_slot) fail($sformatf("llr_slot changed before LLR beat %0d was taken", llr_taken));
 
       // no beat before its sample
       if (llr_valid === 1'b1) begin
@@ -812,6 +858,14 @@ module tomintoul_tb;
     if (outside_checked == 0) fail("no beat outside a slot was offered");
   endtask
 
+  // Two 273-RB slots around a dropped one, a short slot, extra beats and enough headers to wrap the slot number
+  task automatic test_resync();
+    reset_block(6, "resync");
+    finish_case();
+    check_spacing();
+    $display("sample beats: longest wait %0d cycles, bound %0d", sample_longest, SAMPLE_WAIT);
+  endtask
+
   initial begin
     // bench state
     errors = 0;
@@ -840,6 +894,7 @@ module tomintoul_tb;
     seen_coef_ready = 1'b0;
     seen_llr_valid = 1'b0;
     seen_llr_data = '0;
+    seen_llr_slot = '0;
     smp_pace = PACE_FULL;
     coef_pace = PACE_FULL;
     smp_percent = 100;
@@ -851,6 +906,8 @@ module tomintoul_tb;
     outside_wait = 0;
     outside_checked = 0;
     outside_longest = 0;
+    sample_wait = 0;
+    sample_longest = 0;
     slot_count = 0;
     table_count = 0;
     case_name = "none";
@@ -862,6 +919,7 @@ module tomintoul_tb;
     void'($value$plusargs("period_ns=%f", clock_period_ns));
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    watchdog_cycles = test_name == "resync" ? RESYNC_CYCLES : WATCHDOG_CYCLES;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9e37_79b9 ^ seed;
@@ -931,6 +989,7 @@ module tomintoul_tb;
       "outside": test_outside();
       "reset_ports": test_reset_ports();
       "reset_backpressure": test_reset_backpressure();
+      "resync": test_resync();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -939,9 +998,9 @@ module tomintoul_tb;
   // watchdog
   initial begin
     int limit_cycles;
-    limit_cycles = 400000;
-    void'($value$plusargs("cycles=%d", limit_cycles));
     #1;
+    limit_cycles = watchdog_cycles;
+    void'($value$plusargs("cycles=%d", limit_cycles));
     repeat (limit_cycles) @(posedge clk);
     fail($sformatf("watchdog: %0d cycles", limit_cycles));
     finish_run();

@@ -12,7 +12,6 @@ module loop_tb;
     // Unpacker side, driven by the testbench
     logic         admit = 1'b0;
     logic         admit_first = 1'b0;
-    logic         admit_last = 1'b0;
     logic [111:0] wr0_data = '0;
     logic [639:0] coef_word = '0;
     logic [3:0]   cfg_mask = 4'b0011;
@@ -35,7 +34,6 @@ module loop_tb;
     logic         load_w2;
     logic         demap_valid;
     logic         demap_first;
-    logic         demap_last;
     logic [111:0] lane_data;
     logic [111:0] wr1_low_data;
     logic [27:0]  wr1_word_data;
@@ -47,13 +45,12 @@ module loop_tb;
     logic [9:0]   decision1;
     logic         gains_loaded;
     logic         llr_we;
-    logic         llr_last;
     logic [191:0] llr_word;
 
     tmd_sequencer u_sequencer (
-        .clk, .reset, .admit, .admit_first, .admit_last, .slot, .frame, .lane_context,
+        .clk, .reset, .admit, .admit_first, .slot, .frame, .lane_context,
         .demap_context, .demap_word, .wr0_context, .wr1_low, .wr1_high, .wr1_context, .wr1_word,
-        .load_w1, .load_h, .load_w2, .demap_valid, .demap_first, .demap_last
+        .load_w1, .load_h, .load_w2, .demap_valid, .demap_first
     );
 
     tmd_regfile u_regfile (
@@ -78,8 +75,8 @@ module loop_tb;
     );
 
     tmd_demapper u_demapper (
-        .clk, .reset, .slot, .demap_valid, .demap_first, .demap_last, .demap_data, .cfg_mask,
-        .cfg_mod, .cfg_exp, .gains(coef_word[639:576]), .gains_loaded, .llr_we, .llr_word, .llr_last
+        .clk, .reset, .slot, .demap_valid, .demap_first, .demap_data, .cfg_mask,
+        .cfg_mod, .cfg_exp, .gains(coef_word[639:576]), .gains_loaded, .llr_we, .llr_word
     );
 
     // Bundle: W1 rows pick antenna 0 at gain 1, H column 0 is 1 on every antenna
@@ -170,7 +167,6 @@ module loop_tb;
             end
             admit = 1'b1;
             admit_first = n == 0;
-            admit_last = n == 4;
             wr0_data = {pack(0, 40 * n), pack(-700, 300), pack(100, -100), n == MARK ? MARK_SAMPLE : pack(200 * n, 50)};
             if (n == MARK) begin
                 mark_context = wr0_context;
