@@ -206,8 +206,9 @@ Tables A and B                                     filled and used in turn. A ta
                                                    released, and coef_ready is low while the
                                                    table to fill is complete
 Table release                                      a good slot releases its table when its last
-                                                   subcarrier is written to the soft-bit
-                                                   buffer, a bad slot when it is found bad
+                                                   admitted subcarrier is written to the
+                                                   soft-bit buffer, a bad slot when it is found
+                                                   bad
 Header while a slot drains                         the header waits in the skid buffer until
                                                    the slot's last admitted subcarrier has been
                                                    written to the soft-bit buffer and its table

@@ -18,29 +18,30 @@ on the south edge, clock, reset and scan are on the west edge.
 
 ## Status
 
-The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs), frozen, and
-taken through the clock tree, routing and GDS on the frozen outline. `make
-signoff` on a clean checkout of commit fd7c3d4 gave SIGNOFF PASS, and the
-project's own scripts passed (run record Sign-off from a clean checkout).
-Paths that touch an SRAM, the power and the IR drop rest on the SRAM's
-typical-only model, so those figures are estimates.
+The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs) and taken
+through the clock tree, routing and GDS on the frozen outline. `make signoff`
+on a clean checkout of commit f1e1960 passed every check of the sign-off
+command except the run record, whose excepted-endpoint count the slot-number
+change had moved as expected. The record was renewed by a sign-off run with
+`--record` on the same build, which gave SIGNOFF PASS, and the project's own
+scripts passed (run record Slot numbers and early headers).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.0 GHz | +36.9 ps | make-signoff | fd7c3d4 |
-| Setup at SS, shift | 5.0 ns | +1,728 ps | make-signoff | fd7c3d4 |
-| Hold at SS and FF | no violation | +9.2 ps (FF), +25.0 ps (SS) | make-signoff | fd7c3d4 |
-| Port registers against the mean clock arrival | within 50 ps | 4.6 ps | make-signoff | fd7c3d4 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | make-signoff | fd7c3d4 |
-| Power, workload at TT | | 60.0 mW, estimate | make-signoff | fd7c3d4 |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | make-signoff | fd7c3d4 |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | testbench test=workload | 9438ebb |
-| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | loop | 3e6b806 |
-| SLVT share | 35% of cells at most | 8.1% (2,596 of 31,960) | make-signoff | fd7c3d4 |
-| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement | rtl-freeze | 0ee0943 |
-| Register file | no multicycle or false path | 542.6 um2; read slack +666.5 ps (SS), +814.2 ps (FF); no exception | make-signoff | fd7c3d4 |
-| Size | about 50,000 cells | 25,463 synthesized, 31,960 routed | make-signoff | fd7c3d4 |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | make-signoff | fd7c3d4 |
+| Setup at SS, func, routed | no violation at 1.0 GHz | +40.9 ps | slot-numbers | f1e1960 |
+| Setup at SS, shift | 5.0 ns | +1,705 ps | slot-numbers | f1e1960 |
+| Hold at SS and FF | no violation | +8.6 ps (FF), +26.9 ps (SS) | slot-numbers | f1e1960 |
+| Port registers against the mean clock arrival | within 50 ps | 9.6 ps | slot-numbers | f1e1960 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | slot-numbers | f1e1960 |
+| Power, workload at TT | | 59.7 mW, estimate | slot-numbers | f1e1960 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | slot-numbers | f1e1960 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | slot-numbers | f1e1960 |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | slot-numbers | f1e1960 |
+| SLVT share | 35% of cells at most | 11.4% (3,556 of 31,226) | slot-numbers | f1e1960 |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement | slot-numbers | f1e1960 |
+| Register file | no multicycle or false path | 540.0 um2; read slack +673.9 ps (SS), +818.1 ps (FF); no exception | slot-numbers | f1e1960 |
+| Size | about 50,000 cells | 25,398 synthesized, 31,226 routed | slot-numbers | f1e1960 |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | slot-numbers | f1e1960 |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
 Figures from the layout come from the runs recorded in `runs/` (table
@@ -53,18 +54,18 @@ coverage and mutants, the constraints by mode, the layout to GDS and the whole
 sign-off. Still open or not fully shown:
 
 - The planned size. The specification's limits plan 100,000 cells and the
-  statement of work about 50,000, while the design has 25,463 at synthesis
+  statement of work about 50,000, while the design has 25,398 at synthesis
   (`signoff/pending`, row planned_cells).
 - The SRAM has a typical-only timing model and no layout in the kit, so SRAM
   path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
   only as its LEF pins.
 - The equivalence of the final netlist with the RTL rests on random cycles for
-  799 of 17,862 compare points (bits of the lanes' multipliers).
+  796 of 17,905 compare points (bits of the lanes' multipliers).
 - One mutant survives, for the reason given under Tests.
 
 ## RTL freeze
 
-The RTL is frozen at commit cb81441, its last change. The first placed
+The RTL was frozen at commit cb81441. The first placed
 netlist with the scan flops in has 4,469.9 um2 of standard cells, and the
 seven SRAMs take 9,831.36 um2. At 52% utilization that needs a core of
 27,502 um2, or 287.24 by 95.75 um at 3:1. On the row and track grid (core
@@ -74,6 +75,13 @@ the floorplan uses it from now on (run record RTL freeze). The first sign-off
 runs called for no RTL change: every timing and electrical check passed, and
 the failures were in the flow and the configuration. A later RTL change needs
 a reason from a report, a review or a failing test.
+
+One such change came from review findings R23 and R24 (Tomintoul-MD design
+review). The slot number on the new llr_slot port lets the decoder see a
+dropped slot, and a header now always ends the slot before it, so a short slot
+no longer takes the next slot's header and beats. The outline stayed as frozen
+and the four new pins joined the `llr_` group (commits b20edc2 and f1e1960,
+run record Slot numbers and early headers).
 
 The design is 49% below the planned 50,000 cells at synthesis even at the
 largest accepted LANES, because the lanes, the register file and the control
@@ -115,10 +123,11 @@ the reset's cycle rules. The runs are listed in `design.json`:
 | test=reset_ports | reset with valid and ready high on every port, first transfers after reset, a one-cycle reset, the test-mode reset |
 | test=reset_backpressure | reset with the output stage full and llr_ready low |
 | test=mixed | random gaps and llr_ready with a reset at a random beat |
-
 | test=outside | extra sample beats before the first header and after every slot, which must be taken within 12 cycles |
+| test=resync | two 273-RB slots of 14 symbols around a dropped one, a short slot ended by the next header, extra beats after a slot, a header straight after a header, and 20 headers so that the slot number wraps; a watchdog on the sample stream |
 
-All eleven runs take about 1.4 s of simulation. They cover 99.4% of the RTL's
+Every run also checks llr_slot, the slot number of each beat. All twelve
+runs take about 5.1 s of simulation, 3.6 s of it in test=resync. They cover 99.4% of the RTL's
 lines and branches; the one branch not reached guards the register file's
 write-port assertion, which no input can make true. The mutant check catches
 29 of 30 mutants over all modules and 20 of 20 in control logic. The survivor
