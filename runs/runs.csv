@@ -10,3 +10,4 @@ first-signoff,sign-off,4,31806,5536,4884.5,0.541,36.3,0.0,7.7,0,0,0.086,,,sign-o
 second-signoff,sign-off,4,31960,5536,4898.1,0.549,36.9,0.0,9.2,0,0,0.081,60.0,1.20,sign-off on rtl-freeze; 27 checks pass; crossings failed on an unmatched shift-mode entry; power and IR are estimates
 make-signoff,sign-off,4,31960,5536,4898.1,0.549,36.9,0.0,9.2,0,0,0.081,60.0,1.20,make signoff from a clean checkout of fd7c3d4; SIGNOFF PASS; power and IR are estimates
 slot-numbers,sign-off,4,31226,5549,4817.7,0.546,40.9,0.0,8.6,0,0,0.114,59.7,1.20,make signoff from a clean checkout of f1e1960 after the llr_slot and early-header change; all checks but record passed; record renewed by a --record run on the same build (SIGNOFF PASS); power and IR are estimates
+slot-numbers-final,sign-off,4,31226,5549,4817.7,0.546,40.9,0.0,8.6,0,0,0.114,59.7,1.20,make signoff from a clean checkout of d8b1951 with the renewed record; SIGNOFF PASS; power and IR are estimates

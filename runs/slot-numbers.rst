@@ -55,6 +55,15 @@ Excepted endpoints                     214                 220
 RTL simulation, all runs               1.4 s (11 runs)     4.4 s (12 runs)
 =====================================  ==================  ==================
 
+``make signoff`` in a fresh clone of commit d8b1951, which holds the renewed
+record, then gave SIGNOFF PASS with the same figures in 24 minutes::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tomintoul: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in a clone that has no locked limits beside
+it to compare with. In the working checkout it passed.
+
 The project's scripts passed on this build (8 chains of 693 to 694 flops, 758
 shift cycles, loop 14 cycles) and each failed on its broken input again. Paths
 that touch an SRAM, the power and the IR drop rest on the SRAM's typical-only

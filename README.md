@@ -20,28 +20,27 @@ on the south edge, clock, reset and scan are on the west edge.
 
 The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs) and taken
 through the clock tree, routing and GDS on the frozen outline. `make signoff`
-on a clean checkout of commit f1e1960 passed every check of the sign-off
-command except the run record, whose excepted-endpoint count the slot-number
-change had moved as expected. The record was renewed by a sign-off run with
-`--record` on the same build, which gave SIGNOFF PASS, and the project's own
-scripts passed (run record Slot numbers and early headers).
+on a clean checkout of commit d8b1951 gave SIGNOFF PASS, and the project's own
+scripts passed (run record Slot numbers and early headers). Paths that touch
+an SRAM, the power and the IR drop rest on the SRAM's typical-only model, so
+those figures are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.0 GHz | +40.9 ps | slot-numbers | f1e1960 |
-| Setup at SS, shift | 5.0 ns | +1,705 ps | slot-numbers | f1e1960 |
-| Hold at SS and FF | no violation | +8.6 ps (FF), +26.9 ps (SS) | slot-numbers | f1e1960 |
-| Port registers against the mean clock arrival | within 50 ps | 9.6 ps | slot-numbers | f1e1960 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | slot-numbers | f1e1960 |
-| Power, workload at TT | | 59.7 mW, estimate | slot-numbers | f1e1960 |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | slot-numbers | f1e1960 |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | slot-numbers | f1e1960 |
-| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | slot-numbers | f1e1960 |
-| SLVT share | 35% of cells at most | 11.4% (3,556 of 31,226) | slot-numbers | f1e1960 |
-| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement | slot-numbers | f1e1960 |
-| Register file | no multicycle or false path | 540.0 um2; read slack +673.9 ps (SS), +818.1 ps (FF); no exception | slot-numbers | f1e1960 |
-| Size | about 50,000 cells | 25,398 synthesized, 31,226 routed | slot-numbers | f1e1960 |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | slot-numbers | f1e1960 |
+| Setup at SS, func, routed | no violation at 1.0 GHz | +40.9 ps | slot-numbers | d8b1951 |
+| Setup at SS, shift | 5.0 ns | +1,705 ps | slot-numbers | d8b1951 |
+| Hold at SS and FF | no violation | +8.6 ps (FF), +26.9 ps (SS) | slot-numbers | d8b1951 |
+| Port registers against the mean clock arrival | within 50 ps | 9.6 ps | slot-numbers | d8b1951 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | slot-numbers | d8b1951 |
+| Power, workload at TT | | 59.7 mW, estimate | slot-numbers | d8b1951 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | slot-numbers | d8b1951 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | slot-numbers | d8b1951 |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | slot-numbers | d8b1951 |
+| SLVT share | 35% of cells at most | 11.4% (3,556 of 31,226) | slot-numbers | d8b1951 |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement | slot-numbers | d8b1951 |
+| Register file | no multicycle or false path | 540.0 um2; read slack +673.9 ps (SS), +818.1 ps (FF); no exception | slot-numbers | d8b1951 |
+| Size | about 50,000 cells | 25,398 synthesized, 31,226 routed | slot-numbers | d8b1951 |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | slot-numbers | d8b1951 |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
 Figures from the layout come from the runs recorded in `runs/` (table
