@@ -21,9 +21,7 @@ on the south edge, clock, reset and scan are on the west edge.
 The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs) and taken
 through the clock tree, routing and GDS on the frozen outline. `make signoff`
 on a clean checkout of commit d8b1951 gave SIGNOFF PASS, and the project's own
-scripts passed (run record Slot numbers and early headers). Paths that touch
-an SRAM, the power and the IR drop rest on the SRAM's typical-only model, so
-those figures are estimates.
+scripts passed (run record Slot numbers and early headers).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -61,6 +59,11 @@ sign-off. Still open or not fully shown:
 - The equivalence of the final netlist with the RTL rests on random cycles for
   796 of 17,905 compare points (bits of the lanes' multipliers).
 - One mutant survives, for the reason given under Tests.
+- The testbench checks that a slot ended by an early header drains, is
+  numbered and lets the next header through, but not the exact cycle at which
+  it releases its table.
+- Slot numbers are 4 bits, so 16 or more dropped slots in a row cannot be told
+  from none.
 
 ## RTL freeze
 
