@@ -253,6 +253,8 @@ clean-flow:
 include tests/loop/loop.mk
 include tests/verify.mk
 include scripts/signoff.mk
+include flow/views.mk
+include scripts/docs.mk
 
 .PHONY: ci tools-check signoff
 

@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Cell ceiling: twice the corrected estimate of about 26,000 synthesized cells at LANES = 4,
+# because synthesis settings alone move the count by half
+cells = 52000
 
 [limits]
 ir_drop_pct = 3.0
@@ -66,3 +68,9 @@ max = 9832.0
 [[goal]]
 figure = "bench_subcarrier_cycles"
 max = 6.0
+
+# Outline fixed at RTL freeze: die 298.08 x 99.36 um, 3:1, sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29617.0
+max = 29617.5
