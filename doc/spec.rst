@@ -516,10 +516,17 @@ the five SRAMs and count in their setup budget.
 Size
 ====
 
-Our estimate before scan and buffering, in ASAP7 cells, is four lanes of
+Our estimate before scan and buffering, in ASAP7 cells, was four lanes of
 about 4,000, the register file 3,000, the demapper 6,000, the combiner 1,500,
 the coefficient memory 2,000, the soft-bit buffer 1,500 and the unpacker and
-sequencer 1,500, about 32,000 against the roughly 50,000 cells the block is
-sized for. Trial synthesis
-counts the cells, LANES is set to the value that comes nearest 50,000, and the
-planned size is corrected rather than padded or cut.
+sequencer 1,500, about 32,000 against the roughly 50,000 cells the block was
+sized for. Trial synthesis at LANES = 4, the larger accepted value, gave
+25,470 cells (run first-placement). The lanes came out at 2,375 cells each,
+and the register file and the control units also came in under their
+estimates, so no accepted LANES comes near 50,000.
+
+The planned size is therefore corrected, not padded or cut: about 26,000
+cells at synthesis and 32,000 routed, at LANES = 4. The routed block of run
+slot-numbers has 25,398 cells at synthesis and 31,226 after routing. The cell
+ceiling of the sign-off limits is 52,000, twice the corrected estimate,
+because synthesis settings alone move the count by about half.

@@ -37,7 +37,7 @@ scripts passed (run record Slot numbers and early headers).
 | SLVT share | 35% of cells at most | 11.4% (3,556 of 31,226) | slot-numbers | d8b1951 |
 | Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement | slot-numbers | d8b1951 |
 | Register file | no multicycle or false path | 540.0 um2; read slack +673.9 ps (SS), +818.1 ps (FF); no exception | slot-numbers | d8b1951 |
-| Size | about 50,000 cells | 25,398 synthesized, 31,226 routed | slot-numbers | d8b1951 |
+| Size | about 26,000 cells at synthesis and 32,000 routed (corrected plan); at most 52,000 synthesized | 25,398 synthesized, 31,226 routed | slot-numbers | d8b1951 |
 | SRAM area | 9,831 um2 | 9,831.36 um2 | slot-numbers | d8b1951 |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
@@ -50,9 +50,6 @@ Closed: the specification, the model, the RTL of every unit, the testbench with
 coverage and mutants, the constraints by mode, the layout to GDS and the whole
 sign-off. Still open or not fully shown:
 
-- The planned size. The specification's limits plan 100,000 cells and the
-  statement of work about 50,000, while the design has 25,398 at synthesis
-  (`signoff/pending`, row planned_cells).
 - The SRAM has a typical-only timing model and no layout in the kit, so SRAM
   path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
   only as its LEF pins.
@@ -85,11 +82,14 @@ no longer takes the next slot's header and beats. The outline stayed as frozen
 and the four new pins joined the `llr_` group (commits b20edc2 and f1e1960,
 run record Slot numbers and early headers).
 
-The design is 49% below the planned 50,000 cells at synthesis even at the
-largest accepted LANES, because the lanes, the register file and the control
-units came out well under the plan's estimates. The planned size should be
-corrected to about 30,000 cells rather than the design padded (run record
-First placement). `signoff/pending` lists every item that is not met.
+The planned size was corrected after trial synthesis, not padded or cut. The
+statement of work sized the block for about 50,000 cells, but at LANES = 4,
+the larger accepted value, synthesis gave 25,470 cells (run first-placement),
+because the lanes, the register file and the control units came in under
+their estimates. The specification now plans about 26,000 cells at synthesis
+and 32,000 routed (Tomintoul-MD specification, section Size), and its limits
+set a ceiling of 52,000 synthesized cells. Run slot-numbers measured 25,398
+and 31,226.
 
 ## Tests
 
