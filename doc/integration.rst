@@ -1,0 +1,256 @@
+=================================
+Tomintoul-MD integration notes
+=================================
+
+Tomintoul-MD is the four-layer MIMO detector of the modem, built as one flat
+ASAP7 hard macro that runs at 1.0 GHz. The modem carries two instances, one
+per carrier group. Each instance takes samples and coefficient tables on its
+north edge from the front end and the weight computation, sends soft bits to
+the LDPC decoder on its south edge, and has its clock, reset and scan pins on
+its west edge. The block holds seven 256x128 SRAMs, 16.72 by 84 um each, and
+31,226 standard cells after routing (run slot-numbers). It also contains
+groups of spare cells for metal-only changes (instances named ``spare_*``,
+about 1% of the cells, inputs tied low and outputs open), placed among the
+units' registers as described in the Tomintoul-MD specification, section
+Floorplan.
+
+Outline and placement
+=====================
+
+The outline has not changed since the RTL freeze. It is a rectangle with its
+origin at the lower-left corner of the die, and the final DEF of run
+slot-numbers gives:
+
+=====================  ==========================  ============================
+Item                   Size (um)                   Position of lower left (um)
+=====================  ==========================  ============================
+Die (outline)          298.08 x 99.36              0, 0
+Core (rows and grid)   285.12 x 95.04              6.48, 2.16
+=====================  ==========================  ============================
+
+Every pin lies on a routing track of the block. West pins are on M4 at
+y = 0.012 + 0.048 k um and north and south pins on M5 at x = 0.012 + 0.048 k
+um. When the top lays its tracks from its own origin with the same offsets, an
+origin on a multiple of 0.048 um in both directions puts every pin on a track
+of the top. A multiple of 0.432 um in x and 2.16 um in y also keeps the block
+on the top's site grid (0.054 um) and row-pair grid (0.54 um).
+
+Both instances must be placed in orientation N (R0). The pin sides fix the
+block's relation to its neighbours, and only N and FN keep the samples and
+coefficients to the north and the LLRs to the south. FN moves the clock, reset
+and scan pins to the east edge. The supply grid decides between the two. Each
+M9 strap pair has VSS 2.6 um west of VDD, repeated every 32.4 um. FN and S
+both reverse the order along x and put VDD west of VSS, so the pairs no longer
+land on the top's M9 straps, which follow the block in N. FS keeps
+the strap order but swaps north and south. The turned orientations (W, E, FW,
+FE) run the M4 and M5 pins and the M9 straps across the layers' preferred
+directions. The timing views hold for every orientation, because a mirror or
+a turn changes no wire, so the pin sides and the grid alone leave N.
+
+Pins
+====
+
+The block has 448 signal pins on three edges and none on the east edge (run
+slot-numbers). West pins are M4 shapes 0.084 um long and 0.024 um wide, north
+and south pins M5 shapes of the same size turned, each touching the die edge.
+Positions are pin centres in um from the origin, along the edge (x on the
+north and south edges, y on the west edge). A bus row such as
+``coef_data[4:20]`` gives the position of its first bit and of its last bit,
+and the bits in between follow at the pitch. The pins of a group were spread
+evenly and each was rounded to its nearest track, so some buses step by two
+values. Those buses have one row per pin. The tables come from the final DEF
+of run slot-numbers and are rebuilt by ``make pin-table``.
+
+.. include:: integration_pins.rst
+
+Routing over the block and keep-out
+===================================
+
+The block routes its signals on M2 to M7 over the whole core, SRAMs included,
+and uses M1 for cell pins and rails. Its supply grid has M5 and M6 straps at
+5.4 um pitch, M7 straps at 21.6 um, M8 straps (1.6 um wide, east-west) at
+16.2 um and the M9 straps at 32.4 um. The top must therefore not route over
+the block on M1 to M7. It may cross on M8 and M9 in the gaps between the
+block's straps, keeping the kit's spacing to them. The block was extracted
+with nothing above M7 but its own straps, so a top wire over it adds coupling
+that the block's timing views do not hold. Such crossings should be few and
+kept off the block's critical region, or the block must be timed again with
+them.
+
+The block's cells, rails and straps all stand inside the core, 6.48 um from
+the west and east die edges and 2.16 um from the north and south ones. That
+margin holds only the pins and the wires that join them to the core, and it is
+the block's halo. The top needs no placement halo of its own, and its cells
+and rails may come up to the die edge. On the three edges with pins the top
+must leave its wires a way onto every pin on the pin's layer. Where the two
+instances stand side by side, a routing channel must therefore separate the
+west edge of one from the east edge of the other. The port budgets
+assume a 5 fF load on each output, which at 0.17 fF/um on M5 in the kit's
+wire model is one BUFx2 input and about 25 um of wire. The top's receiving
+cell on every output should sit that close to its pin, or the top must time
+the output with its real load.
+
+Supply
+======
+
+The block's supply pins are its M9 straps, listed in table Supply pins under
+Pins. There are nine VDD and nine VSS straps, each 1.6 um wide, at a 32.4 um
+pitch, and they run north-south from y = 2.151 to 97.209 um (final DEF of run
+slot-numbers). VSS straps are centred at x = 14.48 + 32.4 k um and VDD straps
+at x = 17.08 + 32.4 k um (k = 0 to 8). The top connects by laying its own M9
+straps over them with the same width and centres, so the top's M9 pattern also
+fixes the block's x origin modulo 32.4 um.
+
+Static IR drop is budgeted at 3% of the supply on each rail, from the top's
+supply to every cell. The block's own drop, from its M9 straps down, was 1.20%
+(8.4 mV of 0.70 V) in run slot-numbers. That leaves 1.80% (12.6 mV) for the
+top's grid up to the straps of each instance. The block drew 59.7 mW at TT on
+the workload in the same run, about 85 mA per instance at 0.70 V. All three
+figures rest on the SRAM's typical-only model and are estimates.
+
+Clock
+=====
+
+``clk`` is the only clock. It runs at 1.0 GHz in functional mode and at 200
+MHz in scan shift, and it enters at the west pin and is carried to the centre
+of the strip, where a balanced tree fans out to the registers and the SRAM
+clock pins. The insertion delay from the clk pin was measured on the final
+layout of run slot-numbers with its extraction, one timer session for each
+corner. Each value is the rising arrival midway between its early and late
+figures, so the 5% derates cancel. Clock gates are not counted as sinks.
+
+=================  ======  =====  ========  =========  ========
+Sinks              Corner  Count  Min (ps)  Mean (ps)  Max (ps)
+=================  ======  =====  ========  =========  ========
+Registers          SS      5,549  305.2     314.6      322.2
+SRAM clock pins    SS      7      321.6     324.2      326.7
+Registers          FF      5,549  182.5     188.4      192.4
+SRAM clock pins    FF      7      192.8     195.0      196.9
+=================  ======  =====  ========  =========  ========
+
+The top should treat the clk pin of each instance as a sink with the
+registers' mean as its insertion delay, so that the block's registers see the
+clock when the top's registers do. The registers on the port paths are within
+50 ps of the mean by requirement and were within 9.6 ps at sign-off (run
+slot-numbers). The block was timed with a BUFx2 driving clk, so the top's
+last clock buffer before the pin should be at least as strong.
+
+Port timing
+===========
+
+Every port budget counts from the mean clock arrival at the block's
+registers. The constraints take as reference the register clock pin nearest
+that mean at every corner, so an input delay of 450 ps means that the input
+arrives at the pin 450 ps after the clock reaches the block's registers. The
+constraints drive every input, clk included, with a BUFx2
+(``BUFx2_ASAP7_75t_R``) and load every output with 5 fF, and both modes carry
+30 ps of setup and 8 ps of hold uncertainty.
+
+==================  =====  ================  =================
+Ports               Mode   Input delay (ps)  Output delay (ps)
+==================  =====  ================  =================
+smp\_, coef\_        both   450 max, 0 min    450 max, 0 min
+llr\_                both   400 max, 0 min    400 max, 0 min
+scan_in, scan_out   func   450 max, 0 min    450 max, 0 min
+scan_in, scan_out   shift  1,000 max, 0 min  1,000 max, 0 min
+==================  =====  ================  =================
+
+rst_n has no input budget. Its paths are bounded to 500 ps in func, where they
+end at the synchronizer's first flop, and to 2,500 ps in shift, half the
+period, where they reach the reset logic through the bypass. Both bounds
+ignore clock latency, because rst_n is asynchronous at the pin, and neither
+mode checks its hold. test_mode and scan_en are constant in each mode and are
+not timed.
+
+With the clock balanced as above, a north input at 1.0 GHz leaves the top 450
+ps, less its own uncertainty, from its launching register to the pin, and a
+north output leaves it 450 ps from the pin to its capturing register. The
+minimum delays are 0 ps, so an input may change as soon as the clock reaches
+the block's registers and an output may change right after it. The top's paths
+to and from the pins must carry their own hold margin.
+
+Reset and test
+==============
+
+``rst_n`` is active low and asynchronous at the pin. It is sampled by a
+two-flop synchronizer, and a third register drives the block's synchronous
+reset, because the kit's scan flops have no asynchronous reset. The top can
+drive rst_n from any clock or from none, but it must be free of glitches, since
+a glitch that is sampled resets the block. The cycles at which the ports close
+and open again are given in the Tomintoul-MD interface, section Reset. Tables
+are matched to headers in order, so the front end, the weight computation and
+the decoder of a carrier group must be reset with their instance. The two
+instances can be reset apart.
+
+``test_mode`` and ``scan_en`` must be held low in functional operation, where
+the constraints set both to 0. In scan test both are high during shift, the
+synchronizer is bypassed and rst_n acts on the reset logic directly. The
+tester holds rst_n steady while it shifts. Only the func and shift modes are
+constrained, so a capture cycle (test_mode high, scan_en low) is timed by
+neither.
+
+Every flop is a scan flop. The 5,549 flops form eight chains, balanced within
+one flop, each from scan_in[i] to scan_out[i] on the west edge. The lengths
+below were counted by tracing the final netlist of run slot-numbers from each
+scan input through the flops' scan inputs to its scan output.
+
+=====  ============  =============  =====
+Chain  Input         Output         Flops
+=====  ============  =============  =====
+0      scan_in[0]    scan_out[0]    693
+1      scan_in[1]    scan_out[1]    694
+2      scan_in[2]    scan_out[2]    693
+3      scan_in[3]    scan_out[3]    694
+4      scan_in[4]    scan_out[4]    694
+5      scan_in[5]    scan_out[5]    693
+6      scan_in[6]    scan_out[6]    694
+7      scan_in[7]    scan_out[7]    694
+=====  ============  =============  =====
+
+Shift runs at 200 MHz (5.0 ns), so loading or unloading the longest chain
+takes 694 cycles, 3.47 us. Each link leaves its flop at the inverting output
+QN, so test patterns must be generated from the final netlist. Shift setup
+slack at SS was +1,705 ps at sign-off (run slot-numbers).
+
+Interface rules
+===============
+
+The full rules, with the header and table formats, are in the Tomintoul-MD
+interface. In short:
+
+- Every port is sampled or driven at the rising edge of clk.
+- The sample, coefficient and soft-bit streams follow the valid/ready rules.
+  A beat transfers at an edge where valid and ready are both high, and the
+  sender holds valid and the data until then.
+- smp_ready and coef_ready may fall without a transfer. llr_valid falls
+  without a transfer only at a reset.
+- Each input goes into a flop and each output comes from one, except
+  llr_ready, which drives the load enables of the output stage in its own
+  cycle. No combinational path runs from an input to an output.
+- Tables are matched to headers in order, one table for every header, so the
+  weight computation and the front end restart their streams with the block's
+  reset.
+
+Estimates and the SRAM
+======================
+
+The kit gives the SRAM a typical-only Liberty model. The constraints derate it
+by 10% in both directions, and SRAM paths keep 65 ps of slack beyond sign-off
+for the slowdown that the derate does not cover (Tomintoul-MD specification,
+section Timing budgets). Timing of every path that touches an SRAM, the power
+and the IR drop are therefore estimates, and they should be renewed with the
+real macro's SS and FF models.
+
+The kit has no layout of the SRAM either. The block's GDS holds
+``fakeram_256x128`` as an empty cell under its seven instances, and the
+block's DRC and LVS saw the SRAM only as the pins of its LEF. The integrator
+replaces that empty cell with the real macro's layout of the same name,
+outline and pins before the chip's DRC and LVS.
+
+Hand-off views
+==============
+
+``make views`` builds the views of the block for the top: the GDS, the
+abstract LEF, Liberty at SS and FF, the simulation and LVS netlists, the slow
+and fast SPEF and the SDC of each mode (func and shift). The Tomintoul-MD
+hand-off views document describes each of them.
