@@ -64,7 +64,7 @@ $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb $(call STAGE_DEPS,swap) flow/scan.tcl
 # Placement, stitching and repair
 place: $(BUILD)/5_place.odb reports
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb $(SDC_FUNC) $(call STAGE_DEPS,place) flow/scan.tcl
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb $(SDC_FUNC) $(call STAGE_DEPS,place) flow/scan.tcl flow/spares.tcl
 	$(call layout_stage,place)
 
 reports: $(REPORTS)/5_place_func.figures $(REPORTS)/5_place_shift.figures

@@ -408,7 +408,8 @@ the 640-bit read register. Port registers are never gated. Control, valid and
 count registers are never behind a clock gate, and a gate whose group holds a
 reset register has the reset in its enable.
 
-Every flop is scanned. Scan flops are swapped in after the floorplan, and eight
+Every flop is scanned except the spare flops, which have their clock tied low
+(Floorplan, Spare cells). Scan flops are swapped in after the floorplan, and eight
 chains, balanced within one flop, are stitched by placement after a first
 global placement. In shift mode scan_en and test_mode are 1 by case analysis,
 in func both are 0. scan_en gets its own buffer tree. No chain ends on the
@@ -472,6 +473,43 @@ registers to the lanes (up to about 260 um, crossing SRAMs on M6) and the
 register-file read ports (up to about 80 um). Neither gets a timing exception.
 The coefficient fan-out's M6 track use over the SRAMs is checked at global
 route.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a functional fix found after hand-off
+can be made in the metal layers alone. A group holds the cells below, all LVT,
+with every input tied low by the group's own tie cell, the flop's clock pin
+included, and every output left open. The kit has no 2:1 mux cell, so the AO22
+serves as one with one of the group's inverters on its select.
+
+==================  =====================
+Role                Cell
+==================  =====================
+flop                DFFHQNx1
+nand                NAND2x1
+nor                 NOR2x1
+aoi                 AOI21x1
+oai                 OAI21x1
+mux                 AO22x1
+inv1, inv2, inv4    INVx1, INVx2, INVx4
+buf2, buf4          BUFx2, BUFx4f
+tie                 TIELOx1
+==================  =====================
+
+There are 26 groups of 12 cells, 312 cells or about 1% of the routed block,
+and they count in the utilization. They are placed after the first global
+placement among the registers of the units that a fix is most likely to touch:
+three groups in each lane, three in the register file, four in the demapper,
+one in the combiner, two in the unpacker, two in the coefficient read register
+and two in the output stage. A unit's registers are cut into equal slices
+along its longer side, a group goes to the median of each slice, and detailed
+placement legalizes it with the rest. Cells are named ``spare_NN_ROLE`` (for
+example ``spare_07_nand``) and the tie net ``spare_NN_low``. Every spare cell
+but the flop is dont_touch, so repair and resizing leave it alone. The flop is
+left free, because the tree builder stops on a dont_touch flop. Spare flops
+are unclocked and on no scan chain, and they are the only registers that
+timing set-up may report as unclocked.
 
 Power grid
 ----------

@@ -18,6 +18,8 @@ buffer_scan_enable $::settings(scan_enable_leaf_buffer) $::settings(scan_enable_
 buffer_ports -inputs -outputs -buffer_cell $::settings(port_buffer)
 insert_buffer -net test_mode -buffer_cell $::settings(port_buffer) -buffer_name test_mode_buffer \
     -net_name test_mode_buffered
+
+source flow/spares.tcl
 global_connect
 save_stage 5_1_global
 

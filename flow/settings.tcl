@@ -49,6 +49,35 @@ set ::settings(max_signal_layer) M7
 set ::settings(placement_density) 0.60
 set ::settings(port_buffer) BUFx4f_ASAP7_75t_L
 
+# Spare cells
+# The kit has no 2:1 mux cell, so the AO22 with one of the group's inverters on its select serves as one.
+set ::settings(spare_cells) {
+    flop DFFHQNx1_ASAP7_75t_L
+    nand NAND2x1_ASAP7_75t_L
+    nor NOR2x1_ASAP7_75t_L
+    aoi AOI21x1_ASAP7_75t_L
+    oai OAI21x1_ASAP7_75t_L
+    mux AO22x1_ASAP7_75t_L
+    inv1 INVx1_ASAP7_75t_L
+    inv2 INVx2_ASAP7_75t_L
+    inv4 INVx4_ASAP7_75t_L
+    buf2 BUFx2_ASAP7_75t_L
+    buf4 BUFx4f_ASAP7_75t_L
+}
+set ::settings(spare_tie) TIELOx1_ASAP7_75t_L
+set ::settings(spare_groups) {
+    {g_lane\[0\].u_lane.*} 3
+    {g_lane\[1\].u_lane.*} 3
+    {g_lane\[2\].u_lane.*} 3
+    {g_lane\[3\].u_lane.*} 3
+    {u_regfile.*} 3
+    {u_demapper.*} 4
+    {u_combine.*} 1
+    {u_unpacker.*} 2
+    {u_coef_mem.g_word*.slice*} 2
+    {u_softbit_buf.llr_*} 2
+}
+
 # Clock tree
 set ::settings(min_clock_layer) M4
 set ::settings(clock_wire_layer) M5

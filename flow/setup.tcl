@@ -102,7 +102,15 @@ proc check_names {} {
 # Every endpoint must be timed
 proc check_constrained {} {
     with_output_to_variable text {
-        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
+    }
+    # Spare flops have their clock pins tied low, so they alone may stand unclocked.
+    with_output_to_variable unclocked {
+        check_setup -verbose -no_clock
+    }
+    foreach line [split $unclocked "\n"] {
+        if {[regexp {^\s*$|^\s+spare_\d+_flop/CLK$|^Warning: There (is|are) \d+ unclocked} $line]} continue
+        append text $line "\n"
     }
     if {[string trim $text] ne ""} {
         puts $text

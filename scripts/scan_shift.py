@@ -182,7 +182,8 @@ def main():
         fail(f"no model for {sorted(unknown)[:5]}")
 
     chains, placed = trace_chains(instances, aliases, directions, sequential, arguments.chains)
-    flops = {name for name, (master, _) in instances.items() if master in sequential}
+    # Spare flops have their clocks tied low and belong to no chain
+    flops = {name for name, (master, _) in instances.items() if master in sequential and not name.startswith("spare_")}
     unchained = flops - placed
     if unchained:
         fail(f"{len(unchained)} flops are on no chain, such as {sorted(unchained)[0]}")
