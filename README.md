@@ -137,6 +137,25 @@ multiplies the index of the s1 slicer limit (`tmd_combine`) by 10 instead of
 2. The simulator keeps only the index bits that the 8-bit field needs, which
 gives back the original field for every mask, so no stimulus can show it. It is a known weakness of the testbench.
 
+Drawn with `--seed 2`, the mutant check catches 29 of 30 and 19 of 20. Its two
+survivors cannot be seen at the ports either, so they stay listed. Mutant 24
+inverts the unpacker's flag that waits for a bundle's gains (`tmd_unpacker`),
+which makes the flag toggle every cycle where it should hold. The demapper
+loads the gains of a bundle's first subcarrier exactly 25 cycles after the flag
+is set, and at that odd distance the toggling flag reads as set, so every
+bundle is still read in the same cycle. Mutant 91 loads the lanes' pass-2
+coefficient registers for a bundle's first subcarrier in every slot of its
+frame but slot 4 (`tmd_sequencer`).
+The read register changes only when a header is taken, with nothing in flight,
+or at slot 4 of the frame in which the demapper loads the gains of a bundle's
+first subcarrier. The subcarrier in pass 2 of that frame was admitted two
+frames after that one, so it belongs to the same bundle, which has at least 12
+subcarriers, and the lanes still multiply by the same coefficients. We
+simulated each mutated netlist in lockstep with the RTL over the twelve runs
+and over two runs of about 5 million cycles of random short tables, short and
+bad slots and resets, each with about 7,850 bundle reads and 63,000 pass-2
+coefficient checks of a bundle's first subcarrier. No port differed.
+
 ## Building
 
 | Command | What it does |
