@@ -19,11 +19,13 @@ REGFILE_MODULE := tmd_regfile
 LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
 .PHONY: scripts-signoff scripts-signoff-bad scan-shift scan-shift-bad reset-4state reset-4state-bad \
-	slvt-share slvt-share-bad utilization-outline utilization-outline-bad regfile-report regfile-report-bad
+	slvt-share slvt-share-bad utilization-outline utilization-outline-bad regfile-report regfile-report-bad \
+	sram-margin sram-margin-bad
 
-scripts-signoff: scan-shift reset-4state slvt-share utilization-outline regfile-report loop
+scripts-signoff: scan-shift reset-4state slvt-share utilization-outline regfile-report sram-margin loop
 
-scripts-signoff-bad: scan-shift-bad reset-4state-bad slvt-share-bad utilization-outline-bad regfile-report-bad loop-bad
+scripts-signoff-bad: scan-shift-bad reset-4state-bad slvt-share-bad utilization-outline-bad regfile-report-bad sram-margin-bad \
+	loop-bad
 
 # A bad case passes only when its script fails with a FAIL line that matches the fault
 define expect_script_failure
@@ -109,3 +111,30 @@ regfile-report-bad:
 	@echo 'set_multicycle_path 2 -setup -from [get_cells {u_regfile.*}]' >> $(SCRIPTS_BAD)/regfile_func.sdc
 	$(call expect_script_failure,regfile-report,REGFILE_SDC=$(SCRIPTS_BAD)/regfile_func.sdc $(REGFILE_REPORT),\
 		exception on the read paths)
+
+# SRAM path slack against the margin, on the sign-off run's own extraction, one timer session a corner
+SRAM_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+SRAM_MARGIN = SRAM_DEF=$(SIGNOFF_DEF) SRAM_SPEF_SS=$(SRAM_PARASITICS)/SS.spef SRAM_SPEF_FF=$(SRAM_PARASITICS)/FF.spef \
+	THREADS=$(SCRIPTS_THREADS) $(TIMER) scripts/sram_margin.tcl
+
+sram-margin:
+	@mkdir -p $(SCRIPTS_BUILD)/sram-margin
+	@status=0; for corner in SS FF; do \
+		log=$(SCRIPTS_BUILD)/sram-margin/$$corner.log; \
+		SRAM_CORNER=$$corner SRAM_SDC=$(SDC_FUNC) SRAM_REPORTS=$(SCRIPTS_BUILD)/sram-margin $(SRAM_MARGIN) > $$log 2>&1; \
+		result=$$?; grep -E '^(FIGURE|FAIL|sram-margin:)' $$log; \
+		if [ $$result -ne 0 ] || ! grep -q '^sram-margin: SRAM paths met' $$log; then \
+			grep -q '^FAIL' $$log || { tail -20 $$log; echo "FAIL sram-margin: the $$corner session stopped, see $$log"; }; \
+			status=1; \
+		fi; \
+	done; exit $$status
+
+# The copy of the constraints puts 465 ps of setup uncertainty on the SRAM clock pins, in place of the
+# clock's 30 ps. That leaves the worst path into an SRAM short of the margin but not of sign-off.
+sram-margin-bad:
+	@mkdir -p $(SCRIPTS_BAD)/sram-margin
+	@cp $(SDC_FUNC) $(SCRIPTS_BAD)/sram_func.sdc
+	@echo 'set_clock_uncertainty -setup 465 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "lib_pin_name == clk"]' \
+		>> $(SCRIPTS_BAD)/sram_func.sdc
+	$(call expect_script_failure,sram-margin,SRAM_CORNER=SS SRAM_SDC=$(SCRIPTS_BAD)/sram_func.sdc \
+		SRAM_REPORTS=$(SCRIPTS_BAD)/sram-margin $(SRAM_MARGIN),below the 65.0 ps margin)
