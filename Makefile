@@ -265,11 +265,15 @@ tools-check:
 
 ci: verify ci-flow
 
-# Whole sign-off: the layout to GDS, the sign-off command, then the project's own scripts
-signoff: layout
+# Whole sign-off: the layout to GDS and the hand-off views, the sign-off command, then the
+# project's own scripts and the check of the views. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
+signoff: layout views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scripts-signoff SIGNOFF_DEF=$(BUILD)/final.def \
 		SIGNOFF_NETLIST=$(BUILD)/final.v SIGNOFF_SPEF=$(BUILD)/final.spef || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 

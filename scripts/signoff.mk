@@ -138,3 +138,32 @@ sram-margin-bad:
 		>> $(SCRIPTS_BAD)/sram_func.sdc
 	$(call expect_script_failure,sram-margin,SRAM_CORNER=SS SRAM_SDC=$(SCRIPTS_BAD)/sram_func.sdc \
 		SRAM_REPORTS=$(SCRIPTS_BAD)/sram-margin $(SRAM_MARGIN),below the 65.0 ps margin)
+
+# Further draws of the sign-off DRC over other windows of the die, and the windows they cover
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9
+DRC_DRAWS := build/drc-draws
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: drc-draws drc-windows drc-windows-bad
+
+drc-draws:
+	@mkdir -p $(DRC_DRAWS)
+	@for seed in $(DRC_SEEDS); do \
+		echo "drc draw $$seed"; \
+		$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_DRAWS)/seed$$seed -j $(SIGNOFF_JOBS) \
+			> $(DRC_DRAWS)/seed$$seed.log 2>&1 || { tail -20 $(DRC_DRAWS)/seed$$seed.log; exit 1; }; \
+	done
+
+drc-windows:
+	@$(KLAYOUT_PYTHON) scripts/drc_windows.py $(sort $(wildcard build/signoff/$(DESIGN)/drc $(DRC_DRAWS)/seed*/drc))
+
+# One window file holds the shapes of two windows far apart
+drc-windows-bad:
+	@mkdir -p $(SCRIPTS_BAD)/drc-windows
+	@$(KLAYOUT_PYTHON) -c "import glob, sys, klayout.db as db; \
+		first, second = sorted(glob.glob(sys.argv[1] + '/window*.gds'))[:2]; \
+		merged, other = db.Layout(), db.Layout(); merged.read(first); other.read(second); \
+		merged.top_cell().copy_tree(other.top_cell()); merged.write(sys.argv[2] + '/window0.gds')" \
+		build/signoff/$(DESIGN)/drc $(SCRIPTS_BAD)/drc-windows
+	$(call expect_script_failure,drc-windows,$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SCRIPTS_BAD)/drc-windows,\
+		(from its nearest window|alike))

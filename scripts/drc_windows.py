@@ -1,0 +1,115 @@
+"""Windows of the die that sign-off's DRC draws covered, from the cut GDS files of each draw."""
+
+import argparse
+import glob
+import math
+import os
+import sys
+
+import klayout.db as db
+
+# The sign-off command cuts the die into squares of about 10 um and writes each drawn square, with
+# every shape near it kept whole, as windowN.gds. The square is the one whose neighbourhood every
+# wire and via of the file touches, or else the one they lie nearest. Cells are left out, since
+# each file also holds the tap nearest to its window, and so are M8 and M9, whose straps cross
+# the die.
+WINDOW_UM = 10.0
+NEAR_UM = 2.5
+CLEAR_UM = 0.5
+WIRE_LAYERS = range(20, 80)
+
+
+def fail(message):
+    print(f"FAIL drc-windows: {message}")
+    sys.exit(1)
+
+
+def grid(die):
+    columns = math.ceil(die.width() / WINDOW_UM)
+    lines = math.ceil(die.height() / WINDOW_UM)
+    width = die.width() / columns
+    height = die.height() / lines
+    return columns, lines, width, height
+
+
+def window_of(path, die_layer):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    die = None
+    boxes = []
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        if layout.get_info(index).layer == die_layer:
+            die = region.bbox().to_dtype(layout.dbu)
+            continue
+        if layout.get_info(index).layer not in WIRE_LAYERS:
+            continue
+        boxes.extend(polygon.bbox().to_dtype(layout.dbu) for polygon in region.each())
+    if die is None:
+        fail(f"{path} has no die boundary on layer {die_layer}")
+    if not boxes:
+        fail(f"{path} holds no wires")
+
+    columns, lines, width, height = grid(die)
+    lowest_right = min(box.right for box in boxes)
+    highest_left = max(box.left for box in boxes)
+    lowest_top = min(box.top for box in boxes)
+    highest_bottom = max(box.bottom for box in boxes)
+    reach = []
+    for column in range(columns):
+        for line in range(lines):
+            left = die.left + column * width
+            bottom = die.bottom + line * height
+            needed = max(0.0, left - lowest_right, highest_left - (left + width),
+                         bottom - lowest_top, highest_bottom - (bottom + height))
+            reach.append((needed, (column, line)))
+    reach.sort()
+    best, square = reach[0]
+    if best > NEAR_UM:
+        fail(f"{path} has wires {best:.2f} um from its nearest window")
+    if reach[1][0] < best + CLEAR_UM:
+        fail(f"{path} fits windows {square} and {reach[1][1]} alike, so its place cannot be told")
+    return square, (columns, lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, one a draw")
+    parser.add_argument("--die-layer", type=int, default=235)
+    parser.add_argument("--share", type=float, default=0.8, help="share of the windows to be covered")
+    arguments = parser.parse_args()
+
+    covered = set()
+    total = None
+    for folder in arguments.folders:
+        paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not paths:
+            fail(f"{folder} has no window files")
+        squares = set()
+        for path in paths:
+            square, shape = window_of(path, arguments.die_layer)
+            if total is not None and shape != total:
+                fail(f"{path} is cut from a die of {shape} windows, the others from {total}")
+            total = shape
+            squares.add(square)
+        new = len(squares - covered)
+        covered |= squares
+        print(f"draw {folder}: {len(squares)} windows, {new} new, {len(covered)} of {total[0] * total[1]} covered")
+
+    columns, lines = total
+    share = len(covered) / (columns * lines)
+    print(f"FIGURE drc_windows_covered {len(covered)}")
+    print(f"FIGURE drc_windows_total {columns * lines}")
+    print(f"FIGURE drc_windows_share {share:.3f}")
+    missing = sorted(set((column, line) for column in range(columns) for line in range(lines)) - covered)
+    if share < arguments.share:
+        print(f"drc-windows: {len(missing)} windows never drawn")
+        fail(f"the draws cover {share:.1%} of the windows, under {arguments.share:.0%}")
+    print("drc-windows: pass")
+
+
+if __name__ == "__main__":
+    main()
