@@ -97,6 +97,16 @@ def main():
             squares.add(square)
         new = len(squares - covered)
         covered |= squares
+        markers = {}
+        violations = os.path.join(folder, "violations.txt")
+        if not os.path.exists(violations):
+            fail(f"{folder} has no violations.txt")
+        with open(violations) as listing:
+            for line in listing:
+                if line.strip():
+                    rule = line.split()[0]
+                    markers[rule] = markers.get(rule, 0) + 1
+        print(f"markers {folder}: " + ", ".join(f"{rule} {count}" for rule, count in sorted(markers.items())))
         print(f"draw {folder}: {len(squares)} windows, {new} new, {len(covered)} of {total[0] * total[1]} covered")
 
     columns, lines = total
