@@ -62,6 +62,28 @@ sign-off. Still open or not fully shown:
 - Slot numbers are 4 bits, so 16 or more dropped slots in a row cannot be told
   from none.
 
+## Hand-off
+
+Chip integration places two instances of the block, one per carrier group.
+`make views` builds what it needs from the final layout into
+`build/flow/views/`, and `make signoff` builds the same views and checks them:
+
+| View | File |
+|---|---|
+| GDS | `tomintoul.gds` |
+| Abstract | `tomintoul.lef` (outline, pins, M9 supply straps as pins, obstructions by layer) |
+| Timing at SS and FF | `tomintoul_ss.lib`, `tomintoul_ff.lib` (each corner written in a session of its own, with no driving cell) |
+| Netlist | `tomintoul.v` for simulation, `tomintoul_lvs.v` with the physical-only cells and supplies |
+| Parasitics | `tomintoul_slow.spef`, `tomintoul_fast.spef` |
+| Constraints | `tomintoul_func.sdc`, `tomintoul_shift.sdc` |
+
+The Tomintoul-MD hand-off views document in doc/ says how each view is made,
+and the Tomintoul-MD integration notes give the outline,
+pins, supply connection, clock insertion delay, scan chains and what rests on
+estimates. The SRAM arcs of the timing views rest on the typical-only SRAM
+model, and the GDS holds the SRAM as an empty cell that the integrator
+replaces with the real macro's layout.
+
 ## RTL freeze
 
 The RTL was frozen at commit cb81441. The first placed
@@ -165,8 +187,11 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make floorplan` | floorplan, pins, taps and supply grid |
 | `make place` | scan swap, global placement, eight scan chains, repair, detailed placement and timing reports |
 | `make layout` | clock tree, repair, routing, extraction, the ECO stage and the GDS (`build/flow/final.*`) |
-| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the whole sign-off run, then the project's own scripts |
-| `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, loop length; `make scripts-signoff-bad` shows each failing on a broken input |
+| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts and the check of the views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make views` | the hand-off views in `build/flow/views/` (see Hand-off views below); `make views-check` checks them against each other and the final DEF, and `make views-check-bad` shows the check failing on broken views |
+| `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length; `make scripts-signoff-bad` shows each failing on a broken input |
+| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`), and the windows and markers by rule that the draws cover |
+| `make pin-table` | regenerates the pin table of the integration notes from the final DEF |
 | `make equivalence` | the placed netlist against the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make early` | the sign-off command's early checks on the placed DEF |
@@ -184,7 +209,7 @@ command `signoff` must be installed; the project's sign-off configuration is
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface description, design review table |
+| `doc/` | specification, interface description, design review table, integration notes, hand-off views |
 | `rtl/` | the RTL, one module per file, top `tomintoul` |
 | `model/` | bit-exact model, test-case generator and the model's self-test |
 | `tests/cases/` | generated test inputs and expected outputs |
@@ -192,7 +217,7 @@ command `signoff` must be installed; the project's sign-off configuration is
 | `tb/` | the top-level testbench, and a clock-gate cell model for the project's own simulations |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | the layout scripts and settings, by stage |
-| `scripts/` | the floorplan and scan check, the cell count per unit |
+| `scripts/` | the floorplan and scan check, the cell count per unit, the project's sign-off scripts, the view check, the pin table and DRC window count |
 | `tools/` | the tool layer: make include, synthesis script, equivalence script, tool notes |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the run table and the records of decisive runs |
