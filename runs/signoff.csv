@@ -1,15 +1,15 @@
 name,figure,value
 tomintoul,bench_subcarrier_cycles,6
-tomintoul,cell_area_um2,4817.65
+tomintoul,cell_area_um2,4933.87
 tomintoul,core_area_um2,27097.8
 tomintoul,die_area_um2,29617.2
 tomintoul,excepted_endpoints,220
 tomintoul,exceptions,8
-tomintoul,hold_slack_ns,0.008611
+tomintoul,hold_slack_ns,0.008606
 tomintoul,max_delays_ns,3
 tomintoul,period_ns,1
-tomintoul,power_mw,59.7263
-tomintoul,setup_slack_ns,0.040871
+tomintoul,power_mw,60.0162
+tomintoul,setup_slack_ns,0.038487
 tomintoul,synth_cells,25398
 tomintoul,timed_endpoints,24441
-tomintoul,wire_length_um,212674
+tomintoul,wire_length_um,213539
