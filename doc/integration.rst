@@ -8,18 +8,25 @@ per carrier group. Each instance takes samples and coefficient tables on its
 north edge from the front end and the weight computation, sends soft bits to
 the LDPC decoder on its south edge, and has its clock, reset and scan pins on
 its west edge. The block holds seven 256x128 SRAMs, 16.72 by 84 um each, and
-31,226 standard cells after routing (run slot-numbers). It also contains
-groups of spare cells for metal-only changes (instances named ``spare_*``,
-about 1% of the cells, inputs tied low and outputs open), placed among the
-units' registers as described in the Tomintoul-MD specification, section
-Floorplan.
+32,174 standard cells after routing (run corrected-limits). That count leaves
+out the taps, the fill and the 114 tie cells, and it includes the spare cells
+below except their tie cells.
+
+The block also carries 312 spare cells in 26 groups, about 1% of the routed
+block, so that a fix after hand-off can be made in the metal layers alone.
+Every input in a group, the spare flop's clock pin included, is tied low by
+the group's own tie cell, and every output is left open. The instances are
+named ``spare_NN_ROLE`` (for example ``spare_07_nand``) and the tie nets
+``spare_NN_low``. The contents of a group and the placement of the groups
+among the units' registers are given in the Tomintoul-MD specification,
+section Floorplan (Spare cells).
 
 Outline and placement
 =====================
 
 The outline has not changed since the RTL freeze. It is a rectangle with its
 origin at the lower-left corner of the die, and the final DEF of run
-slot-numbers gives:
+corrected-limits gives:
 
 =====================  ==========================  ============================
 Item                   Size (um)                   Position of lower left (um)
@@ -51,36 +58,44 @@ Pins
 ====
 
 The block has 448 signal pins on three edges and none on the east edge (run
-slot-numbers). West pins are M4 shapes 0.084 um long and 0.024 um wide, north
-and south pins M5 shapes of the same size turned, each touching the die edge.
+corrected-limits). West pins are M4 shapes 0.084 um long and 0.024 um wide,
+north and south pins M5 shapes of the same size turned, each touching the die
+edge.
 Positions are pin centres in um from the origin, along the edge (x on the
 north and south edges, y on the west edge). A bus row such as
 ``coef_data[4:20]`` gives the position of its first bit and of its last bit,
 and the bits in between follow at the pitch. The pins of a group were spread
 evenly and each was rounded to its nearest track, so some buses step by two
 values. Those buses have one row per pin. The tables come from the final DEF
-of run slot-numbers and are rebuilt by ``make pin-table``.
+of run corrected-limits and are rebuilt by ``make pin-table``. They came out
+the same as from run slot-numbers, so no pin has moved since then.
 
 .. include:: integration_pins.rst
 
 Routing over the block and keep-out
 ===================================
 
-The block routes its signals on M2 to M7 over the whole core, SRAMs included,
-and uses M1 for cell pins and rails. Its supply grid has M5 and M6 straps at
-5.4 um pitch, M7 straps at 21.6 um, M8 straps (1.6 um wide, east-west) at
-16.2 um and the M9 straps at 32.4 um. The top must therefore not route over
-the block on M1 to M7. It may cross on M8 and M9 in the gaps between the
-block's straps, keeping the kit's spacing to them. The block was extracted
-with nothing above M7 but its own straps, so a top wire over it adds coupling
-that the block's timing views do not hold. Such crossings should be few and
-kept off the block's critical region, or the block must be timed again with
-them.
+The block uses M1 to M7 over its whole area, SRAMs included. Its signals are
+routed on M2 to M7, and M1 carries the cell pins and rails. Its supply grid has
+M5 and M6 straps at 5.4 um pitch, M7 straps at 21.6 um, M8 straps at 16.2 um
+and the M9 straps at 32.4 um. The twelve M8 straps, six of VDD and six of VSS,
+are 1.6 um wide and run east-west. The abstract LEF therefore blocks M1 to M7
+over the whole die, cut back around each pin on its own layer by the layer's
+minimum spacing so that the top reaches every pin. On M8 only the twelve
+straps are blocked, and M9 holds nothing but the supply pins.
 
-The block's cells, rails and straps all stand inside the core, 6.48 um from
-the west and east die edges and 2.16 um from the north and south ones. That
-margin holds only the pins and the wires that join them to the core, and it is
-the block's halo. The top needs no placement halo of its own, and its cells
+The top must not route over the block on M1 to M7. It may cross on M8 and M9
+in the gaps between the block's straps, keeping the kit's spacing to them. The
+block was extracted with nothing above M7 but its own straps, so a top wire
+over it adds coupling that the block's timing views do not hold. Such
+crossings should be few and kept off the block's critical region, or the block
+must be timed again with them.
+
+The block's cells, rails and straps stand inside the core, 6.48 um from the
+west and east die edges and 2.16 um from the north and south ones. Only the
+ends of the M5 and M9 straps reach past it, by at most 0.023 um. That margin
+holds only the pins and the wires that join them to the core, and it is the
+block's halo. The top needs no placement halo of its own, and its cells
 and rails may come up to the die edge. On the three edges with pins the top
 must leave its wires a way onto every pin on the pin's layer. Where the two
 instances stand side by side, a routing channel must therefore separate the
@@ -96,17 +111,18 @@ Supply
 The block's supply pins are its M9 straps, listed in table Supply pins under
 Pins. There are nine VDD and nine VSS straps, each 1.6 um wide, at a 32.4 um
 pitch, and they run north-south from y = 2.151 to 97.209 um (final DEF of run
-slot-numbers). VSS straps are centred at x = 14.48 + 32.4 k um and VDD straps
-at x = 17.08 + 32.4 k um (k = 0 to 8). The top connects by laying its own M9
-straps over them with the same width and centres, so the top's M9 pattern also
-fixes the block's x origin modulo 32.4 um.
+corrected-limits). VSS straps are centred at x = 14.48 + 32.4 k um and VDD
+straps at x = 17.08 + 32.4 k um (k = 0 to 8). The top connects by laying its
+own M9 straps over them with the same width and centres, so the top's M9
+pattern also fixes the block's x origin modulo 32.4 um.
 
 Static IR drop is budgeted at 3% of the supply on each rail, from the top's
 supply to every cell. The block's own drop, from its M9 straps down, was 1.20%
-(8.4 mV of 0.70 V) in run slot-numbers. That leaves 1.80% (12.6 mV) for the
-top's grid up to the straps of each instance. The block drew 59.7 mW at TT on
-the workload in the same run, about 85 mA per instance at 0.70 V. All three
-figures rest on the SRAM's typical-only model and are estimates.
+(8.4 mV of 0.70 V, on VSS) in run corrected-limits. That leaves 1.80%
+(12.6 mV) for the top's grid up to the straps of each instance. The block drew
+60.0 mW at TT on the workload in the same run, about 86 mA per instance at
+0.70 V. All three figures rest on the SRAM's typical-only model and are
+estimates.
 
 Clock
 =====
@@ -115,25 +131,34 @@ Clock
 MHz in scan shift, and it enters at the west pin and is carried to the centre
 of the strip, where a balanced tree fans out to the registers and the SRAM
 clock pins. The insertion delay from the clk pin was measured on the final
-layout of run slot-numbers with its extraction, one timer session for each
-corner. Each value is the rising arrival midway between its early and late
-figures, so the 5% derates cancel. Clock gates are not counted as sinks.
+layout of run corrected-limits with its extraction, one timer session for
+each corner. Each value is the rising arrival midway between its early and late
+figures, so the 5% derates cancel. Clock gates are not counted as sinks, and
+neither are the 26 spare flops, whose clock pins are tied low.
 
 =================  ======  =====  ========  =========  ========
 Sinks              Corner  Count  Min (ps)  Mean (ps)  Max (ps)
 =================  ======  =====  ========  =========  ========
-Registers          SS      5,549  305.2     314.6      322.2
-SRAM clock pins    SS      7      321.6     324.2      326.7
-Registers          FF      5,549  182.5     188.4      192.4
-SRAM clock pins    FF      7      192.8     195.0      196.9
+Registers          SS      5,549  312.1     319.9      326.7
+SRAM clock pins    SS      7      330.1     332.5      335.5
+Registers          FF      5,549  186.2     191.6      198.1
+SRAM clock pins    FF      7      199.0     201.3      202.6
 =================  ======  =====  ========  =========  ========
+
+Sign-off of the same run, timed on its own extraction, gives a mean clock
+arrival of 320.3 ps at SS and 192.3 ps at FF, within 0.7 ps of the register
+means above.
 
 The top should treat the clk pin of each instance as a sink with the
 registers' mean as its insertion delay, so that the block's registers see the
 clock when the top's registers do. The registers on the port paths are within
-50 ps of the mean by requirement and were within 9.6 ps at sign-off (run
-slot-numbers). The block was timed with a BUFx2 driving clk, so the top's
-last clock buffer before the pin should be at least as strong.
+50 ps of the mean by requirement and were within 6.7 ps at sign-off (run
+corrected-limits). The block was signed off with a BUFx2 driving clk. The
+timing views carry no driving cell, so the top times clk with its own last
+clock buffer, and that buffer should be at least as strong as a BUFx2. The
+views were timed on the slow and fast extraction (Tomintoul-MD hand-off views,
+section Parasitic corners), so their clock tree paths differ slightly from the
+figures above.
 
 Port timing
 ===========
@@ -144,7 +169,11 @@ that mean at every corner, so an input delay of 450 ps means that the input
 arrives at the pin 450 ps after the clock reaches the block's registers. The
 constraints drive every input, clk included, with a BUFx2
 (``BUFx2_ASAP7_75t_R``) and load every output with 5 fF, and both modes carry
-30 ps of setup and 8 ps of hold uncertainty.
+30 ps of setup and 8 ps of hold uncertainty. The driver and the load are the
+block's own environment for sign-off. The mode SDCs of the hand-off keep them,
+but the Liberty views are written without the driving cell, so the top times
+every pin with its real drivers and loads. The Liberty views hold the func
+mode only, and shift timing is taken from the shift SDC.
 
 ==================  =====  ================  =================
 Ports               Mode   Input delay (ps)  Output delay (ps)
@@ -189,10 +218,11 @@ tester holds rst_n steady while it shifts. Only the func and shift modes are
 constrained, so a capture cycle (test_mode high, scan_en low) is timed by
 neither.
 
-Every flop is a scan flop. The 5,549 flops form eight chains, balanced within
-one flop, each from scan_in[i] to scan_out[i] on the west edge. The lengths
-below were counted by tracing the final netlist of run slot-numbers from each
-scan input through the flops' scan inputs to its scan output.
+Every flop but the 26 spare flops is a scan flop. The 5,549 scan flops form
+eight chains, balanced within one flop, each from scan_in[i] to scan_out[i] on
+the west edge. The spare flops are on no chain. The lengths below were counted
+by tracing the final netlist of run corrected-limits from each scan input
+through the flops' scan inputs to its scan output.
 
 =====  ============  =============  =====
 Chain  Input         Output         Flops
@@ -210,7 +240,7 @@ Chain  Input         Output         Flops
 Shift runs at 200 MHz (5.0 ns), so loading or unloading the longest chain
 takes 694 cycles, 3.47 us. Each link leaves its flop at the inverting output
 QN, so test patterns must be generated from the final netlist. Shift setup
-slack at SS was +1,705 ps at sign-off (run slot-numbers).
+slack at SS was +1,675 ps at sign-off (run corrected-limits).
 
 Interface rules
 ===============
