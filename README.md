@@ -19,26 +19,29 @@ on the south edge, clock, reset and scan are on the west edge.
 ## Status
 
 The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs) and taken
-through the clock tree, routing and GDS on the frozen outline. `make signoff`
-on a clean checkout of commit d8b1951 gave SIGNOFF PASS, and the project's own
-scripts passed (run record Slot numbers and early headers).
+through the clock tree, routing and GDS on the frozen outline, with 312 spare
+cells for metal-only fixes. The sign-off command, run with the
+specification's locked limits on commit dd69f82, gave SIGNOFF PASS, and the
+project's own scripts and the check of the hand-off views passed (run record
+Corrected limits).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.0 GHz | +40.9 ps | slot-numbers | d8b1951 |
-| Setup at SS, shift | 5.0 ns | +1,705 ps | slot-numbers | d8b1951 |
-| Hold at SS and FF | no violation | +8.6 ps (FF), +26.9 ps (SS) | slot-numbers | d8b1951 |
-| Port registers against the mean clock arrival | within 50 ps | 9.6 ps | slot-numbers | d8b1951 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | slot-numbers | d8b1951 |
-| Power, workload at TT | | 59.7 mW, estimate | slot-numbers | d8b1951 |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | slot-numbers | d8b1951 |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | slot-numbers | d8b1951 |
-| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | slot-numbers | d8b1951 |
-| SLVT share | 35% of cells at most | 11.4% (3,556 of 31,226) | slot-numbers | d8b1951 |
-| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement | slot-numbers | d8b1951 |
-| Register file | no multicycle or false path | 540.0 um2; read slack +673.9 ps (SS), +818.1 ps (FF); no exception | slot-numbers | d8b1951 |
-| Size | about 26,000 cells at synthesis and 32,000 routed (corrected plan); at most 52,000 synthesized | 25,398 synthesized, 31,226 routed | slot-numbers | d8b1951 |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | slot-numbers | d8b1951 |
+| Setup at SS, func, routed | no violation at 1.0 GHz | +38.5 ps | corrected-limits | dd69f82 |
+| Setup at SS, shift | 5.0 ns | +1,675 ps | corrected-limits | dd69f82 |
+| Hold at SS and FF | no violation | +8.6 ps (FF), +20.5 ps (SS) | corrected-limits | dd69f82 |
+| Port registers against the mean clock arrival | within 50 ps | 6.7 ps | corrected-limits | dd69f82 |
+| SRAM paths, setup at SS | 65 ps beyond sign-off | +400.5 ps into an SRAM, +581.6 ps out of one; hold +63.7 ps (SS), +13.5 ps (FF); estimates | corrected-limits | dd69f82 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | corrected-limits | dd69f82 |
+| Power, workload at TT | | 60.0 mW, estimate | corrected-limits | dd69f82 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | corrected-limits | dd69f82 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | corrected-limits | dd69f82 |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | corrected-limits | dd69f82 |
+| SLVT share | 35% of cells at most | 9.8% (3,148 of 32,174) | corrected-limits | dd69f82 |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.5% at first placement | corrected-limits | dd69f82 |
+| Register file | no multicycle or false path | 551.8 um2; read slack +669.9 ps (SS), +816.3 ps (FF); no exception | corrected-limits | dd69f82 |
+| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,398 synthesized, 32,174 routed (312 of them spare cells) | corrected-limits | dd69f82 |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | corrected-limits | dd69f82 |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
 Figures from the layout come from the runs recorded in `runs/` (table
@@ -47,15 +50,25 @@ Figures from the layout come from the runs recorded in `runs/` (table
 rest on the SRAM's typical-only model and are estimates.
 
 Closed: the specification, the model, the RTL of every unit, the testbench with
-coverage and mutants, the constraints by mode, the layout to GDS and the whole
-sign-off. Still open or not fully shown:
+coverage and mutants, the constraints by mode, the layout to GDS with spare
+cells, the whole sign-off against the locked limits, the hand-off views with
+their check, and the integration notes. Still open or not fully shown:
 
 - The SRAM has a typical-only timing model and no layout in the kit, so SRAM
   path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
   only as its LEF pins.
 - The equivalence of the final netlist with the RTL rests on random cycles for
-  796 of 17,905 compare points (bits of the lanes' multipliers).
-- One mutant survives, for the reason given under Tests.
+  798 of 17,905 compare points (bits of the lanes' multipliers).
+- Mutants that survive: 19 in the default draw, and 24 and 91 in the draw with
+  seed 2, for the reasons given under Tests.
+- Eleven draws of the DRC deck covered 171 of the die's 300 windows (57%),
+  short of four fifths. The windows never drawn lie over the SRAMs (run record
+  DRC draws).
+- The slow and fast parasitics of the hand-off views scale the kit's single RC
+  model by 10% either way, an assumption rather than kit data. The timing views
+  hold the func mode only, so the scan ports have no arcs.
+- A capture cycle in test mode (test_mode high, scan_en low) is timed by
+  neither mode's constraints.
 - The testbench checks that a slot ended by an early header drains, is
   numbered and lets the next header through, but not the exact cycle at which
   it releases its table.
