@@ -18,30 +18,31 @@ on the south edge, clock, reset and scan are on the west edge.
 
 ## Status
 
-The RTL is complete at full size (LANES = 4, seven 256x128 SRAMs) and taken
-through the clock tree, routing and GDS on the frozen outline, with 312 spare
-cells for metal-only fixes. The sign-off command, run with the
-specification's locked limits on commit dd69f82, gave SIGNOFF PASS, and the
-project's own scripts and the check of the hand-off views passed (run record
-Corrected limits).
+Release 1.0 is commit e499286. The RTL is complete at full size (LANES = 4,
+seven 256x128 SRAMs) and taken through the clock tree, routing and GDS on the
+frozen outline, with 312 spare cells for metal-only fixes. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of e499286, beside the
+specification's locked limits, gave SIGNOFF PASS with the release bars, and
+the project's own scripts and the check of the hand-off views passed (run
+record Release 1.0). The figures below come from that run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.0 GHz | +38.5 ps | corrected-limits | dd69f82 |
-| Setup at SS, shift | 5.0 ns | +1,675 ps | corrected-limits | dd69f82 |
-| Hold at SS and FF | no violation | +8.6 ps (FF), +20.5 ps (SS) | corrected-limits | dd69f82 |
-| Port registers against the mean clock arrival | within 50 ps | 6.7 ps | corrected-limits | dd69f82 |
-| SRAM paths, setup at SS | 65 ps beyond sign-off | +400.5 ps into an SRAM, +581.6 ps out of one; hold +63.7 ps (SS), +13.5 ps (FF); estimates | corrected-limits | dd69f82 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | corrected-limits | dd69f82 |
-| Power, workload at TT | | 60.0 mW, estimate | corrected-limits | dd69f82 |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | corrected-limits | dd69f82 |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | corrected-limits | dd69f82 |
-| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | corrected-limits | dd69f82 |
-| SLVT share | 35% of cells at most | 9.8% (3,148 of 32,174) | corrected-limits | dd69f82 |
-| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.5% at first placement | corrected-limits | dd69f82 |
-| Register file | no multicycle or false path | 551.8 um2; read slack +669.9 ps (SS), +816.3 ps (FF); no exception | corrected-limits | dd69f82 |
-| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,398 synthesized, 32,174 routed (312 of them spare cells) | corrected-limits | dd69f82 |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | corrected-limits | dd69f82 |
+| Setup at SS, func, routed | no violation at 1.0 GHz | +38.5 ps | release-1.0 | e499286 |
+| Setup at SS, shift | 5.0 ns | +1,675 ps | release-1.0 | e499286 |
+| Hold at SS and FF | no violation | +8.6 ps (FF), +20.5 ps (SS) | release-1.0 | e499286 |
+| Port registers against the mean clock arrival | within 50 ps | 6.7 ps | release-1.0 | e499286 |
+| SRAM paths, setup at SS | 65 ps beyond sign-off | +400.5 ps into an SRAM, +581.6 ps out of one; hold +63.7 ps (SS), +13.5 ps (FF); estimates | release-1.0 | e499286 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | release-1.0 | e499286 |
+| Power, workload at TT | | 60.0 mW, estimate | release-1.0 | e499286 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.0 | e499286 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.0 | e499286 |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | release-1.0 | e499286 |
+| SLVT share | 35% of cells at most | 9.8% (3,148 of 32,174) | release-1.0 | e499286 |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.5% at first placement | release-1.0 | e499286 |
+| Register file | no multicycle or false path | 551.8 um2; read slack +669.9 ps (SS), +816.3 ps (FF); no exception | release-1.0 | e499286 |
+| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,398 synthesized, 32,174 routed (312 of them spare cells) | release-1.0 | e499286 |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.0 | e499286 |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
 Figures from the layout come from the runs recorded in `runs/` (table
