@@ -6,12 +6,15 @@ VIEWS_CHECK := $(BUILD)/views-check
 VIEWS_BAD := $(BUILD)/views-check-bad
 VIEW := $(VIEWS)/$(DESIGN)
 
-# The kit's rules hold a single RC model. The slow and fast extractions scale its wire
-# resistance and capacitance up and down by this share.
-RC_SPREAD := 0.10
+# The last whole sign-off run, whose extraction the hand-off parasitics must equal
+SIGNOFF_RUN := build/signoff/$(DESIGN)
 
-VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_lvs.v $(VIEW)_slow.spef $(VIEW)_fast.spef \
-	$(VIEW)_ss.lib $(VIEW)_ff.lib $(VIEW)_func.sdc $(VIEW)_shift.sdc
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(mode)_$(corner).lib))
+
+VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_lvs.v $(VIEW).spef $(VIEW_LIBS) \
+	$(VIEW)_func.sdc $(VIEW)_shift.sdc
 
 .PHONY: views views-check views-check-bad
 
@@ -32,35 +35,82 @@ $(VIEW).gds: $(BUILD)/final.gds
 $(VIEW).lef $(VIEW).v $(VIEW)_lvs.v &: $(BUILD)/final.odb flow/views.tcl $(SETUP)
 	$(call views_step,layout,layout)
 
-$(VIEWS_WORK)/rc_corners.rules: flow/rc_corners.awk flow/config.mk flow/views.mk
-	@mkdir -p $(@D)
-	@awk -v spread=$(RC_SPREAD) -f flow/rc_corners.awk $(PLATFORM_DIR)/rcx_patterns.rules > $@
+# The parasitics are sign-off's own extraction of the final DEF. The kit has a single RC model,
+# so the slow, typical and fast extractions must agree line for line but for the date.
+VIEWS_PARASITICS := $(VIEWS_WORK)/parasitics
 
-$(VIEW)_slow.spef $(VIEW)_fast.spef &: $(BUILD)/final.odb $(VIEWS_WORK)/rc_corners.rules flow/views.tcl $(SETUP)
-	$(call views_step,rc,rc,RC_RULES=$(VIEWS_WORK)/rc_corners.rules)
+$(VIEW).spef: $(BUILD)/final.def $(SIGNOFF_CONFIG)
+	@mkdir -p $(LOGS) $(@D)
+	@echo "views parasitics"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only parasitics --out $(VIEWS_PARASITICS) -j $(SIGNOFF_JOBS) \
+		> $(LOGS)/views_parasitics.log 2>&1 || (tail -20 $(LOGS)/views_parasitics.log; exit 1)
+	@grep -q '^PASS  *parasitics' $(LOGS)/views_parasitics.log || (tail -20 $(LOGS)/views_parasitics.log; exit 1)
+	@sed '/^\*DATE/d' $(VIEWS_PARASITICS)/parasitics/SS.spef > $(VIEWS_PARASITICS)/SS.body
+	@for corner in TT FF; do \
+		sed '/^\*DATE/d' $(VIEWS_PARASITICS)/parasitics/$$corner.spef | cmp -s - $(VIEWS_PARASITICS)/SS.body \
+			|| { echo "sign-off's $$corner extraction differs from its SS extraction"; exit 1; }; \
+	done
+	@cp $(VIEWS_PARASITICS)/parasitics/SS.spef $@
 
 # The timing views are written without a driving cell on any input, clk included, so that no
 # driver delay is folded into their arcs.
-$(VIEWS_WORK)/func_no_driver.sdc: $(SDC_FUNC)
+$(VIEWS_WORK)/%_no_driver.sdc: constraints/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
 	@sed '/set_driving_cell/d' $< > $@
 	@if grep -q 'driving_cell' $@; then echo "$@ still sets a driving cell"; rm -f $@; exit 1; fi
 
-$(VIEW)_%.lib: $(BUILD)/final.odb $(VIEW)_slow.spef $(VIEW)_fast.spef $(VIEWS_WORK)/func_no_driver.sdc flow/views.tcl $(SETUP)
-	$(call views_step,timing,timing_$*,CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/func_no_driver.sdc)
+$(VIEW)_func_%.lib: $(BUILD)/final.odb $(VIEW).spef $(VIEWS_WORK)/func_no_driver.sdc flow/views.tcl $(SETUP)
+	$(call views_step,timing,timing_func_$*,MODE=func CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/func_no_driver.sdc)
 
-$(VIEW)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl $(SETUP)
+$(VIEW)_shift_%.lib: $(BUILD)/final.odb $(VIEW).spef $(VIEWS_WORK)/shift_no_driver.sdc flow/views.tcl $(SETUP)
+	$(call views_step,timing,timing_shift_$*,MODE=shift CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/shift_no_driver.sdc)
+
+$(VIEW)_%.sdc: $(BUILD)/final.odb $(VIEW).spef $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl $(SETUP)
 	$(call views_step,mode,mode_$*,MODE=$*)
 
-# The views against each other and the final DEF
-CHECK_VIEWS = python3 scripts/check_views.py --top $(DESIGN) --def $(BUILD)/final.def
-VIEWS_CHECKED = --netlist $(VIEW).v --lvs-netlist $(VIEW)_lvs.v --liberty-slow $(VIEW)_ss.lib \
-	--spef-slow $(VIEW)_slow.spef --spef-fast $(VIEW)_fast.spef
+# The block's own timing of a few arcs of each view, and each mode's constraints read at each corner.
+# The compared points lie on the views' table indices: 20 ps of slew on clk and on the input, and
+# 46.08 fF on the output, the one load index that every clock-to-output table of the views holds.
+ARCS_INPUTS := smp_valid llr_ready scan_in[0]
+ARCS_OUTPUTS := smp_ready llr_valid scan_out[0]
+ARCS_CLOCK_SLEW := 20
+ARCS_DATA_SLEW := 20
+ARCS_LOAD := 46.08
+# Rounding and the writer's late slews leave up to 0.5 ps, and a view timed on parasitics 10%
+# heavier than sign-off's moved every compared arc by 2.9 ps or more.
+ARCS_TOLERANCE := 1.0
+VIEW_ARCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/arcs_$(mode)_$(corner).tsv))
+VIEW_SDC_READS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/sdc_$(mode)_$(corner).log))
 
-views-check: views $(BUILD)/final.def
+$(VIEWS_CHECK)/arcs_%.tsv: $(BUILD)/final.odb $(VIEW).spef $(VIEWS_WORK)/func_no_driver.sdc \
+		$(VIEWS_WORK)/shift_no_driver.sdc scripts/view_arcs.tcl flow/views.mk $(SETUP)
+	@mkdir -p $(@D)
+	@ARCS_MODE=$(word 1,$(subst _, ,$*)) ARCS_CORNER=$(word 2,$(subst _, ,$*)) \
+		ARCS_SDC=$(VIEWS_WORK)/$(word 1,$(subst _, ,$*))_no_driver.sdc ARCS_SPEF=$(VIEW).spef ARCS_OUT=$@ \
+		ARCS_INPUTS="$(ARCS_INPUTS)" ARCS_OUTPUTS="$(ARCS_OUTPUTS)" ARCS_CLOCK_SLEW=$(ARCS_CLOCK_SLEW) \
+		ARCS_DATA_SLEW=$(ARCS_DATA_SLEW) ARCS_LOAD=$(ARCS_LOAD) $(LAYOUT_RUN) scripts/view_arcs.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { grep '^FAIL' $(@:.tsv=.log) || tail -20 $(@:.tsv=.log); rm -f $@; exit 1; }
+
+$(VIEWS_CHECK)/sdc_%.log: $(VIEW)_func.sdc $(VIEW)_shift.sdc $(VIEW).v $(VIEW).spef scripts/read_views_sdc.tcl
+	@mkdir -p $(@D)
+	@SDC_READ_MODE=$(word 1,$(subst _, ,$*)) SDC_READ_CORNER=$(word 2,$(subst _, ,$*)) \
+		SDC_READ_SDC=$(VIEW)_$(word 1,$(subst _, ,$*)).sdc SDC_READ_NETLIST=$(VIEW).v SDC_READ_SPEF=$(VIEW).spef \
+		$(LAYOUT_RUN) scripts/read_views_sdc.tcl > $@ 2>&1 || { tail -20 $@; rm -f $@; exit 1; }
+
+# The views against each other, the final DEF, sign-off's extraction and the block's own timing.
+# scan_en and test_mode are constant in both modes, so no view holds an arc of theirs.
+CHECK_VIEWS = python3 scripts/check_views.py --top $(DESIGN) --def $(BUILD)/final.def --tech-lef $(TECH_LEF) \
+	--netlist $(VIEW).v --lvs-netlist $(VIEW)_lvs.v --spef $(VIEW).spef \
+	--signoff-spef $(VIEWS_PARASITICS)/parasitics/FF.spef $(SIGNOFF_RUN)/parasitics/SS.spef \
+	--clock-slew $(ARCS_CLOCK_SLEW) --data-slew $(ARCS_DATA_SLEW) --load $(ARCS_LOAD) --tolerance-ps $(ARCS_TOLERANCE) --no-arc scan_en test_mode
+VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)=$(VIEW)_$(mode)_$(corner).lib))
+VIEWS_CHECKED = --lef $(VIEW).lef --gds $(VIEW).gds --liberty $(VIEW_LIBERTY) --block-timing $(VIEW_ARCS) \
+	--sdc-logs $(VIEW_SDC_READS)
+
+views-check: views $(BUILD)/final.def $(VIEW_ARCS) $(VIEW_SDC_READS)
 	@mkdir -p $(VIEWS_CHECK)
-	@$(CHECK_VIEWS) $(VIEWS_CHECKED) --lef $(VIEW).lef --liberty-fast $(VIEW)_ff.lib \
-		> $(VIEWS_CHECK)/check_views.log 2>&1; status=$$?; cat $(VIEWS_CHECK)/check_views.log; exit $$status
+	@$(CHECK_VIEWS) $(VIEWS_CHECKED) > $(VIEWS_CHECK)/check_views.log 2>&1; status=$$?; \
+		cat $(VIEWS_CHECK)/check_views.log; exit $$status
 
 # A bad case passes only when the check fails with a FAIL line that matches the fault
 define expect_views_failure
@@ -73,23 +123,50 @@ define expect_views_failure
 	@echo "$(1): failed the bad view, as it should"
 endef
 
-# One FF arc slowed four times, past SS; one LEF pin moved 1 um along its edge; one netlist bus cut
-views-check-bad: views $(BUILD)/final.def
+# Bad views: one FF arc slowed four times, past SS; one LEF pin moved 1 um along its edge; one
+# netlist bus cut; the func SS view timed on parasitics 10% heavier than sign-off's; the func
+# constraints as first written, which name the SS library for the driver, read at FF; a GDS whose
+# top cell has another name, and one with a shape past the die.
+views-check-bad: views $(BUILD)/final.def $(VIEW_ARCS) $(VIEW_SDC_READS)
 	@mkdir -p $(VIEWS_BAD)
 	@awk '/pin\("llr_valid"\)/ { pin = 1 } pin && /cell_rise\(/ { table = 1 } \
 		table && /values\(/ { line = $$0; out = ""; \
 			while (match(line, /[0-9.]+/)) { out = out substr(line, 1, RSTART - 1) substr(line, RSTART, RLENGTH) * 4; \
 				line = substr(line, RSTART + RLENGTH) } \
 			$$0 = out line; pin = table = 0; slowed = 1 } \
-		{ print } END { exit !slowed }' $(VIEW)_ff.lib > $(VIEWS_BAD)/slow_arc_ff.lib
+		{ print } END { exit !slowed }' $(VIEW)_func_ff.lib > $(VIEWS_BAD)/slow_arc_ff.lib
 	@awk '$$1 == "PIN" && $$2 == "llr_slot[0]" { pin = 1 } \
 		pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; $$0 = "        " $$0; pin = 0; moved = 1 } \
 		{ print } END { exit !moved }' $(VIEW).lef > $(VIEWS_BAD)/moved_pin.lef
 	@sed -e 's/^\( *output\) \[3:0\] llr_slot;/\1 [2:0] llr_slot;/' $(VIEW).v > $(VIEWS_BAD)/cut_bus.v
 	@grep -q '\[2:0\] llr_slot;' $(VIEWS_BAD)/cut_bus.v || (echo "views-check-bad: no llr_slot bus to cut"; exit 1)
-	$(call expect_views_failure,slow-arc,$(CHECK_VIEWS) $(VIEWS_CHECKED) --lef $(VIEW).lef \
-		--liberty-fast $(VIEWS_BAD)/slow_arc_ff.lib,arc llr_valid clk rising_edge .* at FF against)
-	$(call expect_views_failure,moved-pin,$(CHECK_VIEWS) $(VIEWS_CHECKED) --lef $(VIEWS_BAD)/moved_pin.lef \
-		--liberty-fast $(VIEW)_ff.lib,pin llr_slot\[0\] is M5 .* in the LEF but)
-	$(call expect_views_failure,cut-bus,$(CHECK_VIEWS) $(subst $(VIEW).v,$(VIEWS_BAD)/cut_bus.v,$(VIEWS_CHECKED)) \
-		--lef $(VIEW).lef --liberty-fast $(VIEW)_ff.lib,llr_slot is output \[2:0\] in the simulation netlist)
+	@awk -v scale=1.10 '/^\*D_NET/ { $$3 = $$3 * scale; section = ""; print; next } \
+		/^\*(CAP|RES)/ { section = $$1; print; next } /^\*(CONN|END)/ { section = ""; print; next } \
+		section != "" && NF >= 3 { $$NF = $$NF * scale; scaled = 1 } { print } END { exit !scaled }' \
+		$(VIEW).spef > $(VIEWS_BAD)/heavier.spef
+	$(call views_step,timing,timing_bad,MODE=func CORNER=ss VIEWS_SDC=$(VIEWS_WORK)/func_no_driver.sdc \
+		VIEWS_SPEF=$(VIEWS_BAD)/heavier.spef VIEWS_LIB=$(VIEWS_BAD)/heavier_func_ss.lib)
+	@grep -q 'set_driving_cell -library ' $(VIEWS_WORK)/$(DESIGN)_func.sdc \
+		|| (echo "views-check-bad: the written func constraints name no library"; exit 1)
+	@SDC_READ_MODE=func SDC_READ_CORNER=ff SDC_READ_SDC=$(VIEWS_WORK)/$(DESIGN)_func.sdc SDC_READ_NETLIST=$(VIEW).v \
+		SDC_READ_SPEF=$(VIEW).spef $(LAYOUT_RUN) scripts/read_views_sdc.tcl > $(VIEWS_BAD)/sdc_func_ff.log 2>&1
+	@python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		top = layout.top_cells()[0]; top.name = "tomintoul_top"; layout.write(sys.argv[2]); \
+		top.name = sys.argv[4]; top.shapes(layout.layer(1, 0)).insert(db.DBox(top.dbbox().right, 0, top.dbbox().right + 1, 1)); \
+		layout.write(sys.argv[3])' $(VIEW).gds $(VIEWS_BAD)/renamed.gds $(VIEWS_BAD)/wider.gds $(DESIGN)
+	$(call expect_views_failure,slow-arc,$(CHECK_VIEWS) $(subst $(VIEW)_func_ff.lib,$(VIEWS_BAD)/slow_arc_ff.lib,$(VIEWS_CHECKED)),\
+		arc llr_valid clk rising_edge .* of func is .* at FF against)
+	$(call expect_views_failure,moved-pin,$(CHECK_VIEWS) $(subst $(VIEW).lef,$(VIEWS_BAD)/moved_pin.lef,$(VIEWS_CHECKED)),\
+		pin llr_slot\[0\] is M5 .* in the LEF but)
+	$(call expect_views_failure,cut-bus,$(subst $(VIEW).v,$(VIEWS_BAD)/cut_bus.v,$(CHECK_VIEWS)) $(VIEWS_CHECKED),\
+		llr_slot is output \[2:0\] in the simulation netlist)
+	$(call expect_views_failure,heavier-parasitics,$(CHECK_VIEWS) \
+		$(subst $(VIEW)_func_ss.lib,$(VIEWS_BAD)/heavier_func_ss.lib,$(VIEWS_CHECKED)),\
+		(clock_to_output|setup|hold|minimum_period) .* in the func SS Liberty against .* in the block.s own timing)
+	$(call expect_views_failure,driver-library,$(CHECK_VIEWS) \
+		$(subst $(VIEWS_CHECK)/sdc_func_ff.log,$(VIEWS_BAD)/sdc_func_ff.log,$(VIEWS_CHECKED)),\
+		reading the func constraints at FF: .*no library is named)
+	$(call expect_views_failure,renamed-gds,$(CHECK_VIEWS) $(subst $(VIEW).gds,$(VIEWS_BAD)/renamed.gds,$(VIEWS_CHECKED)),\
+		the GDS has top cells tomintoul_top)
+	$(call expect_views_failure,wider-gds,$(CHECK_VIEWS) $(subst $(VIEW).gds,$(VIEWS_BAD)/wider.gds,$(VIEWS_CHECKED)),\
+		the GDS extends over)

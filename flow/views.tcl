@@ -19,8 +19,10 @@ proc physical_masters {} {
 }
 
 # The writer blocks each used layer over the whole die, its own pins included. The obstructions are
-# rewritten here. A signal layer stays blocked, but clear of every pin on it by the layer's spacing,
-# so that a router at the top reaches the pins without breaking into an obstruction. A layer above
+# rewritten here. A signal layer stays blocked, but clear of every pin on it by the spacing that the
+# layer's table asks of a wide shape, so that a router at the top reaches the pins without breaking
+# into an obstruction. The router takes an obstruction as metal as wide as itself, and on M4 and M5
+# the minimum spacing (0.024 um) left every pin's wire 0.048 um short of the wide-metal 0.072 um. A layer above
 # the signal layers keeps only the supply straps that are not pins, so that the top can cross the
 # block between them.
 proc rewrite_obstructions {raw lef} {
@@ -36,7 +38,7 @@ proc rewrite_obstructions {raw lef} {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set layer [$box getTechLayer]
-                set space [$layer getSpacing]
+                set space [$layer getSpacing $width $width]
                 dict lappend pins [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 dict lappend windows [$layer getName] [list \
                     [expr {max(0, [$box xMin] - $space)}] [expr {max(0, [$box yMin] - $space)}] \
@@ -178,42 +180,50 @@ switch $step {
     }
 
     mode {
-        # Each mode's constraints as read on the routed block, written out plain for the top
+        # Each mode's constraints as read on the routed block with its hand-off parasitics, written
+        # out plain for the top
         set mode $::env(MODE)
         read_timing_libraries
         read_db $::build/final.odb
         foreach corner {ss ff} {
-            read_spef -corner $corner $::build/final.spef
+            read_spef -corner $corner $views/$::design.spef
         }
         set ::clock_tree_built 1
         read_constraints $::env(SDC_[string toupper $mode])
         check_constrained
-        write_sdc $views/${::design}_$mode.sdc
-    }
+        write_sdc $work/${::design}_$mode.sdc
 
-    rc {
-        # Model 1 of the corner rules is the maximum, model 2 the minimum
-        read_db $::build/final.odb
-        foreach {model name} {1 slow 2 fast} {
-            define_process_corner -ext_model_index $model $name
-            extract_parasitics -ext_model_file $::env(RC_RULES)
-            write_spef $views/${::design}_$name.spef
+        # The writer names the driver's library, which is the SS one. Without the name the driver
+        # resolves in whichever corner's libraries the top has loaded.
+        set input [open $work/${::design}_$mode.sdc]
+        set text [read $input]
+        close $input
+        set count [regsub -all {(set_driving_cell) -library \S+ } $text {\1 } text]
+        if {!$count || [string match *-library* $text]} {
+            error "the written $mode constraints name a library in $count driving cells or elsewhere"
         }
+        set output [open $views/${::design}_$mode.sdc w]
+        puts -nonewline $output $text
+        close $output
     }
 
     timing {
         # Only this corner's libraries are loaded. With both corners in one session the fast view
         # took the slow corner's minimum period (972 ps for 570).
+        set mode $::env(MODE)
         set corner $::env(CORNER)
         foreach lib [concat $::env(LIB_[string toupper $corner]_CELLS) $::env(LIB_SRAM)] {
             read_liberty $lib
         }
         read_db $::build/final.odb
-        read_spef $views/${::design}_[dict get {ss slow ff fast} $corner].spef
+        set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "$views/$::design.spef"}]
+        read_spef $spef
         set ::clock_tree_built 1
         read_constraints $::env(VIEWS_SDC)
         check_constrained
-        write_timing_model -library_name ${::design}_$corner -cell_name $::design $views/${::design}_$corner.lib
+        set name ${::design}_${mode}_$corner
+        set lib [expr {[info exists ::env(VIEWS_LIB)] ? $::env(VIEWS_LIB) : "$views/$name.lib"}]
+        write_timing_model -library_name $name -cell_name $::design $lib
     }
 
     default {

@@ -392,6 +392,90 @@ def read_spef(path):
     return unit, {names.get(key, key): value for key, value in totals.items()}
 
 
+def same_extraction(first, second):
+    """The first line at which two SPEF files differ, their *DATE lines aside, or None."""
+    try:
+        with open(first) as one, open(second) as other:
+            lines = (line for line in one if not line.startswith("*DATE"))
+            others = (line for line in other if not line.startswith("*DATE"))
+            for number, (left, right) in enumerate(zip(lines, others), 1):
+                if left != right:
+                    return f"line {number} ({left.strip()[:60]} against {right.strip()[:60]})"
+            left, right = next(lines, None), next(others, None)
+            if left is not None or right is not None:
+                return "length"
+    except OSError as error:
+        raise Unreadable(f"{first} or {second} cannot be read ({error.strerror})")
+    return None
+
+
+# Technology LEF: the widest spacing that each routing layer asks of a wide shape
+def read_spacing(path):
+    text = read_text(path)
+    units = re.search(r"DATABASE\s+MICRONS\s+(\d+)\s*;", text)
+    spacing = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+            continue
+        values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)]
+        table = re.search(r"^\s*SPACINGTABLE\s+PARALLELRUNLENGTH(.*?);", body, re.M | re.S)
+        if table:
+            for row in re.findall(r"WIDTH\s+([\d.\s]+)", table.group(1)):
+                values.extend(float(value) for value in row.split()[1:])
+        if not values:
+            raise Unreadable(f"{path}: routing layer {name} has no spacing")
+        spacing[name] = max(values)
+    if not (units and spacing):
+        raise Unreadable(f"{path} has no database units or no routing layer")
+    return int(units.group(1)), spacing
+
+
+# The block's own timing of the compared arcs: mode, corner, kind, port, edge, value in ps
+def read_block_timing(path):
+    rows = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("\t")
+        try:
+            mode, corner, kind, port, edge, value = words
+            rows.append((mode, corner.lower(), kind, port, edge, float(value)))
+        except ValueError:
+            raise Unreadable(f"{path} line {number} is not mode, corner, kind, port, edge and value: {line}")
+    if not rows:
+        raise Unreadable(f"{path} holds no arc")
+    return rows
+
+
+# A session that read one mode's constraints at one corner
+def read_sdc_log(path):
+    text = read_text(path)
+    begin = re.search(r"^views-sdc: reading (\S+)$", text, re.M)
+    end = re.search(r"^views-sdc: read (\S+) at (\S+)$", text, re.M)
+    counts = re.search(r"^views-sdc: (\d+) clocks, (\d+) inputs, (\d+) outputs$", text, re.M)
+    if not (begin and end and counts and begin.end() < end.start()):
+        raise Unreadable(f"{path}: the session did not read its constraints to the end")
+    messages = [line for line in text[begin.end():end.start()].splitlines()
+                if re.search(r"warning|error|stopped", line, re.I)]
+    return end.group(1), end.group(2).lower(), messages, tuple(int(value) for value in counts.groups())
+
+
+# GDS: the top cells and the top cell's extent in microns
+def read_gds(path):
+    try:
+        import klayout.db
+    except ImportError:
+        raise Unreadable("the GDS cannot be read: Python has no klayout module")
+    layout = klayout.db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise Unreadable(f"{path} cannot be read ({error})")
+    tops = layout.top_cells()
+    if not tops:
+        raise Unreadable(f"{path} has no cell")
+    box = tops[0].dbbox()
+    return [cell.name for cell in tops], (box.left, box.bottom, box.right, box.top)
+
+
 def union_area(rects):
     edges = sorted({x for box in rects for x in (box[0], box[2])})
     area = 0
@@ -448,6 +532,30 @@ def compare_ports(report, views):
     report.figure("port_views_compared", len(views))
 
 
+# Kinds of the block's own timing: the view's timing type, its early or late group and its tables
+COMPARED = {
+    "setup": ("setup_rising", "late", "constraint"),
+    "hold": ("hold_rising", "late", "constraint"),
+    "clock_to_output_late": ("rising_edge", "late", "cell"),
+    "clock_to_output_early": ("rising_edge", "early", "cell"),
+    "minimum_period": ("minimum_period", "late", "constraint"),
+}
+
+
+def table_point(table, point):
+    """The table's value at a point that must lie on its indices, or None."""
+    for variable, axis in zip(table.variables, table.axes):
+        if variable not in point or not any(abs(value - point[variable]) < 1e-6 for value in axis):
+            return None
+    return table.at(point)
+
+
+def rect_distance(first, second):
+    dx = max(0, first[0] - second[2], second[0] - first[2])
+    dy = max(0, first[1] - second[3], second[1] - first[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -455,27 +563,52 @@ def main():
     parser.add_argument("--netlist", required=True, help="the simulation netlist")
     parser.add_argument("--lvs-netlist", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty-slow", required=True)
-    parser.add_argument("--liberty-fast", required=True)
-    parser.add_argument("--spef-slow", required=True)
-    parser.add_argument("--spef-fast", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="MODE:CORNER=PATH for each timing view")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["ss", "ff"], help="slow corner first")
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--signoff-spef", nargs="*", default=[], help="sign-off's extractions of the same layout")
+    parser.add_argument("--block-timing", nargs="*", default=[])
+    parser.add_argument("--sdc-logs", nargs="*", default=[])
+    parser.add_argument("--clock-slew", type=float, required=True)
+    parser.add_argument("--data-slew", type=float, required=True)
+    parser.add_argument("--load", type=float, required=True)
+    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--no-arc", nargs="*", default=[], help="ports that have no arc in any view")
     parser.add_argument("--supplies", nargs="+", default=["VDD:POWER", "VSS:GROUND"])
     arguments = parser.parse_args()
 
     report = Report()
     supplies = dict(item.split(":") for item in arguments.supplies)
+    wanted = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
     try:
         layout = read_def(arguments.layout)
         lef = read_lef(arguments.lef, arguments.top)
+        scale, spacing = read_spacing(arguments.tech_lef)
         netlist = read_netlist(arguments.netlist, arguments.top)
         lvs_netlist = read_netlist(arguments.lvs_netlist, arguments.top)
-        slow_ports, slow_supplies, slow_arcs = read_liberty(arguments.liberty_slow, arguments.top)
-        fast_ports, fast_supplies, fast_arcs = read_liberty(arguments.liberty_fast, arguments.top)
-        slow_unit, spef_slow = read_spef(arguments.spef_slow)
-        fast_unit, spef_fast = read_spef(arguments.spef_fast)
+        libraries = {}
+        for item in arguments.liberty:
+            match = re.fullmatch(r"(\w+):(\w+)=(.+)", item)
+            if not match:
+                raise Unreadable(f"--liberty {item} is not MODE:CORNER=PATH")
+            libraries[(match.group(1), match.group(2).lower())] = read_liberty(match.group(3), arguments.top)
+        spef_unit, spef = read_spef(arguments.spef)
+        block_rows = [row for path in arguments.block_timing for row in read_block_timing(path)]
+        sdc_reads = [read_sdc_log(path) + (path,) for path in arguments.sdc_logs]
+        gds_tops, gds_box = read_gds(arguments.gds)
     except Unreadable as error:
         print(f"FAIL {CHECK}: {error}")
         sys.exit(1)
+    for key in wanted:
+        if key not in libraries:
+            report.fail(f"no Liberty view of mode {key[0]} at {key[1].upper()}")
+    for key in set(libraries) - set(wanted):
+        report.fail(f"a Liberty view of mode {key[0]} at {key[1].upper()} is not among the modes and corners")
+    libraries = {key: value for key, value in libraries.items() if key in wanted}
+    names = {key: f"{key[0]} {key[1].upper()} Liberty" for key in libraries}
 
     # Ports, directions and bus ranges
     lef_signals = {name: pin for name, pin in lef["pins"].items() if pin[1] not in ("POWER", "GROUND")}
@@ -487,8 +620,8 @@ def main():
         report.fail(str(error))
         lef_ports = {}
     lvs_signals = {name: port for name, port in lvs_netlist.items() if name not in supplies}
-    compare_ports(report, [("simulation netlist", netlist), ("LVS netlist", lvs_signals), ("LEF", lef_ports),
-                           ("SS Liberty", slow_ports), ("FF Liberty", fast_ports)])
+    compare_ports(report, [("simulation netlist", netlist), ("LVS netlist", lvs_signals), ("LEF", lef_ports)]
+                  + [(names[key], libraries[key][0]) for key in sorted(libraries)])
 
     # Supplies
     for name, use in supplies.items():
@@ -499,9 +632,9 @@ def main():
             report.fail(f"the LVS netlist has no port {name}")
         if name in netlist:
             report.fail(f"the simulation netlist has a port {name}")
-        for view, found in (("SS Liberty", slow_supplies), ("FF Liberty", fast_supplies)):
+        for key, (_, found, _) in sorted(libraries.items()):
             if name not in found:
-                report.fail(f"the {view} has no pg_pin {name}")
+                report.fail(f"the {names[key]} has no pg_pin {name}")
 
     # Outline and pins against the final DEF
     if lef["scale"] != layout["scale"]:
@@ -524,10 +657,10 @@ def main():
         if (direction, use) != lef["pins"][name][:2]:
             report.fail(f"pin {name} is {' '.join(lef['pins'][name][:2])} in the LEF but {direction} {use} in the DEF")
             continue
-        wanted = sorted(layout["pins"][name][2])
+        expected = sorted(layout["pins"][name][2])
         found = sorted(lef["pins"][name][2])
-        if wanted != found:
-            layer, box = (wanted or [("none", (0, 0, 0, 0))])[0]
+        if expected != found:
+            layer, box = (expected or [("none", (0, 0, 0, 0))])[0]
             shown = (found or [("none", (0, 0, 0, 0))])[0]
             report.fail(f"pin {name} is {shown[0]} {[value / scale for value in shown[1]]} in the LEF "
                         f"but {layer} {[value / scale for value in box]} in the DEF")
@@ -535,7 +668,8 @@ def main():
         matched += 1
     report.figure("lef_pins_on_def", matched)
 
-    # Obstructions: signal layers blocked whole but for their pins, supply layers blocked or pins
+    # Obstructions: signal layers blocked whole but for their pins, supply layers blocked or pins, and
+    # every pin clear of the obstructions of its layer by the spacing that a wide shape needs
     obstructions = defaultdict(list)
     for layer, box in lef["obstructions"]:
         obstructions[layer].append(box)
@@ -549,73 +683,170 @@ def main():
     for layer in sorted(layout["supply_layers"] - layout["signal_layers"]):
         if not obstructions[layer] and layer not in pin_layers:
             report.fail(f"the DEF has supply wires on {layer} but the LEF has neither obstruction nor pin there")
+    closest = {}
     for name, (_, _, shapes) in sorted(lef["pins"].items()):
         for layer, box in shapes:
-            if any(overlap(box, other) for other in obstructions[layer]):
-                report.fail(f"an obstruction on {layer} covers pin {name}")
+            if layer not in spacing:
+                report.fail(f"pin {name} is on {layer}, which the technology LEF does not route")
                 break
+            needed = spacing[layer] * scale
+            gap = min((rect_distance(box, other) for other in obstructions[layer]), default=None)
+            if gap is None:
+                continue
+            closest[layer] = min(gap, closest.get(layer, gap))
+            if gap < needed - 0.5:
+                report.fail(f"pin {name} is {gap / scale:.3f} um from an obstruction on {layer}, "
+                            f"where a wide shape needs {spacing[layer]:.3f} um")
+                break
+    for layer, gap in sorted(closest.items()):
+        report.figure(f"pin_clearance_{layer}_um", f"{gap / scale:.3f} (needed {spacing[layer]:.3f})")
 
-    # The fast view against the slow one, value by value on the same table points
-    compared = 0
-    constraint_tables = 0
+    # GDS: one top cell of the block's name, with the LEF's size
+    report.figure("gds_top_cells", ",".join(gds_tops))
+    if gds_tops != [arguments.top]:
+        report.fail(f"the GDS has top cells {', '.join(gds_tops)}, not {arguments.top} alone")
+    box = tuple(round(value * scale) for value in gds_box)
+    report.figure("gds_extent_um", "x".join(f"{value:.3f}" for value in gds_box))
+    if box != (0, 0) + lef["size"]:
+        report.fail(f"the GDS extends over {', '.join(f'{value:.3f}' for value in gds_box)} um, "
+                    f"not the LEF's 0, 0, {lef['size'][0] / scale:.3f}, {lef['size'][1] / scale:.3f} um")
+
+    # The fast view against the slow one, mode by mode, value by value on the same table points
+    slow_corner, fast_corner = arguments.corners[0], arguments.corners[-1]
+    for mode in arguments.modes:
+        if (mode, slow_corner) not in libraries or (mode, fast_corner) not in libraries:
+            continue
+        slow_arcs = libraries[(mode, slow_corner)][2]
+        fast_arcs = libraries[(mode, fast_corner)][2]
+        compared = 0
+        constraint_tables = 0
+        worst = None
+        for key in sorted(set(slow_arcs) & set(fast_arcs)):
+            if key[2] not in FASTER:
+                constraint_tables += 1
+                continue
+            slow, fast = slow_arcs[key], fast_arcs[key]
+            points = common_points(slow, fast)
+            if not points:
+                report.fail(f"arc {' '.join(key)} of {mode} has no table point in common at SS and FF")
+                continue
+            compared += 1
+            for point in points:
+                slow_value, fast_value = slow.at(point), fast.at(point)
+                if slow_value <= 0:
+                    report.fail(f"arc {' '.join(key)} of {mode} is {slow_value:.2f} at SS")
+                    break
+                ratio = fast_value / slow_value
+                if worst is None or ratio > worst[0]:
+                    worst = (ratio, key, fast_value, slow_value)
+                if fast_value >= slow_value:
+                    report.fail(f"arc {' '.join(key)} of {mode} is {fast_value:.2f} at FF against {slow_value:.2f} at SS")
+                    break
+        only = len(set(slow_arcs) ^ set(fast_arcs))
+        if only:
+            report.fail(f"{only} arc tables of {mode} are in only one of its Liberty views")
+        report.figure(f"arc_tables_compared_{mode}", compared)
+        report.figure(f"arc_tables_setup_hold_{mode}", constraint_tables)
+        if not compared:
+            report.fail(f"no arc of the {mode} Liberty views could be compared")
+        else:
+            ratio, key, fast, slow = worst
+            report.figure(f"worst_ff_ss_ratio_{mode}", f"{ratio:.3f}")
+            report.figure(f"worst_ff_ss_arc_{mode}", f"{key[1]}->{key[0]}:{key[2]}:{key[3]}:{key[4]}:{fast:.2f}/{slow:.2f}")
+
+    # Every signal port has an arc in some view, but for those listed
+    bits = set()
+    for name, (_, msb, lsb) in netlist.items():
+        if msb is None:
+            bits.add(name)
+        else:
+            bits.update(f"{name}[{index}]" for index in range(min(msb, lsb), max(msb, lsb) + 1))
+    timed = {key[0] for _, _, arcs in libraries.values() for key in arcs}
+    untimed = sorted(bits - timed)
+    report.figure("ports_without_arcs", ",".join(untimed) or "none")
+    for name in untimed:
+        if bus_of(name)[0] not in arguments.no_arc:
+            report.fail(f"port {name} has no arc in any Liberty view")
+    for name in arguments.no_arc:
+        if any(bus_of(bit)[0] == name for bit in bits & timed):
+            report.fail(f"port {name} is listed as having no arc but has one")
+        if not any(bus_of(bit)[0] == name for bit in bits):
+            report.fail(f"port {name} is listed as having no arc but is no port")
+
+    # Parasitics: sign-off's extraction, as handed over
+    report.figure("spef_nets", len(spef))
+    report.figure("spef_capacitance", f"{sum(spef.values()):.3f} {spef_unit.replace(' ', '')}")
+    for path in arguments.signoff_spef:
+        try:
+            difference = same_extraction(arguments.spef, path)
+        except Unreadable as error:
+            report.fail(str(error))
+            continue
+        if difference:
+            report.fail(f"the hand-off SPEF and {path} differ at {difference}")
+    report.figure("spef_equal_to_signoff", len(arguments.signoff_spef))
+    if not arguments.signoff_spef:
+        report.fail("the hand-off SPEF was compared with no extraction of sign-off's")
+
+    # Arcs of each view against the block's own timing at the same table point
+    point = {"related_pin_transition": arguments.clock_slew, "constrained_pin_transition": arguments.data_slew,
+             "input_net_transition": arguments.clock_slew, "total_output_net_capacitance": arguments.load}
+    measured = defaultdict(int)
     worst = None
-    worst_by_type = {}
-    for key in sorted(set(slow_arcs) & set(fast_arcs)):
-        if key[2] not in FASTER:
-            constraint_tables += 1
+    for mode, corner, kind, port, edge, value in block_rows:
+        if (mode, corner) not in libraries:
+            report.fail(f"the block was timed in {mode} at {corner.upper()}, which has no view")
             continue
-        slow, fast = slow_arcs[key], fast_arcs[key]
-        points = common_points(slow, fast)
-        if not points:
-            report.fail(f"arc {' '.join(key)} has no table point in common at SS and FF")
+        if kind not in COMPARED or edge not in ("rise", "fall"):
+            report.fail(f"unknown arc {kind} {edge} in the block's timing")
             continue
-        compared += 1
-        for point in points:
-            slow_value, fast_value = slow.at(point), fast.at(point)
-            if slow_value <= 0:
-                report.fail(f"arc {' '.join(key)} is {slow_value:.2f} at SS")
-                break
-            ratio = fast_value / slow_value
-            worst_by_type[key[2]] = max(ratio, worst_by_type.get(key[2], 0.0))
-            if worst is None or ratio > worst[0]:
-                worst = (ratio, key, fast_value, slow_value)
-            if fast_value >= slow_value:
-                report.fail(f"arc {' '.join(key)} is {fast_value:.2f} at FF against {slow_value:.2f} at SS")
-                break
-    only = len(set(slow_arcs) ^ set(fast_arcs))
-    if only:
-        report.fail(f"{only} arc tables are in only one of the Liberty views")
-    report.figure("arc_tables_compared", compared)
-    report.figure("arc_tables_setup_hold", constraint_tables)
-    if not compared:
-        report.fail("no arc of the Liberty views could be compared")
-    else:
-        ratio, key, fast, slow = worst
-        report.figure("worst_ff_ss_ratio", f"{ratio:.3f}")
-        for kind, ratio in sorted(worst_by_type.items()):
-            report.figure(f"worst_ff_ss_ratio_{kind}", f"{ratio:.3f}")
-        report.figure("worst_ff_ss_arc", f"{key[1]}->{key[0]}:{key[2]}:{key[3]}:{key[4]}:{fast:.2f}/{slow:.2f}")
+        timing_type, group, prefix = COMPARED[kind]
+        table_kind = f"{edge}_{prefix}" if prefix == "constraint" else f"cell_{edge}"
+        arcs = libraries[(mode, corner)][2]
+        table = arcs.get((port, "clk", timing_type, group, table_kind))
+        if table is None:
+            report.fail(f"the {names[(mode, corner)]} has no {timing_type} {table_kind} arc on {port}")
+            continue
+        viewed = table_point(table, point)
+        if viewed is None:
+            report.fail(f"the {kind} table of {port} in the {names[(mode, corner)]} has no index at the compared point")
+            continue
+        difference = viewed - value
+        measured[(mode, corner)] += 1
+        if worst is None or abs(difference) > abs(worst[0]):
+            worst = (difference, mode, corner, kind, port, edge, viewed, value)
+        if abs(difference) > arguments.tolerance_ps:
+            report.fail(f"{kind} {port} {edge} is {viewed:.2f} ps in the {names[(mode, corner)]} "
+                        f"against {value:.2f} ps in the block's own timing")
+    for key in wanted:
+        kinds = {row[2] for row in block_rows if (row[0], row[1]) == key}
+        if set(COMPARED) - kinds:
+            report.fail(f"the block's timing in {key[0]} at {key[1].upper()} lacks {', '.join(sorted(set(COMPARED) - kinds))}")
+        report.figure(f"arcs_against_block_{key[0]}_{key[1]}", measured[key])
+    if worst:
+        difference, mode, corner, kind, port, edge, viewed, value = worst
+        report.figure("arc_difference_worst_ps", f"{difference:+.2f} ({mode} {corner.upper()} {kind} {port} {edge}, "
+                                                 f"{viewed:.2f} against {value:.2f})")
 
-    # Parasitics: the same nets, with no net lighter at the slow corner
-    if slow_unit != fast_unit:
-        report.fail(f"the slow SPEF counts capacitance in {slow_unit}, the fast one in {fast_unit}")
-    for net in sorted(set(spef_slow) ^ set(spef_fast))[:10]:
-        report.fail(f"net {net} is in only one of the SPEF files")
-    heavier = [net for net in set(spef_slow) & set(spef_fast) if spef_fast[net] > spef_slow[net]]
-    for net in sorted(heavier)[:10]:
-        report.fail(f"net {net} has {spef_fast[net]} in the fast SPEF against {spef_slow[net]} in the slow")
-    slow_total = sum(spef_slow.values())
-    fast_total = sum(spef_fast.values())
-    report.figure("spef_nets", len(spef_slow))
-    report.figure("spef_capacitance_unit", slow_unit.replace(" ", ""))
-    report.figure("spef_slow_total", f"{slow_total:.3f}")
-    report.figure("spef_fast_total", f"{fast_total:.3f}")
+    # Each mode's constraints read at each corner with only that corner's libraries
+    read = set()
+    for mode, corner, messages, counts, path in sdc_reads:
+        read.add((mode, corner))
+        for message in messages[:5]:
+            report.fail(f"reading the {mode} constraints at {corner.upper()}: {message.strip()}")
+        if counts[0] < 1:
+            report.fail(f"the {mode} constraints read at {corner.upper()} create no clock")
+    for key in wanted:
+        if key not in read:
+            report.fail(f"the {key[0]} constraints were not read at {key[1].upper()}")
+    report.figure("sdc_reads", len(read & set(wanted)))
 
     if report.failures:
         print(f"check-views: {report.failures} misses")
         sys.exit(1)
-    print(f"check-views: {len(netlist)} ports agree in both netlists, the LEF and both Liberty views, "
-          f"{matched} LEF pins lie on the DEF, FF is faster than SS on {compared} arc tables")
+    print(f"check-views: {len(netlist)} ports agree in the netlists, the LEF and {len(libraries)} Liberty views, "
+          f"{matched} LEF pins lie on the DEF, {sum(measured.values())} arcs agree with the block's timing, "
+          f"the constraints read at every corner")
 
 
 if __name__ == "__main__":
