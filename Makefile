@@ -254,6 +254,7 @@ include tests/loop/loop.mk
 include tests/verify.mk
 include scripts/signoff.mk
 include flow/views.mk
+include scripts/abstract.mk
 include scripts/docs.mk
 
 .PHONY: ci tools-check signoff
@@ -266,7 +267,8 @@ tools-check:
 ci: verify ci-flow
 
 # Whole sign-off: the layout to GDS and the hand-off views, the sign-off command, then the
-# project's own scripts and the check of the views. SIGNOFF_FLAGS=--release applies the release bars.
+# project's own scripts, the check of the views and the routing check of the abstract.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff: layout views
@@ -275,5 +277,6 @@ signoff: layout views
 	$(MAKE) --no-print-directory scripts-signoff SIGNOFF_DEF=$(BUILD)/final.def \
 		SIGNOFF_NETLIST=$(BUILD)/final.v SIGNOFF_SPEF=$(BUILD)/final.spef || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory abstract-route || status=1; \
 	exit $$status
 

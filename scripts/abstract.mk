@@ -1,0 +1,45 @@
+# Routing check of the abstract LEF from a top with two instances
+
+ABSTRACT_ROUTE := build/abstract-route
+ABSTRACT_BAD := build/abstract-route-bad
+ABSTRACT_CHANNEL ?= 2.16
+
+.PHONY: abstract-route abstract-route-bad
+
+ABSTRACT_INPUTS := $(VIEW).lef $(VIEW).v
+
+# $(1) work folder, $(2) LEF
+abstract_route_run = ABSTRACT_LEF=$(2) ABSTRACT_NETLIST=$(VIEW).v ABSTRACT_WORK=$(1) CHANNEL=$(ABSTRACT_CHANNEL) \
+	$(LAYOUT_RUN) scripts/abstract_route.tcl
+
+# The log keeps every FAIL line, and only the first of them are shown
+abstract-route: $(ABSTRACT_INPUTS)
+	@mkdir -p $(ABSTRACT_ROUTE)
+	@start=$$(date +%s); $(call abstract_route_run,$(ABSTRACT_ROUTE),$(VIEW).lef) > $(ABSTRACT_ROUTE)/abstract_route.log 2>&1; \
+		status=$$?; log=$(ABSTRACT_ROUTE)/abstract_route.log; \
+		grep -m20 '^FAIL' $$log; \
+		fails=$$(grep -c '^FAIL' $$log); [ $$fails -le 20 ] || echo "... $$fails FAIL lines in all, see $$log"; \
+		grep -E '^(FIGURE|abstract-route:)' $$log; echo "abstract-route: $$(( $$(date +%s) - start )) s"; \
+		if [ $$status -ne 0 ] || ! grep -q '^abstract-route: every pin reached' $$log; then \
+			grep -q '^FAIL' $$log || { tail -20 $$log; echo "FAIL abstract-route: the session stopped, see $$log"; }; \
+			exit 1; \
+		fi
+
+# In the broken copy the pin clk is moved 1 um into the block, under the M4 obstruction. The router
+# must show it: a short against the obstruction at clk, or clk not reached.
+ABSTRACT_FAULT := (Short on M4 .* against the obstruction of u_west, at pin clk|pin u_west/clk of net u_west_clk is not reached)
+
+abstract-route-bad: $(ABSTRACT_INPUTS)
+	@mkdir -p $(ABSTRACT_BAD)
+	@awk '$$1 == "PIN" && $$2 == "clk" { pin = 1 } \
+		pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; $$0 = "        " $$0; pin = 0; moved = 1 } \
+		{ print } END { exit !moved }' $(VIEW).lef > $(ABSTRACT_BAD)/moved_pin.lef
+	@if $(call abstract_route_run,$(ABSTRACT_BAD),$(ABSTRACT_BAD)/moved_pin.lef) > $(ABSTRACT_BAD)/abstract_route.log 2>&1; then \
+		grep -E '^(FIGURE|FAIL)' $(ABSTRACT_BAD)/abstract_route.log; echo "abstract-route-bad: the check passed a bad abstract"; exit 1; \
+	elif ! grep -q -E '^FAIL .*$(ABSTRACT_FAULT)' $(ABSTRACT_BAD)/abstract_route.log; then \
+		grep -m40 -E '^(FIGURE|FAIL)' $(ABSTRACT_BAD)/abstract_route.log; \
+		echo "abstract-route-bad: the check failed for another reason"; exit 1; \
+	fi
+	@grep -m3 -E '^FAIL .*$(ABSTRACT_FAULT)' $(ABSTRACT_BAD)/abstract_route.log
+	@grep '^FIGURE' $(ABSTRACT_BAD)/abstract_route.log
+	@echo "abstract-route-bad: failed the bad abstract, as it should"
