@@ -99,7 +99,11 @@ block's halo. The top needs no placement halo of its own, and its cells
 and rails may come up to the die edge. On the three edges with pins the top
 must leave its wires a way onto every pin on the pin's layer. Where the two
 instances stand side by side, a routing channel must therefore separate the
-west edge of one from the east edge of the other. The port budgets
+west edge of one from the east edge of the other. A channel of 2.16 um holds
+the 20 west pins' wires on M5 alone, and two instances placed so, with every
+signal pin wired to the top's die edge, routed with every pin reached and no
+router marker (Tomintoul-MD hand-off views, section Abstract read from
+outside). The port budgets
 assume a 5 fF load on each output, which at 0.17 fF/um on M5 in the kit's
 wire model is one BUFx2 input and about 25 um of wire. The top's receiving
 cell on every output should sit that close to its pin, or the top must time
@@ -156,9 +160,8 @@ clock when the top's registers do. The registers on the port paths are within
 corrected-limits). The block was signed off with a BUFx2 driving clk. The
 timing views carry no driving cell, so the top times clk with its own last
 clock buffer, and that buffer should be at least as strong as a BUFx2. The
-views were timed on the slow and fast extraction (Tomintoul-MD hand-off views,
-section Parasitic corners), so their clock tree paths differ slightly from the
-figures above.
+views were timed on sign-off's own extraction, the same parasitics as these
+figures.
 
 Port timing
 ===========
@@ -172,8 +175,9 @@ constraints drive every input, clk included, with a BUFx2
 30 ps of setup and 8 ps of hold uncertainty. The driver and the load are the
 block's own environment for sign-off. The mode SDCs of the hand-off keep them,
 but the Liberty views are written without the driving cell, so the top times
-every pin with its real drivers and loads. The Liberty views hold the func
-mode only, and shift timing is taken from the shift SDC.
+every pin with its real drivers and loads. There are Liberty views of func and
+of shift at SS and FF, so the top can time its scan paths into and out of the
+block from the shift views.
 
 ==================  =====  ================  =================
 Ports               Mode   Input delay (ps)  Output delay (ps)
@@ -214,9 +218,22 @@ instances can be reset apart.
 ``test_mode`` and ``scan_en`` must be held low in functional operation, where
 the constraints set both to 0. In scan test both are high during shift, the
 synchronizer is bypassed and rst_n acts on the reset logic directly. The
-tester holds rst_n steady while it shifts. Only the func and shift modes are
-constrained, so a capture cycle (test_mode high, scan_en low) is timed by
-neither.
+tester holds rst_n steady while it shifts.
+
+A capture cycle (test_mode high, scan_en low) has no constraints of its own.
+With scan_en low every flop takes its functional input and every clock gate
+follows its enable, and test_mode switches only the reset bypass, so the
+block's register, clock-gate and SRAM paths are those of func, which times
+them at 1.0 ns. Any capture period of 1.0 ns or more is therefore covered,
+hold does not depend on the period, and the ports keep their func budgets.
+Two inputs are left to the tester, because neither mode times them in a
+capture cycle. rst_n reaches the reset logic through the bypass, which shift
+bounds to 2,500 ps without a hold check, so the tester must hold rst_n steady
+from 2.5 ns before the capture edge until the next shift edge. scan_en is
+constant in both modes, so its fall before the capture edge and its rise after
+it are never timed. It should change well away from the clock edges, for
+example at the middle of a 5.0 ns capture cycle. The argument and its cases
+are in the Tomintoul-MD specification, section Clocks and test.
 
 Every flop but the 26 spare flops is a scan flop. The 5,549 scan flops form
 eight chains, balanced within one flop, each from scan_in[i] to scan_out[i] on
@@ -261,6 +278,18 @@ interface. In short:
   weight computation and the front end restart their streams with the block's
   reset.
 
+Parasitics
+==========
+
+The kit has a single RC model, so the block was extracted once and sign-off
+timed every corner on that one extraction (30.27 pF of wire capacitance at
+SS, TT and FF alike). The hand-off SPEF is that extraction, and the timing
+views were timed on it. A top that wants RC corners cannot get them by
+scaling the SPEF. It can cover wire variation with net derates, as the block
+did (5% early and late), or, once the process gives corner rules, have the
+block extracted again with each of them and its views written for each
+corner from the layout.
+
 Estimates and the SRAM
 ======================
 
@@ -281,6 +310,8 @@ Hand-off views
 ==============
 
 ``make views`` builds the views of the block for the top: the GDS, the
-abstract LEF, Liberty at SS and FF, the simulation and LVS netlists, the slow
-and fast SPEF and the SDC of each mode (func and shift). The Tomintoul-MD
-hand-off views document describes each of them.
+abstract LEF, Liberty of func and shift at SS and FF, the simulation and LVS
+netlists, sign-off's extraction as SPEF and the SDC of each mode. ``make
+views-check`` compares them with each other and with the block's own timing,
+and ``make abstract-route`` routes to two instances of the abstract. The
+Tomintoul-MD hand-off views document describes each of them.

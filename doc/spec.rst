@@ -415,6 +415,37 @@ global placement. In shift mode scan_en and test_mode are 1 by case analysis,
 in func both are 0. scan_en gets its own buffer tree. No chain ends on the
 reset synchronizer's first stage.
 
+A capture cycle (test_mode high, scan_en low) is not a constrained mode of its
+own. With scan_en low every scan flop takes its D input and every clock gate
+follows its enable, so registers, gates, SRAMs and ports work exactly as in
+func. test_mode reaches only the reset multiplexer of tmd_reset_sync (a NAND2
+and two OA21 cells after synthesis), which with test_mode high blocks the
+synchronizer and passes rst_n to the reset logic. The paths of a capture
+cycle are therefore timed as follows.
+
+=================================  =================================  ===============================
+Path in a capture cycle            Timed by                           Covers capture when
+=================================  =================================  ===============================
+Register to register, clock-gate   func setup at 1.0 ns, func hold    the capture period is 1.0 ns
+enables, SRAM in and out                                              or more
+Ports smp\_, coef\_, llr\_          func budgets                       the tester keeps them
+scan_in, scan links, scan_out      shift and func                     always (SI is not taken)
+rst_n through the bypass           shift, 2,500 ps, no hold check     rst_n is steady from 2.5 ns
+                                                                      before the capture edge
+scan_en switching                  neither (constant in both modes)   never, a tester rule
+=================================  =================================  ===============================
+
+Hold does not depend on the period, so func hold covers every register path
+at the first capture edge after shift. Two paths are timed by neither mode. The
+hold of rst_n is never checked, and a change at the capture edge can reach the
+synchronizer's first flop, which is on a chain, too early, so rst_n must be
+steady from 2.5 ns before the capture edge until the next shift edge. scan_en
+is held constant by case analysis in both modes, so its fall before the
+capture edge and its rise after it are not timed at the 5,549 scan flops or
+the 37 clock gates. The tester must switch it well away from the clock edges,
+for example at the middle of a 5.0 ns capture cycle. test_mode stays high for
+the whole test, and the spare flops have no clock and take no part.
+
 The clock enters at the west pin and is carried to the centre of the strip,
 where a balanced tree with a skew bound fans out, so that the port registers at
 both ends of the strip arrive within 50 ps of the mean arrival at SS and FF.

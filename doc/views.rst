@@ -5,34 +5,36 @@ Tomintoul-MD hand-off views
 Tomintoul-MD is one flat ASAP7 hard macro, and the modem places two instances
 of it. The chip's integration does not read the block's layout database. It
 takes the views below, which ``make views`` writes into ``build/flow/views/``
-from the final layout (``final.odb``, ``final.def``, ``final.gds`` and
-``final.spef``) and the func and shift constraints. Each step runs in a layout session of its own and
-never changes the layout. ``make views-check`` then compares the views with
-each other and with the final DEF.
+from the final layout (``final.odb``, ``final.def`` and ``final.gds``), the
+sign-off extraction of that layout and the func and shift constraints. Each
+step runs in a session of its own and never changes the layout. ``make
+views-check`` then compares the views with each other, with the final DEF and
+with the block's own timing, and ``make abstract-route`` routes to the abstract
+from a top of two instances.
 
 Views
 =====
 
-=============================  ==========================================  =============================================
-File                           Contents                                    Made by
-=============================  ==========================================  =============================================
-``tomintoul.gds``              the final GDS of the block                  a copy of ``final.gds``
-``tomintoul.lef``              abstract: outline, 448 signal pins, the     ``write_abstract_lef -bloat_occupied_layers``,
-                               M9 straps as VDD and VSS pins,              with the obstructions rewritten (below)
-                               obstructions by layer
-``tomintoul_ss.lib``           timing model at SS (0.63 V, 100 C), func    ``write_timing_model`` with only the SS
-                                                                           libraries and the slow SPEF loaded
-``tomintoul_ff.lib``           timing model at FF, func                    the same with the FF libraries and the fast
-                                                                           SPEF, in a session of its own
-``tomintoul.v``                netlist for simulation, without taps and    ``write_verilog -remove_cells``
-                               fill
-``tomintoul_lvs.v``            netlist for LVS at the top, with taps,      ``write_verilog -include_pwr_gnd``
-                               fill and every VDD and VSS connection
-``tomintoul_slow.spef``        parasitics at maximum RC                    extraction with model 1 of the corner rules
-``tomintoul_fast.spef``        parasitics at minimum RC                    extraction with model 2 of the corner rules
-``tomintoul_func.sdc``,        the constraints of each mode as read on     ``write_sdc`` after the mode's SDC was read
-``tomintoul_shift.sdc``        the routed block                            with the clock tree built
-=============================  ==========================================  =============================================
+===========================  ===========================================  ==============================================
+File                         Contents                                     Made by
+===========================  ===========================================  ==============================================
+``tomintoul.gds``            the final GDS of the block                   a copy of ``final.gds``
+``tomintoul.lef``            abstract: outline, 448 signal pins, the      ``write_abstract_lef -bloat_occupied_layers``,
+                             M9 straps as VDD and VSS pins,               with the obstructions rewritten (below)
+                             obstructions by layer
+``tomintoul_func_ss.lib``    timing model of func at SS (0.63 V, 100 C)   ``write_timing_model`` with only the SS
+                                                                          libraries loaded
+``tomintoul_func_ff.lib``    timing model of func at FF                   the same with only the FF libraries
+``tomintoul_shift_ss.lib``   timing model of scan shift at SS             from the shift constraints, SS libraries
+``tomintoul_shift_ff.lib``   timing model of scan shift at FF             from the shift constraints, FF libraries
+``tomintoul.v``              netlist for simulation, without taps and     ``write_verilog -remove_cells``
+                             fill
+``tomintoul_lvs.v``          netlist for LVS at the top, with taps,       ``write_verilog -include_pwr_gnd``
+                             fill and every VDD and VSS connection
+``tomintoul.spef``           the parasitics that sign-off timed           sign-off's own extraction (below)
+``tomintoul_func.sdc``,      the constraints of each mode as read on      ``write_sdc`` after the mode's SDC was read
+``tomintoul_shift.sdc``      the routed block                             with the clock tree built
+===========================  ===========================================  ==============================================
 
 The layout commands are in ``flow/views.tcl`` and the make rules in
 ``flow/views.mk``. The views are build products and are never committed.
@@ -47,55 +49,80 @@ GROUND).
 
 The block routes signals on M1 to M7 over its whole area, so each of these
 layers is blocked over the whole die. The obstruction is cut back around each
-pin on its own layer by the layer's minimum spacing, so that the top's router
-reaches every pin without touching an obstruction. Above M7 the block has only
-its grid. M8 is blocked by its twelve straps alone, and M9 holds only the
-supply pins, so the top can cross the block on M8 and M9 between the straps,
-as the Tomintoul-MD integration notes (section Routing over the block and
-keep-out) allow.
+pin on its own layer by the spacing that the layer's table asks of a wide
+shape, 0.072 um on M4 and M5. A router takes an obstruction as metal as wide
+as itself, so a cut-back of only the minimum spacing (0.024 um, as in release
+1.0) left the top's wire on every pin 0.048 um short of the rule. The routing
+check below found this on all 896 pins of two instances. Above M7 the block
+has only its grid. M8 is blocked by its twelve straps alone, and M9 holds only
+the supply pins, so the top can cross the block on M8 and M9 between the
+straps, as the Tomintoul-MD integration notes (section Routing over the block
+and keep-out) allow.
 
 Timing views
 ============
 
-Both Liberty views are written from the func constraints on the extracted
-block, with propagated clocks. Each is written in a session that loads only
-its corner's cell libraries, the SRAM model and its corner's SPEF. With both
-corners loaded in one session, the FF view took the SS minimum period (972 ps
-in place of 570 ps).
+There is one Liberty view for each mode and corner. Each is written from the
+mode's constraints on the routed block with propagated clocks, in a session
+that loads only its corner's cell libraries, the SRAM model and the hand-off
+SPEF. With both corners loaded in one session, the FF view took the SS
+minimum period (972 ps in place of 570 ps in an earlier run).
 
-The func SDC drives every input, clk included, with a BUFx2 from the SS
-library. A timing model built with that driver would count its delay into
-every arc, so the views are made from a copy of the func SDC without its
-``set_driving_cell`` line. The copy is made in the build folder at build time,
-and the rule fails if a driving cell is left in it. The timing views therefore
-carry no driving cell on their ports, and the top times the pins with its own
-drivers.
+The constraints drive every input, clk included, with a BUFx2. A timing model
+built with that driver would count its delay into every arc, so the views are
+made from a copy of each mode's SDC without its ``set_driving_cell`` line. The
+copy is made in the build folder at build time, and the rule fails if a
+driving cell is left in it. The views therefore carry no driving cell, and the
+top times the pins with its own drivers.
 
-Each clock-to-output arc is written twice. The one with an ``sdf_cond`` holds
-the early (minimum) times and the other the late ones. scan_en and test_mode
-are held at 0 in func, so they and the scan ports have no arcs. Shift timing
-is not in the Liberty views. The top takes it from the shift SDC.
+The views check compared the arcs with the block's own timing (section Check)
+and found what each kind of arc holds:
 
-Parasitic corners
-=================
+=========================  ==========================================================
+Arc                        Holds
+=========================  ==========================================================
+Setup and hold of inputs   the block's path and clock tree with its 5% derates, but
+                           not its clock uncertainty (30 ps setup, 8 ps hold), which
+                           the top applies itself
+Clock to output            the path without derates, which the top applies to the
+                           block's arcs as to any cell's. Each arc is written twice,
+                           and the one with an ``sdf_cond`` holds the early times
+Minimum period of clk      the block's own, with its uncertainty and derates
+=========================  ==========================================================
 
-The kit's extraction rules hold a single RC model, which the flow's extraction
-and the sign-off use at every corner. For the views we build a copy of the
-rules in the build folder with three models, in the form that OpenRCX reads
-for several process corners: model 0 is the kit's own, and models 1 and 2
-scale every wire resistance and capacitance of the rules by 1.10 and 0.90
-(``RC_SPREAD`` in ``flow/views.mk``). ``define_process_corner
--ext_model_index`` then chooses the model for each extraction. The 10% is our
-own assumption, because the kit gives no RC corners. Via resistance comes from
-the technology LEF and is not scaled, so the total resistance of the slow SPEF
-is only about 5% over the flow's extraction, while its capacitance is 10% over.
-Model 0 gives back the flow's ``final.spef`` byte for byte (checked on the
-layout of run slot-numbers).
+The load index of a clock-to-output table is the whole capacitance of the
+output's net, and its first value is the net's own wire inside the block (for
+example 0.462 fF on scan_out[0]).
 
-The SS view is timed on the slow SPEF and the FF view on the fast one. The
-block's own sign-off timed both corners on the kit's nominal model, so the SS
-view is slightly slower and the FF view slightly faster than the sign-off
-figures.
+In func every signal port has an arc but scan_en and test_mode, which both
+modes hold constant by case analysis (0 in func, 1 in shift), so no view has
+an arc of theirs. The top must hold them static in each mode, as the
+Tomintoul-MD integration notes (section Reset and test) say. rst_n has a
+setup arc only, from its bounded delay to the synchronizer in func and to the
+reset logic in shift, and no hold arc, because it is asynchronous at the pin.
+The shift views are timed at 200 MHz. They hold the scan_in setup and the
+scan_out clock-to-output that a top needs for its scan paths, and the
+functional ports keep their arcs there too, with the shift budgets.
+
+Parasitics
+==========
+
+The kit's extraction rules hold a single RC model, so there are no RC
+corners to hand over. Sign-off extracts the final layout afresh for each
+corner with those rules, and its SS, TT and FF extractions are equal line for
+line but for the date (30.27 pF of wire capacitance each). ``make views``
+runs sign-off's parasitics check alone in a folder of its own, fails unless
+the three files agree, and hands over the SS file as ``tomintoul.spef``. All
+four Liberty views are timed on it, so the views and the sign-off figures rest
+on the same parasitics. The views check also compares it line by line with the
+extraction of the last whole sign-off run.
+
+A top that wants RC corners cannot get them by scaling this file. It can cover
+wire variation with net derates, as the block does (5% early and late, which
+are inside the setup and hold arcs of the views). If the chip's process gives
+corner rules, the block must be extracted again with each of them from its
+layout, and ``make views`` run once for each, so that every view is timed on
+the extraction of its own corner.
 
 Netlists and constraints
 ========================
@@ -106,87 +133,191 @@ SLVT) are physical-only and are left out. The layout has no decap cells. The
 LVS netlist holds every instance of the final layout with its supply pins
 connected to VDD and VSS, and has VDD and VSS as ports.
 
-The mode SDCs are what the block was signed off with, written as plain SDC.
-They need no Tcl variables and no helper scripts. Each port delay is given
-against a register clock pin of the block that is nearest the mean clock
-arrival (``-reference_pin``), so the budgets of the Tomintoul-MD integration
-notes (section Port timing) hold as written. The SDCs also keep the block's own
-environment, a BUFx2 driving every input and 5 fF on every output, which the
-top replaces by its real drivers and loads.
+The mode SDCs are what the block was signed off with, written as plain SDC
+after the mode's constraints were read with both corners' libraries and the
+hand-off SPEF. They need no Tcl variables and no helper scripts. Each port
+delay is given against a register clock pin of the block that is nearest the
+mean clock arrival (``-reference_pin``), so the budgets of the Tomintoul-MD
+integration notes (section Port timing) hold as written. The SDCs also keep
+the block's own environment, a BUFx2 driving every input and 5 fF on every
+output, which the top replaces by its real drivers and loads. The writer names
+the driver's library, and it took the SS one, which a top that loads only FF
+libraries cannot resolve. The name of the library is therefore taken out, so
+``BUFx2_ASAP7_75t_R`` resolves in the RVT buffer library of whichever corner
+the top has loaded.
 
 Estimates and the SRAM
 ======================
 
-The kit gives the SRAM a typical-only Liberty model, and both timing views
-take it at SS and FF alike, with the 10% derate of the constraints. Every arc
-of the views whose path touches an SRAM is therefore an estimate, and so is
-the minimum period of clk, which covers the SRAM paths.
+The kit gives the SRAM a typical-only Liberty model, and every timing view
+takes it at SS and FF alike, with the 10% derate of the constraints. Every
+arc whose path touches an SRAM is therefore an estimate, and so is the minimum
+period of clk, which covers the SRAM paths.
 
 The kit has no layout of the SRAM. The GDS holds ``fakeram_256x128`` as an
 empty cell under its seven instances, and the integrator replaces it with the
 real macro's layout of the same name, outline and pins before the chip's DRC
 and LVS.
 
+Abstract read from outside
+==========================
+
+``make abstract-route`` places two instances of the abstract in a top and
+routes to them. The session reads only the technology LEF, the kit's cell
+LEFs, the abstract and the simulation netlist, whose ports give the top
+netlist (``build/abstract-route/``). Both instances stand in orientation N,
+side by side, with origins on the 0.432 um and 2.16 um grid of the
+Tomintoul-MD integration notes (section Outline and placement).
+
+=====================  ================  ===============================
+Item                   Size (um)         Position of lower left (um)
+=====================  ================  ===============================
+Die                    619.92 x 131.76   0, 0
+Instance u_west        298.08 x 99.36    10.8, 10.8
+Instance u_east        298.08 x 99.36    311.04, 10.8
+Channel                2.16 x 99.36      308.88, 10.8
+=====================  ================  ===============================
+
+Each of the 448 signal pins of each instance is wired to a top pin of its own,
+the block pin's shape moved onto the same side of the die. The west pins of
+u_east come out on the die's west edge 13 um above those of u_west, so their
+wires run up the channel and along the north margin. The nine VDD and nine
+VSS M9 pins of each instance lie under top M9 straps of the same width and
+centre, which reach M8 straps in the south and north margins through vias at
+a cut pitch of 0.114 um. The global and detailed routers then route the 896
+nets on M2 to M7. The check fails on every pin that no wire reaches, every net
+left open, every marker of the detailed router (listed with the instance whose
+obstruction it touches and the nearest pin) and every supply pin not joined.
+
+The channel carries only the 20 west pins of u_east (clk, rst_n, test_mode,
+scan_en, scan_in and scan_out), which lie 2.4 to 10.8 um below the north edge.
+Twenty wires on M5 take 0.96 um, and with 0.072 um to each block's
+obstruction that comes to 1.296 um on the 0.432 um grid. 2.16 um holds them on
+M5 alone with room left for the top's own nets. With the abstract as built
+now, the two instances routed with every pin reached and no marker (table
+Results). The abstract of release 1.0 left 1,881 markers, 1,826 of them
+against an obstruction at a pin, and a copy with the wider cut-back routed
+clean at channels of 0.432 to 4.32 um, so the router does not bind the width.
+``make abstract-route-bad`` moves clk 1 um into the block, under the M4
+obstruction, and must fail with a short against the obstruction at clk.
+
+The check shows that a router outside the block reaches every pin without
+breaking the rules and that the supply pins can be joined. It does not time
+the top or compute its IR drop, places no standard cells at the top, tries
+only orientation N and routes nothing over the block on M8 or M9. The router
+checks its own wires, so the top grid's straps and vias are not checked for
+spacing, and there is no antenna check. The router also takes an obstruction
+that touches a pin as part of the pin, so a pin moved a little into its
+obstruction passed it. That case is left to the views check, which holds
+every pin clear of its layer's obstructions.
+
 Check
 =====
 
-``scripts/check_views.py`` reads the views and the final DEF and fails on
-anything it cannot read or parse. It prints a FIGURE line for each result and
-a FAIL line for each miss.
+``scripts/check_views.py`` reads the views, the final DEF, the technology LEF,
+the block's own timing of a few arcs (``scripts/view_arcs.tcl``) and the logs
+of the SDC reads (``scripts/read_views_sdc.tcl``), and fails on anything it
+cannot read or parse. It prints a FIGURE line for each result and a FAIL line
+for each miss.
 
 ==========================  =====================================================================
 Compared                    Rule
 ==========================  =====================================================================
 Ports                       the same ports, directions and bus ranges in both netlists, the LEF
-                            and both Liberty views, with VDD and VSS only in the LEF (as POWER
-                            and GROUND pins), the LVS netlist and the Liberty pg_pins
+                            and all four Liberty views, with VDD and VSS only in the LEF (as
+                            POWER and GROUND pins), the LVS netlist and the Liberty pg_pins
 LEF against DEF             the LEF size equal to the die, every pin with the DEF's direction,
                             use, layer and shapes
 Obstructions                at least 99% of the die blocked on every layer that carries signal
-                            wires, some obstruction or pin on every supply layer, no pin under
-                            an obstruction of its layer
-FF against SS               on every delay arc (clock to output, clock tree paths, minimum period
-                            and pulse width) a smaller value at FF at every point that both
-                            tables cover, with the tables interpolated to the same points
-SPEF                        the same nets in both, and no net heavier in the fast SPEF
+                            wires, some obstruction or pin on every supply layer, every pin at
+                            least the layer's wide-shape spacing from the obstructions of its
+                            layer
+GDS                         one top cell, named tomintoul, whose extent is the LEF's outline
+FF against SS               in each mode, on every delay arc (clock to output, clock tree paths,
+                            minimum period and pulse width) a smaller value at FF at every point
+                            that both tables cover
+Arcs                        every signal port with an arc in some view, but scan_en and
+                            test_mode
+Arcs against the block      in each view, the setup and hold of smp_valid (north), llr_ready
+                            (south) and scan_in[0] (west), the clock to output of smp_ready,
+                            llr_valid and scan_out[0], early and late, and the minimum period,
+                            each within 1 ps of the block's own timing
+SDC reads                   each mode SDC read at each corner with the simulation netlist, the
+                            SPEF and only that corner's libraries, with no message
+SPEF                        equal, but for the date, to sign-off's SS extraction of the same
+                            layout and to the FF file of the parasitics-only run
 ==========================  =====================================================================
 
-Setup and hold tables are counted but not compared. At the block's pins they
-take off the clock tree's insertion delay, which shrinks at FF as much as the
-data paths do. In the views of run slot-numbers the setup value rose at FF on
-474 of 476 tables.
+Setup and hold tables are not compared between FF and SS. At the block's pins
+they take off the clock tree's insertion delay, which shrinks at FF as much as
+the data paths do, so they may move either way.
 
-``make views-check-bad`` runs the check on three broken copies, and each must
-fail with the FAIL line of its fault: the FF view with one clock-to-output
-table of llr_valid slowed four times, the LEF with the pin llr_slot[0] moved
-1 um along the south edge, and the simulation netlist with llr_slot cut to
-three bits.
+The block's own timing is taken in a session of the same mode and corner,
+with the same libraries, SPEF and driver-free constraints as the view. Each
+arc is compared at a point on the view's table indices, so no interpolation
+enters: 20 ps of slew on clk and on the input, and 46.08 fF on the output, the
+one load index that every clock-to-output table of the views holds. The
+block's input delay is set to zero and its clock uncertainty to none for the
+setup and hold, and its derates to one for the clock to output, following the
+table above. Its output load is the index less the port net's own wire, so
+that both sides have the same total. The tolerance of 1 ps is derived from
+what is left between the two. The Liberty values are rounded to 0.01 ps, and
+the early arcs, the hold and the minimum period agreed within that (0.005
+ps). The late clock-to-output arcs came out up to 0.51 ps above the block and
+the setup up to 0.14 ps below it, from the way the writer carries slews on the
+late path. We took twice the larger of these. A view timed on parasitics 10%
+heavier than sign-off's moved every compared arc by 2.9 ps or more (the
+smallest was the setup of smp_valid), so the tolerance stands well inside
+what an extraction off by that much would show.
+
+``make views-check-bad`` runs the check on seven broken copies, and each must
+fail with the FAIL line of its fault:
+
+=======================  ======================================================================
+Case                     Broken copy
+=======================  ======================================================================
+slow-arc                 the func FF view with one clock-to-output table of llr_valid slowed
+                         four times
+moved-pin                the LEF with the pin llr_slot[0] moved 1 um along the south edge
+cut-bus                  the simulation netlist with llr_slot cut to three bits
+heavier-parasitics       the func SS view written from the hand-off SPEF with every
+                         resistance and capacitance 10% higher
+driver-library           the func constraints as the writer first gave them, naming the SS
+                         library for the driver, read at FF
+renamed-gds              the GDS with its top cell renamed
+wider-gds                the GDS with a 1 um square past the east edge of the die
+=======================  ======================================================================
 
 Results
 =======
 
-The views were built and checked with four threads on copies of the final
-layouts of run slot-numbers (31,226 cells, as rebuilt in the build folder) and
-run spare-cells (32,174 cells). Every check passed on both, and every bad copy
-failed with its own FAIL line. ``make views`` took 18 s on the first.
-Clock-to-output values are read from the late tables (SS) and the early
-tables (FF) at 20 ps of clock slew and a 5 fF load.
+The second column comes from run release-1.1. The first comes from the views
+of release 1.0 (commit e499286), rebuilt on the same layout, and checked
+against the block's own timing of release 1.1, which rests on sign-off's
+extraction. Those views were timed on the slow and fast SPEF of a ±10% RC
+spread.
 
-====================================  ====================  ====================
-Figure                                slot-numbers          spare-cells
-====================================  ====================  ====================
-Ports (signal bits)                   18 (448)              18 (448)
-LEF pins on the DEF's place           450 of 450            450 of 450
-Die blocked on M1 to M7               99.99% or more        99.99% or more
-Delay arc tables compared             1,664                 1,664
-Worst FF/SS ratio, compared arcs      0.622                 0.621
-Worst FF/SS ratio, clock to output    0.562                 0.570
-Clock to output at SS                 441 to 534 ps         444 to 541 ps
-Clock to output at FF                 235 to 275 ps         240 to 279 ps
-Minimum period at SS, FF (estimate)   972 ps, 570 ps        973 ps, 563 ps
-Total capacitance, slow and fast      35.91 pF, 29.38 pF    36.28 pF, 29.68 pF
-====================================  ====================  ====================
+========================================  ========================  ========================
+Figure                                    release-1.0 views         release-1.1 views
+========================================  ========================  ========================
+Liberty views                             func at SS and FF         func and shift at SS
+                                                                    and FF
+Ports with no arc in any view             scan_en, test_mode        scan_en, test_mode
+Parasitics of the timing views            slow 36.28 pF, fast       sign-off's, 30.27 pF of
+                                          29.68 pF (total)          wire capacitance
+Minimum period at SS, FF (estimate)       973 ps, 563 ps            962 ps, 563 ps
+Clock to output at SS, func               444 to 541 ps             433 to 528 ps
+Clock to output at FF, func               240 to 279 ps             246 to 288 ps
+Func arcs beyond 1 ps of the block's      25 of 25 (SS), 20 of 25   0 of 50, worst +0.51 ps
+own timing                                (FF), worst +21.04 ps
+SDC reads without a message               2 of 4 (func and shift    4 of 4
+                                          fail at FF)
+Pin clearance to obstructions (M4, M5)    0.024 um                  0.072 um
+Routing check of two instances            1,881 markers             896 of 896 nets, no marker
+========================================  ========================  ========================
 
-Of the compared arcs, the minimum pulse width of clk (fall) came closest to
-SS, with 75.9 ps at FF against 122.1 ps at SS in run slot-numbers. The GDS and the mode SDCs
-are not compared by the check.
+Clock-to-output values are read from the late tables at SS and the early
+tables at FF, at 20 ps of clock slew and a 5 fF load. The documents of release
+1.0 said that the scan ports had no arcs in the func views. They had, as the
+rebuilt views show, because the func constraints give scan_in and scan_out
+budgets of their own.

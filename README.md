@@ -65,11 +65,19 @@ their check, and the integration notes. Still open or not fully shown:
 - Eleven draws of the DRC deck covered 171 of the die's 300 windows (57%),
   short of four fifths. The windows never drawn lie over the SRAMs (run record
   DRC draws).
-- The slow and fast parasitics of the hand-off views scale the kit's single RC
-  model by 10% either way, an assumption rather than kit data. The timing views
-  hold the func mode only, so the scan ports have no arcs.
-- A capture cycle in test mode (test_mode high, scan_en low) is timed by
-  neither mode's constraints.
+- Two paths of a capture cycle in test mode (test_mode high, scan_en low) are
+  timed by neither mode: rst_n through the reset bypass, which shift bounds to
+  2,500 ps without a hold check, and the switching of scan_en, which both modes
+  hold constant. They rest on tester rules (rst_n steady from 2.5 ns before
+  the capture edge to the next shift edge, scan_en switched well away from
+  the clock edges), given in the specification, section Clocks and test. Every
+  other path of a capture cycle is timed by func or shift at a bound at least
+  as tight, for a capture period of 1.0 ns or more.
+- The mode SDCs of the hand-off drive the inputs with `BUFx2_ASAP7_75t_R`, so
+  a top that reads them must load the kit's RVT buffer library of its corner
+  or replace the driver.
+- The kit has a single RC model, so the hand-off carries one extraction and no
+  RC corners (Tomintoul-MD integration notes, section Parasitics).
 - The testbench checks that a slot ended by an early header drains, is
   numbered and lets the next header through, but not the exact cycle at which
   it releases its table.
@@ -85,11 +93,18 @@ Chip integration places two instances of the block, one per carrier group.
 | View | File |
 |---|---|
 | GDS | `tomintoul.gds` |
-| Abstract | `tomintoul.lef` (outline, pins, M9 supply straps as pins, obstructions by layer) |
-| Timing at SS and FF | `tomintoul_ss.lib`, `tomintoul_ff.lib` (each corner written in a session of its own, with no driving cell) |
+| Abstract | `tomintoul.lef` (outline, pins, M9 supply straps as pins, obstructions by layer, cut back around each pin by the wide-metal spacing) |
+| Timing of func and shift at SS and FF | `tomintoul_func_ss.lib`, `tomintoul_func_ff.lib`, `tomintoul_shift_ss.lib`, `tomintoul_shift_ff.lib` (each written in a session of its own, on sign-off's extraction, with no driving cell) |
 | Netlist | `tomintoul.v` for simulation, `tomintoul_lvs.v` with the physical-only cells and supplies |
-| Parasitics | `tomintoul_slow.spef`, `tomintoul_fast.spef` |
+| Parasitics | `tomintoul.spef`, the extraction that sign-off timed at every corner |
 | Constraints | `tomintoul_func.sdc`, `tomintoul_shift.sdc` |
+
+`make views-check` compares the views with each other, with the final DEF,
+with sign-off's extraction and with the block's own timing of 25 arcs in each
+Liberty view, reads each mode SDC at each corner with only that corner's
+libraries, and checks the GDS. `make abstract-route` places two instances of
+the abstract as the integration notes advise and routes every signal pin to
+the edge of a top die and the supply pins to a top grid.
 
 The Tomintoul-MD hand-off views document in doc/ says how each view is made,
 and the Tomintoul-MD integration notes give the outline,
@@ -201,8 +216,9 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make floorplan` | floorplan, pins, taps and supply grid |
 | `make place` | scan swap, global placement, eight scan chains, repair, detailed placement and timing reports |
 | `make layout` | clock tree, repair, routing, extraction, the ECO stage and the GDS (`build/flow/final.*`) |
-| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts and the check of the views; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make views` | the hand-off views in `build/flow/views/` (see Hand-off views below); `make views-check` checks them against each other and the final DEF, and `make views-check-bad` shows the check failing on broken views |
+| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts, the check of the views and the routing check of the abstract; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make views` | the hand-off views in `build/flow/views/` (see Hand-off below); `make views-check` checks them against each other, the final DEF, sign-off's extraction and the block's own timing, and `make views-check-bad` shows the check failing on seven broken views |
+| `make abstract-route` | two instances of the abstract routed from a top die; `make abstract-route-bad` shows it failing on a pin moved under its obstruction |
 | `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length; `make scripts-signoff-bad` shows each failing on a broken input |
 | `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`), and the windows and markers by rule that the draws cover |
 | `make pin-table` | regenerates the pin table of the integration notes from the final DEF |
@@ -231,7 +247,7 @@ command `signoff` must be installed; the project's sign-off configuration is
 | `tb/` | the top-level testbench, and a clock-gate cell model for the project's own simulations |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | the layout scripts and settings, by stage |
-| `scripts/` | the floorplan and scan check, the cell count per unit, the project's sign-off scripts, the view check, the pin table and DRC window count |
+| `scripts/` | the floorplan and scan check, the cell count per unit, the project's sign-off scripts, the view check and its timing and SDC sessions, the routing check of the abstract, the pin table and DRC window count |
 | `tools/` | the tool layer: make include, synthesis script, equivalence script, tool notes |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the run table and the records of decisive runs |
