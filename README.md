@@ -18,32 +18,41 @@ on the south edge, clock, reset and scan are on the west edge.
 
 ## Status
 
-Release 1.0 is commit e499286. The RTL is complete at full size (LANES = 4,
+Release 1.1 is commit 82c201f. The RTL is complete at full size (LANES = 4,
 seven 256x128 SRAMs) and taken through the clock tree, routing and GDS on the
 frozen outline, with 312 spare cells for metal-only fixes. `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of e499286, beside the
+SIGNOFF_FLAGS=--release` on a clean checkout of 82c201f, beside the
 specification's locked limits, gave SIGNOFF PASS with the release bars, and
-the project's own scripts and the check of the hand-off views passed (run
-record Release 1.0). The figures below come from that run.
+the project's own scripts, the check of the hand-off views and the routing
+check of the abstract passed (run record Release 1.1). The layout and its
+figures are those of release 1.0, and the figures below come from the release
+1.1 run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.0 GHz | +38.5 ps | release-1.0 | e499286 |
-| Setup at SS, shift | 5.0 ns | +1,675 ps | release-1.0 | e499286 |
-| Hold at SS and FF | no violation | +8.6 ps (FF), +20.5 ps (SS) | release-1.0 | e499286 |
-| Port registers against the mean clock arrival | within 50 ps | 6.7 ps | release-1.0 | e499286 |
-| SRAM paths, setup at SS | 65 ps beyond sign-off | +400.5 ps into an SRAM, +581.6 ps out of one; hold +63.7 ps (SS), +13.5 ps (FF); estimates | release-1.0 | e499286 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | release-1.0 | e499286 |
-| Power, workload at TT | | 60.0 mW, estimate | release-1.0 | e499286 |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.0 | e499286 |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.0 | e499286 |
-| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | release-1.0 | e499286 |
-| SLVT share | 35% of cells at most | 9.8% (3,148 of 32,174) | release-1.0 | e499286 |
-| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.5% at first placement | release-1.0 | e499286 |
-| Register file | no multicycle or false path | 551.8 um2; read slack +669.9 ps (SS), +816.3 ps (FF); no exception | release-1.0 | e499286 |
-| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,398 synthesized, 32,174 routed (312 of them spare cells) | release-1.0 | e499286 |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.0 | e499286 |
+| Setup at SS, func, routed | no violation at 1.0 GHz | +38.5 ps | release-1.1 | 82c201f |
+| Setup at SS, shift | 5.0 ns | +1,675 ps | release-1.1 | 82c201f |
+| Hold at SS and FF | no violation | +8.6 ps (FF), +20.5 ps (SS) | release-1.1 | 82c201f |
+| Port registers against the mean clock arrival | within 50 ps | 6.7 ps | release-1.1 | 82c201f |
+| SRAM paths, setup at SS | 65 ps beyond sign-off | +400.5 ps into an SRAM, +581.6 ps out of one; hold +63.7 ps (SS), +13.5 ps (FF); estimates | release-1.1 | 82c201f |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | release-1.1 | 82c201f |
+| Power, workload at TT | | 60.0 mW, estimate | release-1.1 | 82c201f |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.1 | 82c201f |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.1 | 82c201f |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | release-1.1 | 82c201f |
+| SLVT share | 35% of cells at most | 9.8% (3,148 of 32,174) | release-1.1 | 82c201f |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.5% at first placement | release-1.1 | 82c201f |
+| Register file | no multicycle or false path | 551.8 um2; read slack +669.9 ps (SS), +816.3 ps (FF); no exception | release-1.1 | 82c201f |
+| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,398 synthesized, 32,174 routed (312 of them spare cells) | release-1.1 | 82c201f |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.1 | 82c201f |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
+
+### Releases
+
+| Release | Commit | What changed |
+|---|---|---|
+| 1.0 | e499286 | first release with the release bars: layout with spare cells, SRAM-path margin, hand-off views with their check, integration notes |
+| 1.1 | 82c201f | hand-off only, layout unchanged: timing views on sign-off's own extraction in place of a ±10% RC spread, Liberty views of func and shift at SS and FF, SDCs that name no library for the driver, abstract cut back by the wide-metal spacing; the views check compares arcs with the block's own timing, reads every SDC at every corner and checks the GDS; two instances of the abstract routed from a top die; the capture cycle accounted for in the specification |
 
 Figures from the layout come from the runs recorded in `runs/` (table
 `runs/runs.csv`, notes in `runs/*.rst`, sign-off figures in
@@ -52,8 +61,9 @@ rest on the SRAM's typical-only model and are estimates.
 
 Closed: the specification, the model, the RTL of every unit, the testbench with
 coverage and mutants, the constraints by mode, the layout to GDS with spare
-cells, the whole sign-off against the locked limits, the hand-off views with
-their check, and the integration notes. Still open or not fully shown:
+cells, the whole sign-off against the locked limits, the hand-off views of
+both modes on sign-off's extraction with their check against the block's own
+timing, the routing check of the abstract, and the integration notes. Still open or not fully shown:
 
 - The SRAM has a typical-only timing model and no layout in the kit, so SRAM
   path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
