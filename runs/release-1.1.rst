@@ -55,7 +55,11 @@ routing check::
     abstract-route: every pin reached, no marker, every supply pin joined
 
 ``make ci`` (through ``.ci/run``) on a clean checkout of 82c201f, with an
-empty HOME, passed in 4.6 minutes.
+empty HOME, passed in 4.6 minutes. In the working tree, on the same layout and
+the scripts of 82c201f, ``make views-check-bad`` failed each of its seven
+broken views with the FAIL line of its fault, and ``make abstract-route-bad``
+failed the abstract with clk moved under its obstruction (2.4 minutes for
+both).
 
 How the views were found wanting
 --------------------------------
