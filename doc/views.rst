@@ -102,7 +102,7 @@ setup arc only, from its bounded delay to the synchronizer in func and to the
 reset logic in shift, and no hold arc, because it is asynchronous at the pin.
 The shift views are timed at 200 MHz. They hold the scan_in setup and the
 scan_out clock-to-output that a top needs for its scan paths, and the
-functional ports keep their arcs there too, with the shift budgets.
+functional ports keep their arcs there too.
 
 Parasitics
 ==========
