@@ -160,8 +160,8 @@ clock when the top's registers do. The registers on the port paths are within
 corrected-limits). The block was signed off with a BUFx2 driving clk. The
 timing views carry no driving cell, so the top times clk with its own last
 clock buffer, and that buffer should be at least as strong as a BUFx2. The
-views were timed on sign-off's own extraction, the same parasitics as these
-figures.
+views were timed on sign-off's own extraction, the parasitics of the sign-off
+means above.
 
 Port timing
 ===========
