@@ -256,6 +256,9 @@ include scripts/signoff.mk
 include flow/views.mk
 include scripts/abstract.mk
 include scripts/docs.mk
+include eco/eco.mk
+include flow/eco1.mk
+include scripts/eco_signoff.mk
 
 .PHONY: ci tools-check signoff
 
