@@ -46,3 +46,13 @@ $(ECO1)/equivalence/pass: $(ECO1)/final.odb $(ECO1)/1_synth.v $(EQUIVALENCE_SCRI
 	@BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" $(EQUIVALENCE_RUN) $(ECO1)/final.v $(ECO1)/equivalence \
 		> $(ECO1)/logs/equivalence.log 2>&1 || (tail -30 $(ECO1)/logs/equivalence.log; exit 1)
 	@touch $@
+
+# The ECO's netlist against the frozen RTL must differ
+.PHONY: eco1-equivalence-bad
+eco1-equivalence-bad: $(ECO1)/final.odb $(ECO1)/1_synth.v $(EQUIVALENCE_SCRIPT)
+	@echo "equivalence of ECO 1's netlist with the frozen RTL, which must fail"
+	@if BUILD=$(ECO1) $(EQUIVALENCE_RUN) $(ECO1)/final.v $(ECO1)/equivalence-bad > $(ECO1)/logs/equivalence_bad.log 2>&1; then \
+		tail -5 $(ECO1)/logs/equivalence_bad.log; echo "eco1-equivalence-bad: the frozen RTL passed"; exit 1; \
+	fi
+	@grep -m1 -i -E 'verdict|not equivalent|difference' $(ECO1)/logs/equivalence_bad.log
+	@echo "eco1-equivalence-bad: the ECO's netlist differs from the frozen RTL, as it should"
