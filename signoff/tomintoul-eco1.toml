@@ -12,7 +12,7 @@ gds = "build/eco1/flow/final.gds"
 # A metal-only change: cells, places, pins, outline and the clock tree stay as routed in release
 # 1.1, and only the signal layers M2 to M7 and the vias from V1 to V6 may differ.
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "ECO 1 rewires spare cells that were placed with the block, so only the signal routing changes"
