@@ -10,11 +10,12 @@ def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
 # A metal-only change: cells, places, pins, outline and the clock tree stay as routed in release
-# 1.1, and only the signal layers M2 to M7 and the vias from V1 to V6 may differ.
+# 1.1. Signals route on M2 to M7 and land on the cells' M1 pins through V1, so the layers held are
+# the supply grid's above M7.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "ECO 1 rewires spare cells that were placed with the block, so only the signal routing changes"
 
 [[goal]]
