@@ -56,3 +56,21 @@ eco1-equivalence-bad: $(ECO1)/final.odb $(ECO1)/1_synth.v $(EQUIVALENCE_SCRIPT)
 	fi
 	@grep -m1 -i -E 'verdict|not equivalent|difference' $(ECO1)/logs/equivalence_bad.log
 	@echo "eco1-equivalence-bad: the ECO's netlist differs from the frozen RTL, as it should"
+
+# Picture of the rerouted nets around the header check, the tie nets left out
+.PHONY: eco1-image
+eco1-image: doc/eco1_nets.png
+
+$(ECO1)/images/eco1_nets.png: $(ECO1)/final.odb scripts/def_nets.py scripts/eco1_image.tcl flow/eco1.mk
+	@mkdir -p $(@D)
+	@python3 scripts/def_nets.py --def $(ECO1)/final.def --nets $(ECO1)/reports/eco1_nets.txt \
+		--skip 'spare_*_low' --out $(ECO1)/images/eco1_nets.def
+	@IMAGE_DEF=$(ECO1)/images/eco1_nets.def IMAGE_AREA="125 40 190 92" IMAGE_WIDTH=1800 \
+		IMAGE_NETS=$(@D)/eco1_wires.png IMAGE_CELLS=$(@D)/eco1_cells.png \
+		QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/eco1_image.tcl > $(ECO1)/logs/image.log 2>&1 \
+		|| (tail -20 $(ECO1)/logs/image.log; exit 1)
+	@$(PICTURE) \( $(@D)/eco1_cells.png -background black -flatten -evaluate multiply 0.7 \) \
+		\( $(@D)/eco1_wires.png -background black -flatten -morphology Dilate Square:1 \) -compose lighten -composite -strip $@
+
+doc/eco1_nets.png: $(ECO1)/images/eco1_nets.png
+	@$(PICTURE) $< -filter box -resize 900x -colors 128 -strip $@
