@@ -36,3 +36,12 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# Deliberate faults in the patched unpacker's count comparison, each caught by the testbench
+[[fault]]
+patch = "eco/faults/less_than.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/k_zero.patch"
+fails = "bench"
