@@ -93,9 +93,10 @@ slot before them to drain. With smp_valid high, such a beat transfers within
 Coefficient beats
 =================
 
-A table is K bundles of five beats each, beat 5k+a being SRAM a's word of
-bundle k, with coef_last high on the table's final beat. The word layout is
-given in the Tomintoul-MD specification, section Coefficient word.
+A table is at least K and at most 69 bundles of five beats each, beat 5k+a
+being SRAM a's word of bundle k, with coef_last high on the table's final
+beat. The word layout is given in the Tomintoul-MD specification, section
+Coefficient word.
 
 =====  ====================================================================
 Beat   coef_data
@@ -108,6 +109,13 @@ Beat   coef_data
 The block counts beats from 0 after a reset and after every coef_last. A table
 whose final beat is not beat 5k+4 for some k, or that holds more than 69
 bundles, is bad. Beats past the 69th bundle are accepted and discarded.
+
+A slot reads bundles 0 to K-1 of its table, so the weight computation may
+write every table at one fixed length. The later bundles are never read, and
+the whole table is released with the slot. A table with fewer whole bundles
+than K drops its slot, like a bad table. This holds from release 1.2. Release
+1.1 and earlier drop the slot whenever the table's whole bundles differ from
+K, more as well as fewer.
 
 Soft-bit beats
 ==============
@@ -122,8 +130,8 @@ llr_slot gives the number of the slot the beat belongs to.
 Upstream event                What the decoder sees on ``llr_``
 ============================  ================================================
 good slot                     N_sym N_sc beats with the slot's number
-bad header, count mismatch    no beats, so the slot's number is skipped
-or bad table
+bad header, table shorter     no beats, so the slot's number is skipped
+than K or bad table
 header after fewer than       the beats taken so far with the slot's number,
 N_sym N_sc beats              then the next slot's beats with the next number
 more than N_sym N_sc beats    N_sym N_sc beats, the extra beats are discarded
@@ -219,7 +227,7 @@ smp_header high inside a good slot                 the slot ends short. The beat
                                                    skid buffer as a header until the admitted
                                                    subcarriers have been written to the
                                                    soft-bit buffer and the table is released
-Bad header, count mismatch or bad table            the slot is dropped, its table is released
+Bad header, table shorter than K or bad table      the slot is dropped, its table is released
                                                    at once, and its beats up to the next
                                                    header are accepted with no output
 Sample beats outside a slot                        accepted and discarded as they arrive,

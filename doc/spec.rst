@@ -67,6 +67,14 @@ block keeps two tables, A and B, and alternates between them with a fill
 pointer and a use pointer. Tables are matched to headers in order: every
 header, good or bad, takes the next table.
 
+The neighbor writes every table at a fixed length, at least K and at most 69
+bundles, whatever the slot's bandwidth. A slot reads bundles 0 to K-1 of its
+table, the later bundles are never read, and the whole table is released with
+the slot. For example, a 24-RB slot (K = 6, R_last = 4) over a 69-bundle table
+reads bundles 0 to 5 in every symbol. This holds from release 1.2 (ECO 1).
+Release 1.1 and earlier drop a slot whose table holds any other number of
+whole bundles than K, more as well as fewer.
+
 Admission and flow control
 --------------------------
 
@@ -85,7 +93,7 @@ has drained when that count is zero.
 
 A header is bad when its layer mask does not have exactly two bits set, when
 K is outside 1 to 69, R_last outside 1 to 4 or N_sym outside 1 to 14, when K
-differs from the number of whole bundles in its table, or when the table is
+is greater than the number of whole bundles in its table, or when the table is
 bad. A table is bad when coef_last falls inside a bundle (the beat count is
 not a multiple of five) or when more than 69 bundles arrive before coef_last
 (the extra beats are accepted and discarded). A bad header drops its slot:
