@@ -267,7 +267,7 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: verify ci-flow
+ci: verify ci-flow eco-verify
 
 # Whole sign-off: the layout to GDS and the hand-off views, the sign-off command, then the
 # project's own scripts, the check of the views and the routing check of the abstract.
