@@ -59,6 +59,113 @@ release 1.1. For example, a 24-RB slot (K = 6, R_last = 4) over a 69-bundle
 table in table B reads addresses 128 to 133 in every symbol and leaves 134 to
 196 untouched.
 
+Layout change
+=============
+
+The block was handed off, so the change is made in the metal layers of
+release 1.1's routed database alone. ``make eco1-layout`` runs
+``flow/eco1.tcl`` on ``build/flow/final.odb`` as ``make layout`` builds it and
+writes the ECO's ODB, DEF, netlist, extraction and GDS to ``build/eco1/flow``.
+No cell is added, removed, moved or resized, and the clock tree, pins, fill and
+supply grid stay as they were.
+
+Finding the logic
+-----------------
+
+The script finds everything it needs from the RTL's register names and the
+spare-cell rules, and stops if a name is missing or matches more than once.
+From ``u_unpacker.header_checked`` it walks back through the D pin's logic
+cone (39 cells) to the registers. In that cone it takes, for each bit i of K:
+
+- ``nK(i)``, the inverted output of ``u_unpacker.head_data[12+i]``,
+- ``U(i)``, the cell that selects ``u_coef_mem.bundles[0][i]`` or
+  ``bundles[1][i]`` by the use pointer (the table's count),
+- ``e(i)``, the cell that compares ``U(i)`` with K, whose output drives a pin
+  of one of the check's two AND5 cells.
+
+Before it changes anything, the script evaluates ``U(i)`` and ``e(i)`` from
+the Liberty functions of the cone's cells in all 16 cases of the use pointer,
+the two table counts and K, and evaluates the new logic for all 16,384 pairs
+of K and U. The equivalence check later proves the whole netlist.
+
+New logic
+---------
+
+``le`` (K no greater than U) is a carry chain from bit 0, in which bit i passes
+the lower bits' result when K and U agree there and otherwise gives U(i):
+c(i+1) = e(i) c(i) + U(i) nK(i), with c(0) = 1. ``nz`` (K not 0) is a NAND
+tree of the seven inverted K bits. The seven pins of the check's AND5 cells
+that took the bitwise equality now take ``le`` and ``nz`` in turn, so the check
+reads the mask, R_last, N_sym and table terms as before, and ``le`` and
+``nz`` in place of the equality.
+
+===========  ====  ======================================  ================
+Signal       Role  Function                                Spare cell
+===========  ====  ======================================  ================
+c1n          nor   not c(1)                                spare_12_nor
+e1n          inv   not e(1)                                spare_12_inv1
+g1n          nand  not (U(1) nK(1))                        spare_12_nand
+c2           oai   c(2)                                    spare_12_oai
+c3           mux   c(3)                                    spare_08_mux
+c4           mux   c(4)                                    spare_12_mux
+c5           mux   c(5)                                    spare_21_mux
+c6           mux   c(6)                                    spare_20_mux
+c6n          inv   not c(6)                                spare_20_inv1
+e6n          inv   not e(6)                                spare_20_inv2
+g6n          nand  not (U(6) nK(6))                        spare_20_nand
+le           oai   c(7), K no greater than U               spare_20_oai
+k01          nand  K(0) or K(1)                            spare_07_nand
+k23          nand  K(2) or K(3)                            spare_08_nand
+k45          aoi   K(4) or K(5)                            spare_12_aoi
+z03          nor   K(3:0) = 0                              spare_08_nor
+k6           inv   K(6)                                    spare_20_inv4
+z46          nor   K(6:4) = 0                              spare_20_nor
+nz           aoi   K not 0                                 spare_20_aoi
+===========  ====  ======================================  ================
+
+The AO22 cells serve as muxes, as the spare-cell rules intend. An input that
+the table does not name (the B pin of k45 and nz) stays on its group's tie
+net, so the AOI21 acts as a NAND2.
+
+Each cell is first taken from the free spare of its role nearest the check,
+then moved to another free spare or swapped with a cell of its role while that
+shortens the sum of the new connections (1,552 um before, 1,119 um after, as
+Manhattan distances from driver to load). The cells came from five groups:
+20 and 21 in the unpacker, 12 in the register file and 7 and 8 in lane 2, all
+within 37 um of the check.
+
+==========  ===========  ==========
+Role        Used         Left
+==========  ===========  ==========
+nand        4            22
+nor         3            23
+aoi         2            24
+oai         2            24
+mux         4            22
+inv         4            74
+buf         0            52
+flop        0            26
+==========  ===========  ==========
+
+Routing
+-------
+
+The router's incremental global route is opened before the rewiring, so it
+notes every net whose pins change. The wires of those 45 nets are removed and
+they are routed again on M2 to M7: the 19 new nets, the seven K bits, the
+seven table counts, the seven equality outputs (which lost their AND5 pins)
+and the tie nets of the five groups. Detailed routing ended with no
+violation, and the DEF differs from release 1.1's in those 45 nets alone.
+``build/eco1/flow/reports/eco1_nets.txt`` gives each net's pins and wire; the
+19 new nets hold 231 um and all 45 hold 981 um, the longest being K bit 4
+(``_00637_``, 67 um), which now also reaches group 21.
+
+.. image:: eco1_nets.png
+
+The rerouted nets around the header check, drawn by ``make eco1-image``: the
+check and the K and count registers at the top left, groups 7, 8 and 12 below
+and group 21 to the right.
+
 Verification of function
 ========================
 
