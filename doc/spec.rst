@@ -550,6 +550,11 @@ left free, because the tree builder stops on a dont_touch flop. Spare flops
 are unclocked and on no scan chain, and they are the only registers that
 timing set-up may report as unclocked.
 
+Release 1.2 uses 19 spare cells of groups 7, 8, 12, 20 and 21 for ECO 1's new
+table-count term (Tomintoul-MD ECO 1, section Layout change). Every other
+spare cell, the 26 flops included, is still free, with its inputs on its tie
+net.
+
 Power grid
 ----------
 
