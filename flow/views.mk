@@ -1,9 +1,14 @@
 # Hand-off views and their check
 
-VIEWS := $(BUILD)/views
-VIEWS_WORK := $(BUILD)/views-work
-VIEWS_CHECK := $(BUILD)/views-check
-VIEWS_BAD := $(BUILD)/views-check-bad
+# The layout that the views are made from, with its sign-off configuration and folders. ECO 1
+# sets these on the command line of a make of its own.
+VIEWS_LAYOUT := $(BUILD)
+VIEWS_CONFIG := $(SIGNOFF_CONFIG)
+VIEWS_LOGS := $(VIEWS_LAYOUT)/logs
+VIEWS := $(VIEWS_LAYOUT)/views
+VIEWS_WORK := $(VIEWS_LAYOUT)/views-work
+VIEWS_CHECK := $(VIEWS_LAYOUT)/views-check
+VIEWS_BAD := $(VIEWS_LAYOUT)/views-check-bad
 VIEW := $(VIEWS)/$(DESIGN)
 
 # The last whole sign-off run, whose extraction the hand-off parasitics must equal
@@ -22,29 +27,29 @@ views: $(VIEW_FILES)
 
 # One step of flow/views.tcl in a session of its own: $(1) step, $(2) log name, $(3) settings
 define views_step
-	@mkdir -p $(LOGS) $(VIEWS) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_LOGS) $(VIEWS) $(VIEWS_WORK)
 	@echo "views $(2)"
-	@VIEWS_STEP=$(1) VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(3) $(LAYOUT_RUN) flow/views.tcl \
-		> $(LOGS)/views_$(2).log 2>&1 || (tail -30 $(LOGS)/views_$(2).log; exit 1)
+	@BUILD=$(VIEWS_LAYOUT) VIEWS_STEP=$(1) VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(3) $(LAYOUT_RUN) flow/views.tcl \
+		> $(VIEWS_LOGS)/views_$(2).log 2>&1 || (tail -30 $(VIEWS_LOGS)/views_$(2).log; exit 1)
 endef
 
-$(VIEW).gds: $(BUILD)/final.gds
+$(VIEW).gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(VIEW).lef $(VIEW).v $(VIEW)_lvs.v &: $(BUILD)/final.odb flow/views.tcl $(SETUP)
+$(VIEW).lef $(VIEW).v $(VIEW)_lvs.v &: $(VIEWS_LAYOUT)/final.odb flow/views.tcl $(SETUP)
 	$(call views_step,layout,layout)
 
 # The parasitics are sign-off's own extraction of the final DEF. The kit has a single RC model,
 # so the slow, typical and fast extractions must agree line for line but for the date.
 VIEWS_PARASITICS := $(VIEWS_WORK)/parasitics
 
-$(VIEW).spef: $(BUILD)/final.def $(SIGNOFF_CONFIG)
-	@mkdir -p $(LOGS) $(@D)
+$(VIEW).spef: $(VIEWS_LAYOUT)/final.def $(VIEWS_CONFIG)
+	@mkdir -p $(VIEWS_LOGS) $(@D)
 	@echo "views parasitics"
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only parasitics --out $(VIEWS_PARASITICS) -j $(SIGNOFF_JOBS) \
-		> $(LOGS)/views_parasitics.log 2>&1 || (tail -20 $(LOGS)/views_parasitics.log; exit 1)
-	@grep -q '^PASS  *parasitics' $(LOGS)/views_parasitics.log || (tail -20 $(LOGS)/views_parasitics.log; exit 1)
+	@$(SIGNOFF) run $(VIEWS_CONFIG) --only parasitics --out $(VIEWS_PARASITICS) -j $(SIGNOFF_JOBS) \
+		> $(VIEWS_LOGS)/views_parasitics.log 2>&1 || (tail -20 $(VIEWS_LOGS)/views_parasitics.log; exit 1)
+	@grep -q '^PASS  *parasitics' $(VIEWS_LOGS)/views_parasitics.log || (tail -20 $(VIEWS_LOGS)/views_parasitics.log; exit 1)
 	@sed '/^\*DATE/d' $(VIEWS_PARASITICS)/parasitics/SS.spef > $(VIEWS_PARASITICS)/SS.body
 	@for corner in TT FF; do \
 		sed '/^\*DATE/d' $(VIEWS_PARASITICS)/parasitics/$$corner.spef | cmp -s - $(VIEWS_PARASITICS)/SS.body \
@@ -59,13 +64,13 @@ $(VIEWS_WORK)/%_no_driver.sdc: constraints/$(DESIGN)_%.sdc
 	@sed '/set_driving_cell/d' $< > $@
 	@if grep -q 'driving_cell' $@; then echo "$@ still sets a driving cell"; rm -f $@; exit 1; fi
 
-$(VIEW)_func_%.lib: $(BUILD)/final.odb $(VIEW).spef $(VIEWS_WORK)/func_no_driver.sdc flow/views.tcl $(SETUP)
+$(VIEW)_func_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEW).spef $(VIEWS_WORK)/func_no_driver.sdc flow/views.tcl $(SETUP)
 	$(call views_step,timing,timing_func_$*,MODE=func CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/func_no_driver.sdc)
 
-$(VIEW)_shift_%.lib: $(BUILD)/final.odb $(VIEW).spef $(VIEWS_WORK)/shift_no_driver.sdc flow/views.tcl $(SETUP)
+$(VIEW)_shift_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEW).spef $(VIEWS_WORK)/shift_no_driver.sdc flow/views.tcl $(SETUP)
 	$(call views_step,timing,timing_shift_$*,MODE=shift CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/shift_no_driver.sdc)
 
-$(VIEW)_%.sdc: $(BUILD)/final.odb $(VIEW).spef $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl $(SETUP)
+$(VIEW)_%.sdc: $(VIEWS_LAYOUT)/final.odb $(VIEW).spef $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl $(SETUP)
 	$(call views_step,mode,mode_$*,MODE=$*)
 
 # The block's own timing of a few arcs of each view, and each mode's constraints read at each corner.
@@ -82,10 +87,10 @@ ARCS_TOLERANCE := 1.0
 VIEW_ARCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/arcs_$(mode)_$(corner).tsv))
 VIEW_SDC_READS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/sdc_$(mode)_$(corner).log))
 
-$(VIEWS_CHECK)/arcs_%.tsv: $(BUILD)/final.odb $(VIEW).spef $(VIEWS_WORK)/func_no_driver.sdc \
+$(VIEWS_CHECK)/arcs_%.tsv: $(VIEWS_LAYOUT)/final.odb $(VIEW).spef $(VIEWS_WORK)/func_no_driver.sdc \
 		$(VIEWS_WORK)/shift_no_driver.sdc scripts/view_arcs.tcl flow/views.mk $(SETUP)
 	@mkdir -p $(@D)
-	@ARCS_MODE=$(word 1,$(subst _, ,$*)) ARCS_CORNER=$(word 2,$(subst _, ,$*)) \
+	@BUILD=$(VIEWS_LAYOUT) ARCS_MODE=$(word 1,$(subst _, ,$*)) ARCS_CORNER=$(word 2,$(subst _, ,$*)) \
 		ARCS_SDC=$(VIEWS_WORK)/$(word 1,$(subst _, ,$*))_no_driver.sdc ARCS_SPEF=$(VIEW).spef ARCS_OUT=$@ \
 		ARCS_INPUTS="$(ARCS_INPUTS)" ARCS_OUTPUTS="$(ARCS_OUTPUTS)" ARCS_CLOCK_SLEW=$(ARCS_CLOCK_SLEW) \
 		ARCS_DATA_SLEW=$(ARCS_DATA_SLEW) ARCS_LOAD=$(ARCS_LOAD) $(LAYOUT_RUN) scripts/view_arcs.tcl > $(@:.tsv=.log) 2>&1 \
@@ -99,7 +104,7 @@ $(VIEWS_CHECK)/sdc_%.log: $(VIEW)_func.sdc $(VIEW)_shift.sdc $(VIEW).v $(VIEW).s
 
 # The views against each other, the final DEF, sign-off's extraction and the block's own timing.
 # scan_en and test_mode are constant in both modes, so no view holds an arc of theirs.
-CHECK_VIEWS = python3 scripts/check_views.py --top $(DESIGN) --def $(BUILD)/final.def --tech-lef $(TECH_LEF) \
+CHECK_VIEWS = python3 scripts/check_views.py --top $(DESIGN) --def $(VIEWS_LAYOUT)/final.def --tech-lef $(TECH_LEF) \
 	--netlist $(VIEW).v --lvs-netlist $(VIEW)_lvs.v --spef $(VIEW).spef \
 	--signoff-spef $(VIEWS_PARASITICS)/parasitics/FF.spef $(SIGNOFF_RUN)/parasitics/SS.spef \
 	--clock-slew $(ARCS_CLOCK_SLEW) --data-slew $(ARCS_DATA_SLEW) --load $(ARCS_LOAD) --tolerance-ps $(ARCS_TOLERANCE) --no-arc scan_en test_mode
@@ -107,7 +112,7 @@ VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(m
 VIEWS_CHECKED = --lef $(VIEW).lef --gds $(VIEW).gds --liberty $(VIEW_LIBERTY) --block-timing $(VIEW_ARCS) \
 	--sdc-logs $(VIEW_SDC_READS)
 
-views-check: views $(BUILD)/final.def $(VIEW_ARCS) $(VIEW_SDC_READS)
+views-check: views $(VIEWS_LAYOUT)/final.def $(VIEW_ARCS) $(VIEW_SDC_READS)
 	@mkdir -p $(VIEWS_CHECK)
 	@$(CHECK_VIEWS) $(VIEWS_CHECKED) > $(VIEWS_CHECK)/check_views.log 2>&1; status=$$?; \
 		cat $(VIEWS_CHECK)/check_views.log; exit $$status
@@ -127,7 +132,7 @@ endef
 # netlist bus cut; the func SS view timed on parasitics 10% heavier than sign-off's; the func
 # constraints as first written, which name the SS library for the driver, read at FF; a GDS whose
 # top cell has another name, and one with a shape past the die.
-views-check-bad: views $(BUILD)/final.def $(VIEW_ARCS) $(VIEW_SDC_READS)
+views-check-bad: views $(VIEWS_LAYOUT)/final.def $(VIEW_ARCS) $(VIEW_SDC_READS)
 	@mkdir -p $(VIEWS_BAD)
 	@awk '/pin\("llr_valid"\)/ { pin = 1 } pin && /cell_rise\(/ { table = 1 } \
 		table && /values\(/ { line = $$0; out = ""; \

@@ -56,7 +56,9 @@ scan-shift-bad:
 		--threads $(SCRIPTS_THREADS),wrong bit)
 
 # Four-state reset of the RTL
-RESET_4STATE = python3 scripts/reset_4state.py --design design.json --sram-model $(SRAM_VERILOG) \
+RESET_DESIGN := design.json
+RESET_RTL := rtl
+RESET_4STATE = python3 scripts/reset_4state.py --design $(RESET_DESIGN) --sram-model $(SRAM_VERILOG) \
 	--models tb/models/ICGx1_ASAP7_75t_L.v --bench scripts/reset_4state_tb.sv --simulator $(SIM4_RUN)
 
 reset-4state:
@@ -65,7 +67,7 @@ reset-4state:
 # The copy of the RTL never resets the output stage's valid flop
 reset-4state-bad:
 	@rm -rf $(SCRIPTS_BAD)/reset-rtl && mkdir -p $(SCRIPTS_BAD)/reset-rtl
-	@cp rtl/*.sv $(SCRIPTS_BAD)/reset-rtl/
+	@cp $(RESET_RTL)/*.sv $(SCRIPTS_BAD)/reset-rtl/
 	@sed -i -e "s/if (reset_early || reset) begin/if (1'b0) begin/" $(SCRIPTS_BAD)/reset-rtl/tmd_softbit_buf.sv
 	@grep -q "if (1'b0) begin" $(SCRIPTS_BAD)/reset-rtl/tmd_softbit_buf.sv || (echo "reset-4state-bad: no reset to remove"; exit 1)
 	$(call expect_script_failure,reset-4state,$(RESET_4STATE) --rtl-dir $(SCRIPTS_BAD)/reset-rtl \
@@ -142,6 +144,9 @@ sram-margin-bad:
 # Further draws of the sign-off DRC over other windows of the die, and the windows they cover
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9
 DRC_DRAWS := build/drc-draws
+DRC_CONFIG := $(SIGNOFF_CONFIG)
+DRC_RUN := build/signoff/$(DESIGN)
+DRC_WINDOWS_OPTIONS :=
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: drc-draws drc-windows drc-windows-bad
@@ -150,12 +155,12 @@ drc-draws:
 	@mkdir -p $(DRC_DRAWS)
 	@for seed in $(DRC_SEEDS); do \
 		echo "drc draw $$seed"; \
-		$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_DRAWS)/seed$$seed -j $(SIGNOFF_JOBS) \
+		$(SIGNOFF) run $(DRC_CONFIG) --only drc --seed $$seed --out $(DRC_DRAWS)/seed$$seed -j $(SIGNOFF_JOBS) \
 			> $(DRC_DRAWS)/seed$$seed.log 2>&1 || { tail -20 $(DRC_DRAWS)/seed$$seed.log; exit 1; }; \
 	done
 
 drc-windows:
-	@$(KLAYOUT_PYTHON) scripts/drc_windows.py $(sort $(wildcard build/signoff/$(DESIGN)/drc $(DRC_DRAWS)/seed*/drc))
+	@$(KLAYOUT_PYTHON) scripts/drc_windows.py $(sort $(wildcard $(DRC_RUN)/drc $(DRC_DRAWS)/seed*/drc)) $(DRC_WINDOWS_OPTIONS)
 
 # One window file holds the shapes of two windows far apart
 drc-windows-bad:
@@ -164,6 +169,6 @@ drc-windows-bad:
 		first, second = sorted(glob.glob(sys.argv[1] + '/window*.gds'))[:2]; \
 		merged, other = db.Layout(), db.Layout(); merged.read(first); other.read(second); \
 		merged.top_cell().copy_tree(other.top_cell()); merged.write(sys.argv[2] + '/window0.gds')" \
-		build/signoff/$(DESIGN)/drc $(SCRIPTS_BAD)/drc-windows
+		$(DRC_RUN)/drc $(SCRIPTS_BAD)/drc-windows
 	$(call expect_script_failure,drc-windows,$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SCRIPTS_BAD)/drc-windows,\
 		(from its nearest window|alike))
