@@ -1,9 +1,11 @@
-"""Windows of the die that sign-off's DRC draws covered, from the cut GDS files of each draw."""
+"""Windows of the die that sign-off's DRC draws covered, from the cut GDS files of each draw, and
+those that the wires of listed nets cross."""
 
 import argparse
 import glob
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -75,11 +77,89 @@ def window_of(path, die_layer):
     return square, (columns, lines)
 
 
+def read_nets(path):
+    """Net names from the first column of a listing, past its heading."""
+    try:
+        with open(path) as listing:
+            names = [line.split()[0] for line in listing if line.strip()]
+    except OSError as error:
+        fail(f"{path} cannot be read ({error.strerror})")
+    names = [name for name in names if name != "net"]
+    if not names:
+        fail(f"{path} lists no net")
+    return names
+
+
+def net_windows(path, names, shape):
+    """{window: [nets]} for the windows that the wires and vias of the named nets in a DEF cross."""
+    try:
+        with open(path) as layout:
+            text = layout.read()
+    except OSError as error:
+        fail(f"{path} cannot be read ({error.strerror})")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not (units and die and section):
+        fail(f"{path} lacks UNITS, a rectangular DIEAREA or NETS")
+    scale = int(units.group(1))
+    left, bottom, right, top = (int(value) / scale for value in die.groups())
+    columns, lines, width, height = grid(db.DBox(left, bottom, right, top))
+    if (columns, lines) != shape:
+        fail(f"{path} gives a die of {(columns, lines)} windows, the draws {shape}")
+
+    def square(x, y):
+        return (min(columns - 1, max(0, math.floor((x - left) / width))),
+                min(lines - 1, max(0, math.floor((y - bottom) / height))))
+
+    wanted = set(names)
+    crossed = {}
+    found = set()
+    for entry in re.split(r"^\s*-\s+", section.group(1), flags=re.M)[1:]:
+        name = entry.split(maxsplit=1)[0]
+        if name not in wanted:
+            continue
+        found.add(name)
+        routing = re.search(r"\+\s*(?:ROUTED|FIXED|COVER)\b(.*)", entry, re.S)
+        if not routing:
+            continue
+        # A point is a corner of the wire or a via; RECT patches are offsets from the point before
+        squares = set()
+        previous = None
+        patch = False
+        for token in re.findall(r"\([^)]*\)|\S+", routing.group(1)):
+            if token in ("NEW", "ROUTED", "FIXED", "COVER"):
+                previous = None
+            elif token == "RECT":
+                patch = True
+            elif token.startswith("("):
+                values = token.strip("()").split()
+                if patch:
+                    patch = False
+                    continue
+                x = previous[0] if values[0] == "*" else int(values[0]) / scale
+                y = previous[1] if values[1] == "*" else int(values[1]) / scale
+                start = previous or (x, y)
+                first, last = square(min(start[0], x), min(start[1], y)), square(max(start[0], x), max(start[1], y))
+                for column in range(first[0], last[0] + 1):
+                    for line in range(first[1], last[1] + 1):
+                        squares.add((column, line))
+                previous = (x, y)
+        for place in squares:
+            crossed.setdefault(place, []).append(name)
+    missing = wanted - found
+    if missing:
+        fail(f"{path} has no net {sorted(missing)[0]} ({len(missing)} of the listed nets are missing)")
+    return crossed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, one a draw")
     parser.add_argument("--die-layer", type=int, default=235)
     parser.add_argument("--share", type=float, default=0.8, help="share of the windows to be covered")
+    parser.add_argument("--def", dest="layout", help="DEF whose listed nets must lie in drawn windows")
+    parser.add_argument("--nets", help="listing of those nets, one a line")
     arguments = parser.parse_args()
 
     covered = set()
@@ -118,6 +198,20 @@ def main():
     if share < arguments.share:
         print(f"drc-windows: {len(missing)} windows never drawn")
         fail(f"the draws cover {share:.1%} of the windows, under {arguments.share:.0%}")
+
+    if arguments.layout or arguments.nets:
+        if not (arguments.layout and arguments.nets):
+            fail("--def and --nets go together")
+        crossed = net_windows(arguments.layout, read_nets(arguments.nets), total)
+        undrawn = sorted(set(crossed) - covered)
+        print(f"FIGURE drc_net_windows {len(crossed)}")
+        print(f"FIGURE drc_net_windows_drawn {len(crossed) - len(undrawn)}")
+        for place in sorted(crossed):
+            state = "drawn" if place in covered else "never drawn"
+            print(f"window {place}: {state}, crossed by {', '.join(sorted(crossed[place]))}")
+        if undrawn:
+            fail(f"{len(undrawn)} of the {len(crossed)} windows that the listed nets cross were never drawn: "
+                 + " ".join(f"({column}, {line})" for column, line in undrawn))
     print("drc-windows: pass")
 
 

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Outline and pins of an abstract LEF against those of a released one."""
+
+import argparse
+import re
+import sys
+
+CHECK = "compare-lef"
+SHOWN = 10
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_abstract(path, top):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Unreadable(f"{path} cannot be read ({error.strerror})")
+    macro = re.search(rf"^\s*MACRO\s+{re.escape(top)}\s*$(.*?)^\s*END\s+{re.escape(top)}\s*$", text, re.M | re.S)
+    if not macro:
+        raise Unreadable(f"{path} has no MACRO {top}")
+    body = macro.group(1)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", body, re.M)
+    foreign = re.search(r"^\s*FOREIGN\s+(\S+)\s+(\S+)\s+(\S+)\s*(\w*)\s*;", body, re.M)
+    if not size:
+        raise Unreadable(f"{path}: {top} has no SIZE")
+
+    pins = {}
+    for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+        direction = re.search(r"^\s*DIRECTION\s+(\w+)\s*;", pin, re.M)
+        use = re.search(r"^\s*USE\s+(\w+)\s*;", pin, re.M)
+        if not direction:
+            raise Unreadable(f"{path}: pin {name} has no DIRECTION")
+        shapes = []
+        layer = None
+        for line in pin.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                if layer is None or len(words) != 6 or words[5] != ";":
+                    raise Unreadable(f"{path}: unreadable shape of pin {name}: {line.strip()}")
+                shapes.append((layer, tuple(round(float(value) * 1000) for value in words[1:5])))
+            elif words[:1] in (["POLYGON"], ["PATH"], ["VIA"]):
+                raise Unreadable(f"{path}: pin {name} has a {words[0]}, which is not compared")
+        if not shapes:
+            raise Unreadable(f"{path}: pin {name} has no shape")
+        pins[name] = (direction.group(1), use.group(1) if use else "SIGNAL", sorted(shapes))
+    if not pins:
+        raise Unreadable(f"{path}: {top} has no pins")
+    # Without an ORIGIN statement the origin is 0 0
+    return {"size": (float(size.group(1)), float(size.group(2))),
+            "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
+            "foreign": foreign.groups() if foreign else None, "pins": pins}
+
+
+def shape_text(shapes):
+    return "; ".join(f"{layer} {' '.join(f'{value / 1000:g}' for value in rect)}" for layer, rect in shapes)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--released", required=True, help="the released abstract")
+    parser.add_argument("--lef", required=True, help="the abstract to compare")
+    arguments = parser.parse_args()
+
+    try:
+        released = read_abstract(arguments.released, arguments.top)
+        current = read_abstract(arguments.lef, arguments.top)
+    except Unreadable as error:
+        print(f"FAIL {CHECK}: {error}")
+        sys.exit(1)
+
+    misses = []
+    for item in ("size", "origin"):
+        if released[item] != current[item]:
+            misses.append(f"{item.upper()} is {current[item][0]:g} {current[item][1]:g} against "
+                          f"{released[item][0]:g} {released[item][1]:g} in the release")
+    if released["foreign"] != current["foreign"]:
+        misses.append(f"FOREIGN is {current['foreign']} against {released['foreign']} in the release")
+    for name in sorted(set(released["pins"]) - set(current["pins"])):
+        misses.append(f"pin {name} of the release is missing")
+    for name in sorted(set(current["pins"]) - set(released["pins"])):
+        misses.append(f"pin {name} is not in the release")
+    same = 0
+    for name in sorted(set(released["pins"]) & set(current["pins"])):
+        before, after = released["pins"][name], current["pins"][name]
+        if before == after:
+            same += 1
+            continue
+        if before[:2] != after[:2]:
+            misses.append(f"pin {name} is {' '.join(after[:2])} against {' '.join(before[:2])} in the release")
+        if before[2] != after[2]:
+            misses.append(f"pin {name} is {shape_text(after[2])} against {shape_text(before[2])} in the release")
+
+    shapes = sum(len(pin[2]) for pin in current["pins"].values())
+    print(f"FIGURE lef_size_um {current['size'][0]:g} x {current['size'][1]:g}")
+    print(f"FIGURE lef_origin_um {current['origin'][0]:g} {current['origin'][1]:g}")
+    print(f"FIGURE lef_pins {len(current['pins'])} ({shapes} shapes)")
+    print(f"FIGURE lef_pins_as_released {same} of {len(released['pins'])}")
+    for miss in misses[:SHOWN]:
+        print(f"FAIL {CHECK}: {miss}")
+    if len(misses) > SHOWN:
+        print(f"FAIL {CHECK}: {len(misses) - SHOWN} more differences")
+    if misses:
+        sys.exit(1)
+    print(f"{CHECK}: outline and {len(current['pins'])} pins as in {arguments.released}")
+
+
+if __name__ == "__main__":
+    main()
