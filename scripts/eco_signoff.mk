@@ -106,7 +106,7 @@ eco1-scripts-signoff-bad: $(ECO1)/final.def $(ECO1)/final.v $(ECO1_SOURCES)/desi
 
 # DRC draws on the ECO, and the windows that its changed nets cross
 # The whole die stays as release 1.1 left it, so only the crossed windows are judged.
-ECO1_DRC_SEEDS ?= 1 2 3 4
+ECO1_DRC_SEEDS ?= 1 2 3 4 5 6 7 8
 ECO1_DRC_SETTINGS = DRC_CONFIG=$(ECO1_CONFIG) DRC_RUN=$(ECO1_SIGNOFF_RUN) DRC_DRAWS=build/eco1/drc-draws
 
 eco1-drc-draws: $(ECO1)/final.gds
