@@ -315,3 +315,58 @@ netlists, sign-off's extraction as SPEF and the SDC of each mode. ``make
 views-check`` compares them with each other and with the block's own timing,
 and ``make abstract-route`` routes to two instances of the abstract. The
 Tomintoul-MD hand-off views document describes each of them.
+
+ECO 1
+=====
+
+Release 1.2 is ECO 1 on the routed release 1.1 block. It changes one rule of
+the unpacker's header check (Tomintoul-MD ECO 1) with 19 of the spare cells,
+in groups 07, 08, 12, 20 and 21, and routes 45 nets again. Nothing is added,
+moved or resized, so these notes hold for release 1.2 as written. The outline,
+the pins and their tables, the supply pins, the port budgets, the clock
+insertion delays and the scan chains are those of release 1.1, and the other
+293 spare cells stay tied as before.
+
+To take the ECO, the integrator replaces the GDS, the four Liberty views, both
+netlists, the SPEF and the two mode SDCs with those that ``make eco1-views``
+writes into ``build/eco1/flow/views/``. The abstract LEF is release 1.1's
+byte for byte and stays. The SDCs hold the same constraints and budgets, and
+only their reference register moved, by 0.13 ps of clock arrival. The Liberty
+arcs moved by up to 2.85 ps. The Tomintoul-MD hand-off views document, section
+ECO 1, gives each view's change.
+
+The ECO's checks on its layout and on sign-off's extraction of it (run
+eco1-physical) gave:
+
+=====================================  ====================================================
+Check                                  Release 1.2
+=====================================  ====================================================
+LEF against release 1.1                same outline, 450 of 450 pins as released
+Routing check of two instances         896 of 896 nets routed, no marker
+Views check                            100 arcs within 1 ps of the block's own timing
+Setup through the spare cells          +222.8 ps at SS, +581.7 ps at FF
+Hold through the spare cells           +115.4 ps at SS, +54.7 ps at FF
+Longest changed net                    66.84 um (``_00637_``)
+Scan chains                            8 chains of 693 to 694 flops, all seen
+Four-state reset of the patched RTL    control outputs known from edge 3
+SLVT share                             9.8% (3,148 of 32,174 cells)
+SRAM paths, setup at SS                +398.1 ps into an SRAM, +581.6 ps out of one
+SRAM paths, hold                       +63.7 ps (SS), +13.5 ps (FF)
+Register file read slack               +673.5 ps (SS), +818.2 ps (FF)
+DRC windows that the changed nets      15 of 16 drawn in nine draws, no marker outside the
+cross                                  rules that stock blocks break
+=====================================  ====================================================
+
+The worst setup path through the spare cells runs from the use pointer of the
+coefficient memory through the carry chain of the new comparison to the header
+check's register, over nine changed nets with 172.2 um of wire. The worst hold
+path ends at the same register. The utilization, outline and loop checks read
+the first placement and RTL that the ECO leaves unchanged, so they were not
+run again.
+
+The changed nets cross 16 of the die's 300 DRC windows. The ECO's whole
+sign-off run and eight further draws (``make eco1-drc-draws`` and ``make
+eco1-drc-windows``) drew 15 of them. Window (14, 9), the column from x = 139.1
+um in the north row, was never drawn, and only ``_00636_`` crosses it. The
+draws took the same windows as release 1.1's draws of the same seeds, which
+never drew that window either, so its ECO wire has not been through the deck.

@@ -321,3 +321,67 @@ tables at FF, at 20 ps of clock slew and a 5 fF load. The documents of release
 1.0 said that the scan ports had no arcs in the func views. They had, as the
 rebuilt views show, because the func constraints give scan_in and scan_out
 budgets of their own.
+
+ECO 1
+=====
+
+ECO 1, which makes release 1.2, rewires 19 spare cells of the routed release
+1.1 block and routes its 45 changed nets again. No cell is added, moved or
+resized, so only the signal wires and vias change (Tomintoul-MD ECO 1).
+``make eco1-views`` builds the same views from the ECO's layout in
+``build/eco1/flow/`` into ``build/eco1/flow/views/``. It runs the rules of
+``flow/views.mk`` in a make of their own on the ECO's layout folder, and the
+SPEF is sign-off's extraction under the ECO's configuration
+(``signoff/tomintoul-eco1.toml``). ``make eco1-views-check`` runs the check
+above on these views and holds their SPEF to the ECO's whole sign-off run
+(``build/signoff/tomintoul-eco1/``). ``make eco1-abstract-route`` routes two
+instances of the ECO's abstract in ``build/eco1/abstract-route/``.
+
+The ECO must not change the abstract. ``make eco1-lef-compare``
+(``scripts/compare_lef.py``) fails unless the ECO's LEF has release 1.1's
+SIZE, ORIGIN and FOREIGN, and every pin of release 1.1 with the same
+direction, use, layers and shapes and no other pin. Its bad case moves
+smp_valid one track (0.048 um) along the north edge and must fail. ``make
+eco1-physical`` runs these checks with the ECO's timing report and project
+scripts, and ``make eco1-physical-bad`` runs their bad cases.
+
+An integrator who takes the ECO replaces every view but the LEF. The table
+compares the ECO's views with release 1.1's (run eco1-physical):
+
+====================  =================================================  ==========
+View                  Release 1.2 against release 1.1                    Integrator
+====================  =================================================  ==========
+GDS                   19 spare cells rewired, 45 nets routed again       replaces
+LEF                   the same file, byte for byte                       keeps
+Liberty, four views   the same 2,614 tables in each. Setup, hold and     replaces
+                      clock to output moved by up to 2.85 ps (the hold
+                      of smp_data[9] at SS), the minimum period by less
+                      than 0.01 ps
+Netlists              the new connections of the spare cells             replaces
+SPEF                  36,059 nets and 30.394 pF of wire capacitance, in  replaces
+                      place of 36,041 nets and 30.267 pF
+Mode SDCs             the same constraints and budgets. Only the         replaces
+                      register of the ``-reference_pin`` changes, since
+                      the one nearest the mean clock arrival is now
+                      ``g_lane[1].u_lane.re_im_q[2]``, 0.13 ps from
+                      release 1.1's ``product_imag[6]``
+====================  =================================================  ==========
+
+The outline, the pins, the supply pins and the port budgets stay as release
+1.1 gave them, and so do the Tomintoul-MD integration notes. The checks of
+run eco1-physical gave:
+
+=======================================  ==========================  ==========================
+Figure                                   Release 1.1 views           ECO 1 views
+=======================================  ==========================  ==========================
+Arcs against the block's own timing      100, worst +0.51 ps         100, worst +0.51 ps
+                                         (577.71 against 577.20)     (577.73 against 577.22)
+SDC reads without a message              4 of 4                      4 of 4
+SPEF against sign-off's extraction       equal but for the date      equal but for the date
+LEF against release 1.1                                              450 pins and the outline
+                                                                     as released
+Routing check of two instances           896 of 896 nets, no marker  896 of 896 nets, no marker
+=======================================  ==========================  ==========================
+
+Every bad case of the views check and of the routing check failed on the
+ECO's views as it does on release 1.1's, and so did the LEF comparison's.
