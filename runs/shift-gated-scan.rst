@@ -34,7 +34,7 @@ The two sign-off runs were::
     signoff run signoff/tomintoul.toml --only slack,clocks,constrained --out build/signoff-shift-gated -j 4
     signoff run signoff/tomintoul-eco1.toml --only slack --out build/signoff-shift-gated-eco1 -j 4
 
-The second read the ECO 1 layout in ``build/eco1/flow``, as another session
+The second read the ECO 1 layout in ``build/eco1/flow``, as the ECO stage
 had written it at 10:40.
 
 ====================================  ======================================  =======
