@@ -18,33 +18,39 @@ on the south edge, clock, reset and scan are on the west edge.
 
 ## Status
 
-Release 1.1 is commit 82c201f. The RTL is complete at full size (LANES = 4,
-seven 256x128 SRAMs) and taken through the clock tree, routing and GDS on the
-frozen outline, with 312 spare cells for metal-only fixes. `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of 82c201f, beside the
-specification's locked limits, gave SIGNOFF PASS with the release bars, and
-the project's own scripts, the check of the hand-off views and the routing
-check of the abstract passed (run record Release 1.1). The layout and its
-figures are those of release 1.0, and the figures below come from the release
-1.1 run.
+Release 1.2 is commit 684c037. It is ECO 1 on the routed release 1.1 block
+(commit 82c201f): a slot may now read a coefficient table that holds more
+bundles than its header's K, and a header is bad when K is 0 or greater than
+its table's whole bundles (Tomintoul-MD ECO 1). The change was made in the
+metal layers alone, with 19 of the block's spare cells and 45 nets routed
+again; no cell was added, removed, moved or resized. Release 1.1 stays
+buildable as it was, and ECO 1 is a patch of its sources (`eco/eco1.patch`)
+and a stage on its routed database (`flow/eco1.tcl`). `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 684c037, beside the
+specification's locked limits, gave SIGNOFF PASS with the release bars for
+release 1.1 as frozen and for ECO 1, and the project's own scripts, both views
+checks and both routing checks of the abstract passed (run record Release
+1.2). The figures below are those of the ECO'd block from that run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.0 GHz | +38.5 ps | release-1.1 | 82c201f |
-| Setup at SS, shift | 5.0 ns | +1,675 ps | release-1.1 | 82c201f |
-| Hold at SS and FF | no violation | +8.6 ps (FF), +20.5 ps (SS) | release-1.1 | 82c201f |
-| Port registers against the mean clock arrival | within 50 ps | 6.7 ps | release-1.1 | 82c201f |
-| SRAM paths, setup at SS | 65 ps beyond sign-off | +400.5 ps into an SRAM, +581.6 ps out of one; hold +63.7 ps (SS), +13.5 ps (FF); estimates | release-1.1 | 82c201f |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | release-1.1 | 82c201f |
-| Power, workload at TT | | 60.0 mW, estimate | release-1.1 | 82c201f |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.1 | 82c201f |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.1 | 82c201f |
-| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | release-1.1 | 82c201f |
-| SLVT share | 35% of cells at most | 9.8% (3,148 of 32,174) | release-1.1 | 82c201f |
-| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.5% at first placement | release-1.1 | 82c201f |
-| Register file | no multicycle or false path | 551.8 um2; read slack +669.9 ps (SS), +816.3 ps (FF); no exception | release-1.1 | 82c201f |
-| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,398 synthesized, 32,174 routed (312 of them spare cells) | release-1.1 | 82c201f |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.1 | 82c201f |
+| Setup at SS, func, routed | no violation at 1.0 GHz | +38.5 ps | release-1.2 | 684c037 |
+| Setup at SS, shift | 5.0 ns | +1,671 ps | release-1.2 | 684c037 |
+| Hold at SS and FF | no violation | +8.6 ps (FF), +20.4 ps (SS) | release-1.2 | 684c037 |
+| Paths through ECO 1's spare cells | no violation | setup +222.8 ps (SS), +581.7 ps (FF); hold +115.4 ps (SS), +54.7 ps (FF) | release-1.2 | 684c037 |
+| Port registers against the mean clock arrival | within 50 ps | 6.9 ps | release-1.2 | 684c037 |
+| SRAM paths, setup at SS | 65 ps beyond sign-off | +398.1 ps into an SRAM, +581.6 ps out of one; hold +63.7 ps (SS), +13.5 ps (FF); estimates | release-1.2 | 684c037 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | release-1.2 | 684c037 |
+| Power, workload at TT | | 60.0 mW, estimate | release-1.2 | 684c037 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.2 | 684c037 |
+| Metal-only ECO | no cell added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized; 45 nets rerouted; M8, M9 and their vias unchanged | release-1.2 | 684c037 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.2 | 684c037 |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop), unchanged by the ECO | release-1.2 | 684c037 |
+| SLVT share | 35% of cells at most | 9.8% (3,148 of 32,174) | release-1.2 | 684c037 |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.5% at first placement; outline and pins as release 1.1 | release-1.2 | 684c037 |
+| Register file | no multicycle or false path | 551.8 um2; read slack +673.5 ps (SS), +818.2 ps (FF); no exception | release-1.2 | 684c037 |
+| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,515 when the patched RTL is synthesized, 32,174 routed (312 of them spare cells, 19 now in use) | release-1.2 | 684c037 |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.2 | 684c037 |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
 ### Releases
@@ -53,6 +59,7 @@ figures are those of release 1.0, and the figures below come from the release
 |---|---|---|
 | 1.0 | e499286 | first release with the release bars: layout with spare cells, SRAM-path margin, hand-off views with their check, integration notes |
 | 1.1 | 82c201f | hand-off only, layout unchanged: timing views on sign-off's own extraction in place of a ±10% RC spread, Liberty views of func and shift at SS and FF, SDCs that name no library for the driver, abstract cut back by the wide-metal spacing; the views check compares arcs with the block's own timing, reads every SDC at every corner and checks the GDS; two instances of the abstract routed from a top die; the capture cycle accounted for in the specification |
+| 1.2 | 684c037 | ECO 1, metal only: a header's K may be less than its table's whole bundles, and K = 0 is bad; 19 spare cells and 45 rerouted nets on release 1.1's routed database; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
 
 Figures from the layout come from the runs recorded in `runs/` (table
 `runs/runs.csv`, notes in `runs/*.rst`, sign-off figures in
@@ -63,18 +70,29 @@ Closed: the specification, the model, the RTL of every unit, the testbench with
 coverage and mutants, the constraints by mode, the layout to GDS with spare
 cells, the whole sign-off against the locked limits, the hand-off views of
 both modes on sign-off's extraction with their check against the block's own
-timing, the routing check of the abstract, and the integration notes. Still open or not fully shown:
+timing, the routing check of the abstract, the integration notes, ECO 1 as
+a patch and a metal-only stage with both configurations signed off, and the
+timing of the scan links out of gated registers in shift, which sign-off
+times at SS and FF (run record on scan links out of gated registers). Still
+open or not fully shown:
 
 - The SRAM has a typical-only timing model and no layout in the kit, so SRAM
   path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
   only as its LEF pins.
 - The equivalence of the final netlist with the RTL rests on random cycles for
-  798 of 17,905 compare points (bits of the lanes' multipliers).
+  798 of 17,905 compare points (bits of the lanes' multipliers), and for 799
+  in ECO 1's netlist against the patched RTL. The project's own equivalence
+  step proves ECO 1's netlist against the patched RTL in full.
 - Mutants that survive: 19 in the default draw, and 24 and 91 in the draw with
   seed 2, for the reasons given under Tests.
 - Eleven draws of the DRC deck covered 171 of the die's 300 windows (57%),
   short of four fifths. The windows never drawn lie over the SRAMs (run record
-  DRC draws).
+  DRC draws). ECO 1's rerouted nets cross 16 windows, and nine draws of the
+  ECO drew 15 of them. Window (14, 9), crossed only by `_00636_` (K bit 3),
+  was never drawn, so that wire has not been through the deck (run record
+  eco1-physical).
+- ECO 1's own path report times func only. Shift paths through the spare
+  cells are timed by sign-off's shift mode alone.
 - Two paths of a capture cycle in test mode (test_mode high, scan_en low) are
   timed by neither mode: rst_n through the reset bypass, which shift bounds to
   2,500 ps without a hold check, and the switching of scan_en, which both modes
@@ -90,15 +108,17 @@ timing, the routing check of the abstract, and the integration notes. Still open
   RC corners (Tomintoul-MD integration notes, section Parasitics).
 - The testbench checks that a slot ended by an early header drains, is
   numbered and lets the next header through, but not the exact cycle at which
-  it releases its table.
+  it releases its table. This holds for the patched testbench of ECO 1 too.
 - Slot numbers are 4 bits, so 16 or more dropped slots in a row cannot be told
   from none.
 
 ## Hand-off
 
 Chip integration places two instances of the block, one per carrier group.
-`make views` builds what it needs from the final layout into
-`build/flow/views/`, and `make signoff` builds the same views and checks them:
+Release 1.2's views are ECO 1's: `make eco1-views` builds them from the ECO's
+layout into `build/eco1/flow/views/`, with the same file names as release
+1.1's, which `make views` still builds from the frozen layout into
+`build/flow/views/`. `make signoff` builds and checks both sets:
 
 | View | File |
 |---|---|
@@ -108,6 +128,12 @@ Chip integration places two instances of the block, one per carrier group.
 | Netlist | `tomintoul.v` for simulation, `tomintoul_lvs.v` with the physical-only cells and supplies |
 | Parasitics | `tomintoul.spef`, the extraction that sign-off timed at every corner |
 | Constraints | `tomintoul_func.sdc`, `tomintoul_shift.sdc` |
+
+To take release 1.2 over release 1.1, an integrator replaces the GDS, the four
+Liberty views, both netlists, the SPEF and the two SDCs, and keeps the LEF,
+which is the same byte for byte. The outline, pins, port budgets, clock
+insertion delays and scan chains do not change (Tomintoul-MD integration
+notes, section ECO 1).
 
 `make views-check` compares the views with each other, with the final DEF,
 with sign-off's extraction and with the block's own timing of 25 arcs in each
@@ -163,7 +189,10 @@ generator, measures the cancellation loop, runs the testbench with its
 coverage and mutants through the sign-off command, and runs the flow through placement with its
 checks: the equivalence of the placed netlist with the RTL, the floorplan and
 scan check (and its bad case), the flow's fault tests and the sign-off early
-checks on the placed DEF. `.ci/run` installs what these use and calls it.
+checks on the placed DEF. It then runs ECO 1's function (`make eco-verify`):
+the patch's bad cases, the patched model's self-test, and the patched
+testbench with coverage, mutants and the two deliberate faults through ECO 1's
+sign-off configuration. `.ci/run` installs what these use and calls it.
 
 The testbench (`tb/tomintoul_tb.sv`) was written from the specification,
 apart from the RTL. It plays the cases in `tests/cases/` into the block and
@@ -188,6 +217,12 @@ the reset's cycle rules. The runs are listed in `design.json`:
 | test=mixed | random gaps and llr_ready with a reset at a random beat |
 | test=outside | extra sample beats before the first header and after every slot, which must be taken within 12 cycles |
 | test=resync | two 273-RB slots of 14 symbols around a dropped one, a short slot ended by the next header, extra beats after a slot, a header straight after a header, and 20 headers so that the slot number wraps; a watchdog on the sample stream |
+
+ECO 1's patched testbench keeps these twelve runs and reads its cases from
+the patched copy (`+cases`). Its test=faults and test=outside also play the
+new case `tables`: 69-bundle tables under K of 1, 4, 68 and 69, long and short
+tables in turn, a table one bundle short of K and K = 0 over a 69-bundle table
+(Tomintoul-MD ECO 1, section Verification of function).
 
 Every run also checks llr_slot, the slot number of each beat. All twelve
 runs take about 5.1 s of simulation, 3.6 s of it in test=resync. They cover 99.4% of the RTL's
@@ -226,11 +261,17 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make floorplan` | floorplan, pins, taps and supply grid |
 | `make place` | scan swap, global placement, eight scan chains, repair, detailed placement and timing reports |
 | `make layout` | clock tree, repair, routing, extraction, the ECO stage and the GDS (`build/flow/final.*`) |
-| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts, the check of the views and the routing check of the abstract; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts, the check of the views and the routing check of the abstract, first for release 1.1 as frozen and then for ECO 1; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views in `build/flow/views/` (see Hand-off below); `make views-check` checks them against each other, the final DEF, sign-off's extraction and the block's own timing, and `make views-check-bad` shows the check failing on seven broken views |
 | `make abstract-route` | two instances of the abstract routed from a top die; `make abstract-route-bad` shows it failing on a pin moved under its obstruction |
 | `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length; `make scripts-signoff-bad` shows each failing on a broken input |
 | `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`), and the windows and markers by rule that the draws cover |
+| `make eco-src` | the patched copy of the sources in `build/eco1/src`: release 1.1's RTL, model, generator and testbench with `eco/eco1.patch` applied, its cases regenerated and its `design.json`; `make eco-src-bad` shows the patch refused on an altered unpacker |
+| `make eco-verify` | ECO 1's function: the patch's bad cases, the patched model's self-test, the testbench with coverage and mutants and the two deliberate faults, through `signoff/tomintoul-eco1.toml` |
+| `make eco1-layout` | ECO 1 on release 1.1's routed database (`flow/eco1.tcl`), its extraction and GDS in `build/eco1/flow/`; `make eco1-synth` synthesizes the patched RTL, and `make eco1-equivalence` proves the ECO's netlist against it (`make eco1-equivalence-bad` against the frozen RTL must fail) |
+| `make eco1-views`, `make eco1-physical` | ECO 1's hand-off views, then its views check, routing check of the abstract, LEF against release 1.1's, paths through the spare cells and project scripts; `make eco1-physical-bad` shows each failing on a broken input |
+| `make eco1-drc-draws`, `make eco1-drc-windows` | further DRC draws of ECO 1, and the windows that its rerouted nets cross that no draw reached |
+| `make eco1-image` | `doc/eco1_nets.png`, the rerouted nets over the block's cells |
 | `make pin-table` | regenerates the pin table of the integration notes from the final DEF |
 | `make equivalence` | the placed netlist against the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
@@ -243,7 +284,10 @@ build/ holds every generated file and is never committed. The tools each step
 uses, with their versions, are listed in `tools/README.rst`. The sign-off
 command `signoff` must be installed; the project's sign-off configuration is
 `signoff/tomintoul.toml`, which includes the specification's limits in
-`signoff/tomintoul.limits.toml`.
+`signoff/tomintoul.limits.toml` and the settings shared with ECO 1 in
+`signoff/tomintoul.common.toml`. ECO 1's configuration,
+`signoff/tomintoul-eco1.toml`, includes the same two files and adds the
+patched design and testbench, the ECO's files and its frozen table.
 
 ## Layout of the repository
 
@@ -253,6 +297,7 @@ command `signoff` must be installed; the project's sign-off configuration is
 | `rtl/` | the RTL, one module per file, top `tomintoul` |
 | `model/` | bit-exact model, test-case generator and the model's self-test |
 | `tests/cases/` | generated test inputs and expected outputs |
+| `eco/` | ECO 1's patch of the RTL, model, generator and testbench, its deliberate faults and its make rules |
 | `tests/loop/` | the cancellation loop test |
 | `tb/` | the top-level testbench, and a clock-gate cell model for the project's own simulations |
 | `constraints/` | SDC for the func and shift modes |
