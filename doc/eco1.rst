@@ -166,6 +166,42 @@ The rerouted nets around the header check, drawn by ``make eco1-image``: the
 check and the K and count registers at the top left, groups 7, 8 and 12 below
 and group 21 to the right.
 
+Sign-off
+========
+
+``make signoff`` signs off release 1.1 as frozen and then ECO 1, whose
+configuration ``signoff/tomintoul-eco1.toml`` includes the same locked limits,
+names the patched design and testbench and the ECO's files, and compares the
+ECO's layout with release 1.1's routed DEF in a frozen table. That table keeps
+ports, placement, base layers, pins, pin order, outline and the clock tree,
+and holds the supply layers above M7, while the signal layers M2 to M7 and
+their vias may change. Goals bound the cells added, removed, moved and
+resized to 0 and record the nets rerouted. With the release bars both
+configurations gave SIGNOFF PASS (run release-1.2):
+
+========================================  ===================  ===================
+Figure                                    Release 1.1          ECO 1
+========================================  ===================  ===================
+Cells added, removed, moved, resized                           0, 0, 0, 0
+Nets rerouted                                                  45
+Setup, func, SS                           +38.5 ps             +38.5 ps
+Hold, SS and FF                           +20.5 ps, +8.6 ps    +20.4 ps, +8.6 ps
+Through the spare cells, setup SS, FF                          +222.8 ps, +581.7 ps
+Through the spare cells, hold SS, FF                           +115.4 ps, +54.7 ps
+Wire capacitance                          30.27 pF             30.39 pF
+Power at TT, estimate                     60.0 mW              60.0 mW
+IR drop, estimate                         1.20%                1.20%
+DRC violations                            0                    0
+========================================  ===================  ===================
+
+The worst setup path through the spare cells runs from the use pointer through
+the table count's select and the whole carry chain into ``header_checked``, and
+the worst hold path from a table count through g6n and ``le``. The project's
+equivalence step proves the ECO's netlist against the patched RTL, and fails
+against the frozen RTL. The DRC draws of the ECO reached 15 of the 16 windows
+that its rerouted nets cross. Window (14, 9), crossed only by K bit 3, was
+never drawn (run record eco1-physical).
+
 Verification of function
 ========================
 
