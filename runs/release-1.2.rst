@@ -104,7 +104,8 @@ What else was run
 ``make ci`` (through ``.ci/run``) on a clean checkout of 34ad4bd with an empty
 HOME passed in 8.0 minutes, ECO 1's patched testbench, mutants and faults
 included. The later commits up to 684c037 changed documents, run records and
-the default seeds of ECO 1's DRC draws. ``make eco1-physical-bad`` (18 bad
+the default seeds of ECO 1's DRC draws, and the same run on a clean checkout
+of 9fec0dc, which holds this record's first version, passed in 9.0 minutes. ``make eco1-physical-bad`` (18 bad
 cases), ``make eco-src-bad`` and ``make eco1-equivalence-bad`` failed as they
 should in the working tree, on the same layout. ``make eco1-drc-windows``
 fails, as recorded, on window (14, 9). The rows of ``runs/signoff.csv`` that
