@@ -257,8 +257,6 @@ include flow/views.mk
 include scripts/abstract.mk
 include scripts/docs.mk
 include eco/eco.mk
-include flow/eco1.mk
-include scripts/eco_signoff.mk
 
 .PHONY: ci tools-check signoff
 
@@ -267,22 +265,19 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: verify ci-flow eco-verify
+ci: verify ci-flow fold-verify
 
-# Whole sign-off of release 1.1 as frozen and of ECO 1 on its routed database. Each gets its
-# layout and hand-off views, the sign-off command, then the project's own scripts, the check of
-# the views and the routing check of the abstract. SIGNOFF_FLAGS=--release applies the release bars.
+# Whole sign-off of the block: its layout and hand-off views, the sign-off command, then the
+# project's own scripts, the check of the views and the routing check of the abstract.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: layout views eco-src eco1-synth eco1-layout eco1-views
+signoff: layout views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scripts-signoff SIGNOFF_DEF=$(BUILD)/final.def \
 		SIGNOFF_NETLIST=$(BUILD)/final.v SIGNOFF_SPEF=$(BUILD)/final.spef || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory abstract-route || status=1; \
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
-	$(MAKE) --no-print-directory eco1-physical || status=1; \
 	exit $$status
 

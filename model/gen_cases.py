@@ -281,7 +281,7 @@ class Stream:
             self.symbols[start] = data.symbols
 
     def stray_table(self, word):
-        """Table for a sample read as a header, with a bundle count that its K cannot match."""
+        """Table for a sample read as a header: one bundle, or two where the sample gives K = 1."""
         bundles = 2 if tmd.decode_header(word).bundles == 1 else 1
         self.table_beats([self.rng.getrandbits(128) for _ in range(5 * bundles)])
 
@@ -382,6 +382,41 @@ def case_faults(rng):
     return stream
 
 
+def case_tables(rng):
+    stream = Stream(rng)
+
+    def good(bundles, rlast, nsym, table_bundles=tmd.MAX_BUNDLES, beats=None):
+        mask = rng.choice(MASKS)
+        mods = [rng.randint(0, 3) for _ in range(4)]
+        data = realistic_slot(rng, mask, mods, bundles, rlast, nsym)
+        data.bundles += [tmd.decode_bundle([rng.getrandbits(128) for _ in range(5)])
+                         for _ in range(table_bundles - bundles)]
+        if beats is not None:
+            data.samples = data.samples[:beats]
+            data.symbols = data.symbols[:beats]
+        stream.slot(data)
+
+    # 69-bundle tables under K of 1, 4, 68 and 69
+    good(1, 2, 2)
+    good(4, 3, 2)
+    good(68, 4, 1)
+    good(69, 1, 1)
+
+    # A 69-bundle table followed by a short one in table A, and after a table one bundle
+    # short of K, the same in table B
+    good(2, 1, 1)
+    good(2, 4, 1, table_bundles=2)
+    stream.bad_slot(make_header(0b0101, (1, 2, 3, 0), 5, 2, 1), 4, 216)
+    good(3, 2, 1)
+    good(1, 3, 2, table_bundles=1)
+
+    # K = 0 over a 69-bundle table, then a slot that ends early and releases its long table
+    stream.bad_slot(make_header(0b1010, (0, 1, 2, 3), 0, 1, 1), 69, 12)
+    good(3, 1, 2, beats=100)
+    good(2, 2, 1, table_bundles=2)
+    return stream
+
+
 def case_small(rng):
     stream = Stream(rng)
     stream.slot(realistic_slot(rng, 0b0101, (1, 0, 2, 3), 2, 2, 1))
@@ -412,7 +447,7 @@ def case_resync(rng):
     stream.idle(30)
     good(1, 2, 1, beats=0)
 
-    # Dropped slots up to 14, then the numbers wrap after slot 15
+    # Slots up to 14, most of them dropped, then the numbers wrap after slot 15
     for bundles, table_bundles, mask, nsym, beats in [(2, 2, 0b1110, 1, 60), (1, 1, 0b0011, 0, 12),
                                                       (3, 2, 0b1001, 1, 5), (1, 1, 0b0110, 15, 0),
                                                       (0, 1, 0b1010, 1, 3), (2, 3, 0b0101, 2, 0),
@@ -457,6 +492,7 @@ CASES = {
     "small": (case_small, 505),
     "random": (case_random, 606),
     "resync": (case_resync, 707),
+    "tables": (case_tables, 808),
 }
 
 
@@ -496,6 +532,8 @@ def coverage(stream, result, totals):
             continue
         if slot.short:
             counts["short slots"] += 1
+        if table.whole_bundles > slot.header.bundles:
+            counts["longer tables"] += 1
         if slot_index >= tmd.SLOT_NUMBERS and slot.llr_beats:
             counts["slots after a wrap"] += 1
         header = slot.header
@@ -604,7 +642,7 @@ def missing_coverage(totals):
     for key in ("filter saturation", "residual saturation", "filter tie neg", "filter tie pos",
                 "residual tie neg", "residual tie pos", "llr tie neg", "llr tie pos",
                 "wrong decisions", "cancellation changes word", "short slots",
-                "slots after a wrap"):
+                "slots after a wrap", "longer tables"):
         if not totals["counts"][key]:
             missing.append(key)
     return missing

@@ -122,6 +122,45 @@ def slot_checks(model):
     return checks
 
 
+def table_checks(model):
+    """(name, got, expected) for streams of one-symbol slots whose tables hold more or fewer bundles than K."""
+    sample = model.encode_samples([(256, -256), (-256, 256), (256, 256), (-256, -256)])
+
+    # Bundles 0 and 1 give LLRs of 16 and 8, and every later bundle 1
+    gains = [0x1000, 0x800] + [0x100] * 67
+    words = [model.encode_bundle(simple_bundle(model, gain)) for gain in gains]
+
+    def llrs(value):
+        return model.pack_llrs([[value, -value], [-value, value], [value, value], [-value, -value]])
+
+    checks = []
+
+    def check(name, plan, slots, numbers, expected_llrs):
+        coef = []
+        smp = []
+        for bundles, rlast, table_bundles, beats in plan:
+            table = [beat for word in words[:table_bundles] for beat in word]
+            coef += [(int(index == len(table) - 1), data) for index, data in enumerate(table)]
+            header = model.Header(0b0011, (0, 0, 0, 0), bundles, rlast, 1, (0, 0, 0, 0))
+            smp += [(1, model.encode_header(header))] + [(0, sample)] * beats
+        result = model.simulate(coef, smp)
+        got = [(slot.number, slot.first_llr, slot.llr_beats, slot.fault) for slot in result.slots]
+        checks.append((name, (got, result.numbers, result.llr), (slots, numbers, expected_llrs)))
+
+    check("longer table", [(1, 1, 3, 12)],
+          [(0, 0, 12, None)], [0] * 12, [llrs(16)] * 12)
+    check("69-bundle table", [(2, 1, 69, 60)],
+          [(0, 0, 60, None)], [0] * 60, [llrs(16)] * 48 + [llrs(8)] * 12)
+    check("short table after a long one", [(1, 1, 69, 12), (2, 1, 2, 60)],
+          [(0, 0, 12, None), (1, 12, 60, None)], [0] * 12 + [1] * 60,
+          [llrs(16)] * 60 + [llrs(8)] * 12)
+    check("one bundle short", [(3, 1, 2, 108), (1, 1, 1, 12)],
+          [(0, 0, 0, "count"), (1, 0, 12, None)], [1] * 12, [llrs(16)] * 12)
+    check("K = 0", [(0, 1, 69, 12), (1, 1, 1, 12)],
+          [(0, 0, 0, "bundles"), (1, 0, 12, None)], [1] * 12, [llrs(16)] * 12)
+    return checks
+
+
 class HandWorked(unittest.TestCase):
     def test_examples(self):
         for name, got, expected in hand_checks(tmd_model):
@@ -175,19 +214,25 @@ class HandWorked(unittest.TestCase):
         smp += [(1, model.encode_header(good))] + [(0, sample)] * 12
         smp += [(1, model.encode_header(good))] + [(0, sample)] * 2
         result = model.simulate(coef, smp)
-        # The flagged sample ends the third slot after three beats and is read as a header
+        # The flagged sample ends the third slot after three beats and is read as a header.
+        # The last slot reads bundle 0 of its two-bundle table.
         self.assertEqual([(slot.first_llr, slot.llr_beats, slot.fault) for slot in result.slots],
                          [(0, 12, None), (12, 0, "mask"), (12, 3, None), (15, 0, "mask"),
-                          (15, 0, "table"), (15, 12, None), (27, 0, "count")])
+                          (15, 0, "table"), (15, 12, None), (27, 2, None)])
         self.assertEqual([slot.short for slot in result.slots],
-                         [False, False, True, False, False, False, False])
-        self.assertEqual(result.numbers, [0] * 12 + [2] * 3 + [5] * 12)
+                         [False, False, True, False, False, False, True])
+        self.assertEqual(result.numbers, [0] * 12 + [2] * 3 + [5] * 12 + [6] * 2)
         # Gain 1/16 with exponent 0 turns QPSK at 256 into an LLR of 16
         expected = model.pack_llrs([[16, -16], [-16, 16], [16, 16], [-16, -16]])
         self.assertEqual(set(result.llr), {expected})
 
     def test_slots(self):
         for name, got, expected in slot_checks(tmd_model):
+            with self.subTest(name):
+                self.assertEqual(got, expected)
+
+    def test_tables(self):
+        for name, got, expected in table_checks(tmd_model):
             with self.subTest(name):
                 self.assertEqual(got, expected)
 
@@ -313,6 +358,20 @@ class WrongVariants(unittest.TestCase):
         model.SLOT_NUMBERS = 256
         names = [name for name, got, expected in slot_checks(model) if got != expected]
         self.assertIn("wrap", names)
+
+    def test_count_equal_to_k(self):
+        # Release 1.1's rule, under which a table must hold exactly K bundles
+        model = load_model()
+        model.Table.holds = lambda self, bundles: bundles == self.whole_bundles
+        names = [name for name, got, expected in table_checks(model) if got != expected]
+        self.assertIn("longer table", names)
+
+    def test_k_zero_accepted(self):
+        model = load_model()
+        original = model.Header.fault
+        model.Header.fault = lambda self: None if self.bundles == 0 else original(self)
+        names = [name for name, got, expected in table_checks(model) if got != expected]
+        self.assertIn("K = 0", names)
 
     def test_twelve_subcarriers_per_bundle_rb(self):
         model = load_model()

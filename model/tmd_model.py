@@ -324,6 +324,10 @@ class Table:
     def good(self):
         return self.beats % BEATS_PER_BUNDLE == 0 and self.whole_bundles <= MAX_BUNDLES
 
+    def holds(self, bundles):
+        """Whether a good table serves a header of K bundles. The slot reads bundles 0 to K-1 only."""
+        return bundles <= self.whole_bundles
+
 
 def split_tables(coef_beats):
     """Complete tables of a coefficient stream, in order. Beats after the last coef_last are no table."""
@@ -389,7 +393,7 @@ def simulate(coef_beats, smp_beats, keep_detections=False):
         fault = header.fault()
         if fault is None and not table.good:
             fault = "table"
-        if fault is None and table.whole_bundles != header.bundles:
+        if fault is None and not table.holds(header.bundles):
             fault = "count"
         slot = Slot(index, number, len(llr), 0, header, fault)
         slots.append(slot)

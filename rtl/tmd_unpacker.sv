@@ -140,8 +140,9 @@ module tmd_unpacker (
     end
 
     // Header checks
-    // The table's bundle count is at most 69, and a table with none is bad, so
-    // matching K against a good table also keeps K within 1 to 69.
+    // A good table holds at most 69 bundles, so K no greater than its count is
+    // also within 69. The slot reads bundles 0 to K-1 and the rest of the table
+    // is released with it.
     assign mask = head_data[3:0];
     assign bundle_count = head_data[18:12];
     assign rlast = head_data[21:19];
@@ -162,7 +163,8 @@ module tmd_unpacker (
     assign header_good = mask_good
         && rlast >= 3'd1 && rlast <= 3'd4
         && symbol_count >= 4'd1 && symbol_count <= 4'd14
-        && bundle_count == use_bundles
+        && bundle_count != 7'd0
+        && bundle_count <= use_bundles
         && !use_bad;
 
     // Beats outside a slot are dropped, and a header waits for its table. The

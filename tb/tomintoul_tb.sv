@@ -85,6 +85,7 @@ module tomintoul_tb;
   int coef_count;
   int smp_count;
   int llr_count;
+  string case_folder;
   string case_name;
   string load_name;
   bit load_pending;
@@ -185,7 +186,7 @@ module tomintoul_tb;
 
   task automatic load_case(input string name);
     string directory;
-    directory = {"tests/cases/", name, "/"};
+    directory = {case_folder, name, "/"};
     case_name = name;
     foreach (counts[i]) counts[i] = '1;
     if (!file_exists({directory, "count.hex"}) || !file_exists({directory, "coef.hex"}) ||
@@ -326,7 +327,7 @@ module tomintoul_tb;
         slot_first[slot_count] = next_llr;
         slot_good[slot_count] = $countones(header[3:0]) == 2 && bundles >= 1 && bundles <= MAX_BUNDLES &&
                                 last_rbs >= 1 && last_rbs <= 4 && symbols >= 1 && symbols <= 14 &&
-                                !table_bad[slot_count] && table_bundles[slot_count] == bundles;
+                                !table_bad[slot_count] && bundles <= table_bundles[slot_count];
         slot_full[slot_count] = slot_good[slot_count] ? symbols * (48 * (bundles - 1) + 12 * last_rbs) : 0;
         slot_length[slot_count] = slot_full[slot_count];
         remaining = slot_length[slot_count];
@@ -734,6 +735,11 @@ module tomintoul_tb;
     reset_block(6, "faults");
     finish_case();
 
+    // tables longer and shorter than K
+    reset_block(6, "tables");
+    finish_case();
+    check_spacing();
+
     // reset in the middle of the first table
     reset_block(5, "small");
     while (coef_taken < 3) wait_cycle();
@@ -848,6 +854,8 @@ module tomintoul_tb;
     ready_mode = READY_SEGMENTS;
     reset_block(4, "faults");
     finish_case();
+    reset_block(4, "tables");
+    finish_case();
     smp_pace = PACE_RANDOM;
     smp_percent = 70;
     ready_mode = READY_RANDOM;
@@ -915,6 +923,9 @@ module tomintoul_tb;
     load_pending = 1'b0;
 
     // plusargs
+    case_folder = "tests/cases/";
+    void'($value$plusargs("cases=%s", case_folder));
+    if (case_folder.len() > 0 && case_folder[case_folder.len() - 1] != "/") case_folder = {case_folder, "/"};
     clock_period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", clock_period_ns));
     test_name = "workload";
