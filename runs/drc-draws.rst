@@ -2,7 +2,7 @@ DRC draws
 =========
 
 Sign-off's DRC deck runs on 60 of the die's 300 windows (a grid of 30 by 10
-squares of 9.936 um), and ``--seed`` draws others. We ran the drc check on the
+squares of 9.936 um), and ``--seed`` draws others. The drc check ran on the
 layout with spare cells (run spare-cells) eleven times: the default draw and
 ten further draws, seeds 1 to 10, each with its own output folder, two to four
 side by side at ``-j 4``. The draws ran on a copy of the configuration whose
@@ -31,7 +31,7 @@ Seed   Covered      New windows    Windows in all     Stock markers   Time (s)
 =====  ===========  =============  =================  ==============  ========
 
 The eleven draws cover 171 of the 300 windows (57.0%), short of the four
-fifths that we aimed at, and the ten further draws were the most we ran. The
+fifths aimed at, and no draws beyond these ten were run. The
 draw favours windows that hold many signal wires, so later draws mostly
 repeat the centre of the die. The windows never drawn lie over the five
 coefficient SRAMs at the west end and the two soft-bit SRAMs at the east end,

@@ -3,12 +3,12 @@ ECO 1 physical checks
 
 Run eco1-physical took ECO 1's layout (``build/eco1/flow/final.def``, the
 same file that the ECO's whole sign-off run read) through its hand-off views,
-their checks and the project's timing and scan scripts. We ran ``make
-eco1-views``, ``make eco1-physical`` and ``make eco1-physical-bad`` with
+their checks and the project's timing and scan scripts. ``make
+eco1-views``, ``make eco1-physical`` and ``make eco1-physical-bad`` ran with
 ``THREADS=4 SIGNOFF_JOBS=4``, one target after another. The views check, the
 timing report, the register file and the SRAM margins read sign-off's own
 extraction of the ECO from its whole run in ``build/signoff/tomintoul-eco1/``.
-We ran ``make eco1-physical`` twice on that folder, once after a whole run
+``make eco1-physical`` ran twice on that folder, once after a whole run
 whose verdict was FAIL only because the ECO's synthesis netlist did not exist
 yet, and once after the next whole run, which gave SIGNOFF PASS on the same
 DEF and GDS. Both gave the same figures.
@@ -89,7 +89,7 @@ DRC windows
 -----------
 
 Sign-off's DRC deck runs on 60 of the die's 300 windows (30 by 10 squares of
-9.936 um), and ``--seed`` draws others. We ran seeds 1 to 8 on the ECO with
+9.936 um), and ``--seed`` draws others. Seeds 1 to 8 ran on the ECO with
 ``make eco1-drc-draws``, two side by side at ``-j 2``, in 1,059 to 1,435 s
 each. Every draw passed, with 28,432 to 31,584 markers in the 14 rules that
 stock blocks break too. ``scripts/drc_windows.py`` now also reads the routes of

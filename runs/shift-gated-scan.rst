@@ -19,8 +19,8 @@ flop. The shift SDC holds ``scan_en`` at 1 by case analysis, so in shift each
 gate is held open and its GCLK should follow clk on both edges. A plain
 OpenROAD session on the final DEF nevertheless found 2,688 unconstrained
 endpoints in shift, all on scan links launched by these flops, while
-sign-off's constrained check passes the same mode. We looked for the
-difference and checked whether sign-off times these links at SS and FF.
+sign-off's constrained check passes the same mode. This record gives the
+cause of the difference and whether sign-off times these links at SS and FF.
 
 What was run
 ------------
@@ -187,9 +187,8 @@ Sign-off reads the SEQ libraries from copies in its own folder
 (``build/signoff-shift-gated/liberty``) in which the first falling arc of
 each ICG cell has lost its ``when``. No condition can then be 1, the rising
 arc stays, and the gated flops are timed on the rising edge through the gate,
-as in the reports above. We confirmed this in the plain session by reading
-those copies in place of the kit's SEQ libraries, which left no unconstrained
-endpoint in shift. The layout tool's timer keeps the default arc with the
+as in the reports above. The plain session, run again with those copies in
+place of the kit's SEQ libraries, left no unconstrained endpoint in shift. The layout tool's timer keeps the default arc with the
 kit's Liberty as it is, and the same plain session run in it found no
 unconstrained endpoint either. This is why the flow's own
 ``check_constrained`` in the shift repair stage was clean.

@@ -4,7 +4,7 @@ Slot numbers and early headers
 Review findings R23 and R24 changed the RTL after the freeze. A dropped slot
 gave the decoder no sign at the port, so it took the next slot's LLRs for the
 dropped one's. A front end that sent too few beats made the slot take the next
-header and 11 of its beats as samples, and the rest of that slot was lost. We
+header and 11 of its beats as samples, and the rest of that slot was lost. The fix
 added llr_slot, a 4-bit slot number that every header advances and every LLR
 beat carries, and a header now always ends a good slot. The unpacker counts
 subcarriers between admission and the soft-bit write, and releases the table
