@@ -6,6 +6,15 @@ ECO 1 changes one rule of the unpacker's header check on the routed release
 1.1 block, and the result is release 1.2. A slot may now read a coefficient
 table that holds more bundles than its header's K.
 
+From release 1.3 the change is part of the sources. ``eco/eco1.patch`` was
+applied to ``rtl/``, ``model/`` and ``tb/`` and the cases regenerated, and
+``make fold-check`` shows that the patch comes out of the sources and goes back
+in with no fuzz. The ECO stage, its configuration and its physical checks named
+below stay in release 1.2's commit (684c037). ``make release-1.2`` takes that
+commit into ``build/r12/tree`` and runs its own make there, so the targets
+below run as they did for release 1.2, and ``make release-1.2-signoff`` signs
+off both of its configurations.
+
 Request
 =======
 
@@ -363,9 +372,12 @@ seed 2    91      tmd_sequencer  loads the lanes' pass-2 coefficient registers i
 Running it
 ----------
 
-``make eco-verify`` runs the bad cases of the patch, the patched model's
+In release 1.2's commit, ``make eco-verify`` runs the bad cases of the patch, the patched model's
 self-test with the coverage report of the cases, the testbench with coverage
 and mutants (``signoff run signoff/tomintoul-eco1.toml --only
 lock,design,bench,coverage,mutants``) and the two faults (``--only
 lock,design,bench,faults``). Continuous integration runs it after the checks
-of release 1.1. ``make eco-bench`` runs only the testbench.
+of release 1.1. ``make eco-bench`` runs only the testbench. On main, the
+testbench runs on the folded sources (``make mutants``), and ``make
+eco1-faults`` plants the two faults in the folded unpacker
+(``tests/faults``), where the block's configuration lists them.
