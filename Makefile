@@ -257,6 +257,7 @@ include flow/views.mk
 include scripts/abstract.mk
 include scripts/docs.mk
 include eco/eco.mk
+include scripts/causes.mk
 
 .PHONY: ci tools-check signoff
 
