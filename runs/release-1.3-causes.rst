@@ -17,7 +17,7 @@ What was run
     make causes THREADS=3 CAUSES_LAYOUT=/var/cache/tomintoul/r12-build/eco1/flow \
         CAUSES_SIGNOFF=/var/cache/tomintoul/r12-build/signoff/tomintoul-eco1
 
-``scripts/causes.mk`` runs the scripts below and writes their reports to
+``scripts/causes.mk`` runs the  scripts below and writes their reports to
 ``build/causes``. The inputs are release 1.2's ``final.v``, ``final.def`` and
 ``final.spef`` (the layout tool's own extraction), release 1.1's stage layouts
 beside it (``5_place.def``, ``6_1_tree.def``, ``6_cts.def``,
@@ -28,21 +28,21 @@ tool reading a DEF with the libraries of ``flow/config.mk`` and the SDC of
 the mode, set up as ``flow/setup.tcl`` sets up a stage. The whole run takes
 about 15 s.
 
-=============================  ================================================
-Script                         Gives
-=============================  ================================================
-``scripts/hold_cells.py``      hold-repair cells by class and by the stage
-                               that inserted them; with ``--max`` a check
-``scripts/hold_paths.tcl``     the fast-corner hold path through each chain of
-                               hold cells, and through every scan link, timed
-                               at ``6_1_tree`` before any hold repair
-``scripts/hold_paths.py``      the means and samples of those paths
-``scripts/hold_endpoints.tcl`` hold slack of every endpoint at the fast corner
-``scripts/hold_compare.py``    that slack against sign-off's, endpoint by
-                               endpoint
-``scripts/hold_buffers.py``    delay and area of the kit's buffers
-``scripts/power_classes.py``   standard-cell power by class
-=============================  ================================================
+==============================  ================================================
+Script                          Gives
+==============================  ================================================
+``scripts/hold_cells.py``       hold-repair cells by class and by the stage
+                                that inserted them; with ``--max`` a check
+``scripts/hold_paths.tcl``      the fast-corner hold path through each chain of
+                                hold cells, and through every scan link, timed
+                                at ``6_1_tree`` before any hold repair
+``scripts/hold_paths.py``       the means and samples of those paths
+``scripts/hold_endpoints.tcl``  hold slack of every endpoint at the fast corner
+``scripts/hold_compare.py``     that slack against sign-off's, endpoint by
+                                endpoint
+``scripts/hold_buffers.py``     delay and area of the kit's buffers
+``scripts/power_classes.py``    standard-cell power by class
+==============================  ================================================
 
 ``make hold-cells`` checks a netlist (``HOLD_CELLS_NETLIST``, by default
 ``$(BUILD)/final.v``) against ``HOLD_CELLS_MAX`` (2,000). ``make
@@ -196,15 +196,15 @@ Fast-corner hold slack of every endpoint, the layout tool's on release 1.2's
 final layout with its own extraction less sign-off's on its own extraction,
 in ps. Positive means that the layout tool sees more slack.
 
-============================  =====  =====  =====  ======  ======  ======
-Endpoints (func mode)         Count  Mean   Sigma  Min     99%     Max
-============================  =====  =====  =====  ======  ======  ======
-all                           12,219 -0.18  2.27   -33.85  +2.28   +11.42
-sign-off slack below 30 ps    6,892  +0.44  0.48   -5.80   +1.74   +3.82
-  SRAM pins                   512    +1.11  0.53   -1.34   +2.52   +2.95
-  flop D pins                 1,197  +0.35  0.71   -5.80   +1.57   +2.85
-  scan inputs                 5,183  +0.40  0.33   -3.71   +1.42   +3.82
-============================  =====  =====  =====  ======  ======  ======
+============================  ======  =====  =====  ======  ======  ======
+Endpoints (func mode)         Count   Mean   Sigma  Min     99%     Max
+============================  ======  =====  =====  ======  ======  ======
+all                           12,219  -0.18  2.27   -33.85  +2.28   +11.42
+sign-off slack below 30 ps    6,892   +0.44  0.48   -5.80   +1.74   +3.82
+  SRAM pins                   512     +1.11  0.53   -1.34   +2.52   +2.95
+  flop D pins                 1,197   +0.35  0.71   -5.80   +1.57   +2.85
+  scan inputs                 5,183   +0.40  0.33   -3.71   +1.42   +3.82
+============================  ======  =====  =====  ======  ======  ======
 
 Shift mode gives the same figures for the endpoints below 30 ps. The worst
 hold slack is 8.61 ps at sign-off and 9.02 ps in the layout tool, both at
@@ -250,9 +250,9 @@ Standard cells              32,288  10.697    8.451      0.058    19.206
 Clock tree buffers include the trunk and the SRAM clock buffers. Other logic
 includes the scan-enable tree (264 cells, 0.001 mW). Flops take 6.87 mW, of
 which the lanes and the demapper take 4.87 mW, and the clock tree and gates
-2.50 mW. The hold cells cost 0.58 mW. Removing half
-of them saves about 0.3 mW of the 1.9 mW that release 1.3 must find, so
-their gain is mostly in area.
+2.50 mW. The hold cells cost 0.58 mW. Removing half of them saves about 0.3
+mW of the 1.9 mW that release 1.3 must find, so their gain is mostly in
+area.
 
 Clock-pin power by register group
 ---------------------------------
@@ -260,41 +260,92 @@ Clock-pin power by register group
 Left for the separate study of clock-pin power and load frequency per
 register group.
 
+Trial repairs
+-------------
+
+To test the reading below, the flow was run from synthesis on this branch's
+sources (main at 0cd5fe2, with ECO 1 folded in) with ``THREADS=3``, each run
+in a build folder of its own, with the change made in the flow scripts for
+that run only and taken back after it. Hold cells are counted as in the
+table above, on global routing's layout (or from the repair logs where that
+stage stopped).
+
+========================  ===========  =========  ==================================
+Trial run                 Hold cells   Hold um2   Note
+========================  ===========  =========  ==================================
+``exp-base``, as main     3,908        n/a        global routing stopped: scan_en
+                                                  tree deeper than 6 levels
+``exp-m5``, margin 5 ps   3,785        310.1      1,012 cells at global routing for
+                                                  4 endpoints
+``exp-hmo``, no padding   3,396        n/a        3,074 at the repair stage, 125
+of ends that meet it                              at global routing's last repair
+``exp-hb``, HB2 to HB4    3,158        235.3      425 port buffers became HB2xp67
+allowed everywhere
+``exp-combo``, both, HB   2,386        185.3      final layout: FF hold +1.1 ps,
+cells for hold repair                             SS setup +29.0 ps, 4,776.1 um2
+only                                              of cells, by the layout tool
+========================  ===========  =========  ==================================
+
+Lowering the margin from 10 to 5 ps saved only 123 cells, because the last
+hold repair at global routing pads ends that already meet the margin: in
+``exp-m5`` it found 4 endpoints under 5 ps (worst +2.4 ps) and inserted
+1,012 cells and resized 476 to reach +8.0 ps. Telling the repair to leave
+the ends that meet the margin alone cut that repair to 125 cells. The kit's
+hold buffers, allowed only around the hold repair, took the repair stage
+from 2,884 cells to 2,050. Both together gave 2,386 hold cells and 185 um2
+of them, about half of release 1.2's area, and 4,776 um2 of cells in all.
+The layout tool's FF hold on that final layout is +1.1 ps, against 10.0 ps
+after global routing, because no end is kept above the margin any more and
+routing took up to 9 ps from the worst ends. Even with the hold buffers
+allowed only around the hold repair, 31 input port buffers were resized to
+HB2xp67 by it.
+
+Sign-off's timing alone was run on ``exp-combo``'s final DEF, with a
+configuration that includes the project's limits and common files and names
+``build/exp-combo`` for the layout::
+
+    signoff run <configuration> --only slack --out build/signoff-exp-combo -j 3
+
+It passed 36 of 36 items in 274 s, with setup +35.0 ps at SS func and hold
++1.5 ps at FF and +19.0 ps at SS (release 1.2: +38.5, +8.6 and +20.4 ps).
+
 Reading
 -------
 
 About 10 ps of the hold budget is margin and 8 ps uncertainty, against a
 disagreement between the layout tool and sign-off that stays within 3.8 ps
-on the final layout. The margin costs most where slack sits just under it.
-By the ``6_1_tree`` slacks, chains whose path lay between 5 and 10 ps carry
-814 cells and those between 0 and 5 ps carry 597. The 1,212 cells added at
-global routing went to endpoints that already had positive slack. A margin
-of about 5 ps at the final repair would cover the measured difference. The
-repair stage's placement estimates are off by up to 44 ps at the SRAM pins,
-though, and 577 cells sit on chains whose path still showed more than 10 ps
-at ``6_1_tree``, so a smaller margin is safe only where the estimate is
-close to the extraction (scan links, flop D pins). A check on the routed
-layout is still needed after that.
+on the final layout. The margin itself is not what costs the cells. The
+padding of ends that already meet it is, at global routing above all, where
+release 1.1 put 1,170 cells on 281 endpoints that all had positive slack.
+The repair should pad only the ends that miss the margin, and the margin
+should then stay near 10 ps, because it now carries the change from the
+repair's wire estimates to the extracted layout as well (9 ps at the worst
+end in ``exp-combo``, and up to 44 ps at SRAM pins between placement
+estimates and sign-off). A margin of 5 ps would cover the two timers'
+disagreement alone.
 
 The repair uses BUFx2 and BUFx4, at about 12 and 16 ps for 0.073 and
 0.102 um2 (``hold_buffers.py``, FF, 10 ps slew, 1.44 fF). The kit's hold
-buffers give twice the delay for the area (HB2xp67 22 ps at 0.073 um2,
-HB3xp67 30 ps at 0.088 um2, HB4xp67 38 ps at 0.102 um2). They are barred
-by the ``*xp*_ASAP7*`` pattern of ``DONT_USE``, which is meant for the
-kit's weak cells. Allowing HB2xp67 to HB4xp67 for hold repair alone should
-reach the same delay with about half the cells and area. Stitching each
-scan chain so that the flops of one clock gate stay together would remove
-most of the 1,498 cells on scan links, because links inside one gate's group
-were never padded.
+buffers give about twice the delay for the area (HB2xp67 22 ps at
+0.073 um2, HB3xp67 30 ps at 0.088 um2, HB4xp67 38 ps at 0.102 um2). They are
+barred by the ``*xp*_ASAP7*`` pattern of ``DONT_USE``, which is meant for the
+kit's weak cells, and they should be allowed for hold repair alone, with the
+port buffers kept out of its reach. The scan links stay the largest class in
+every trial (1,286 cells in ``exp-combo``). Stitching each chain so that the
+flops of one clock gate stay together would remove most of them, because
+links inside one gate's group were never padded.
 
 Not checked
 -----------
 
-None of the advice above was tried in a layout run, and the cell counts that
-it would save are estimates from the ``6_1_tree`` slacks. The global-route
-repair's own wire estimates cannot be read from a DEF, so the comparison of
-repair-time estimates with sign-off uses placement estimates on
-``7_1_groute.def``. The paths were timed in func mode only. Shift mode
-checks the same SI pins with the same clocks, and its endpoint slacks below
-30 ps equal func's. Hold at SS was not compared. The SRAM figures rest on
-the typical-only SRAM model.
+The trial runs went through the layout tool's own checks only, and
+``exp-combo`` through sign-off's timing as well. No other sign-off check, no
+equivalence check and no power figure was run on any trial, and no trial
+restitched the scan chains. The global-route repair's own wire estimates
+cannot be read from a DEF, so the comparison of repair-time estimates with
+sign-off uses placement estimates on ``7_1_groute.def``. The paths were
+timed in func mode only. Shift mode checks the same SI pins with the same
+clocks, and its endpoint slacks below 30 ps equal func's. Hold at SS was not
+compared. The SRAM figures rest on the typical-only SRAM model. Whether
+main's flow also stops at global routing with 8 threads, as the release
+was built, was not checked.
