@@ -16,3 +16,4 @@ corrected-limits,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,
 release-1.0,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,1.20,make signoff SIGNOFF_FLAGS=--release on a clean checkout of e499286 beside the locked limits; SIGNOFF PASS with the release bars; every project script and the views check passed; power and IR are estimates
 release-1.1,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,1.20,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 82c201f beside the locked limits; SIGNOFF PASS with the release bars; every project script and the views check passed; two instances of the abstract routed with no marker; layout as release-1.0; power and IR are estimates
 release-1.2,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,1.20,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 684c037 beside the locked limits; SIGNOFF PASS with the release bars for release 1.1 as frozen and for ECO 1 (19 spare cells; 45 nets rerouted; 0 cells added removed or moved); every project script and both views checks passed; power and IR are estimates
+release-1.2-rebuild,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,1.20,make release-1.2-signoff SIGNOFF_FLAGS=--release on main after the fold of ECO 1: commit 684c037 rebuilt in build/r12/tree with its own make; 32 files equal the release's; SIGNOFF PASS for release 1.1 as frozen and for ECO 1 with the lock check not applicable there; every project script passed; power and IR are estimates
