@@ -253,6 +253,7 @@ clean-flow:
 include tests/loop/loop.mk
 include tests/verify.mk
 include scripts/signoff.mk
+include scripts/gating.mk
 include flow/views.mk
 include scripts/abstract.mk
 include scripts/docs.mk
