@@ -77,6 +77,30 @@ foreach place $trunk_places {
 # Each SRAM takes the clock from a buffer of its own beside the nearest leaf of the ungated tree,
 # of the same cell and on the same input net, so it is clocked with that leaf's registers. Hung
 # on the leaf net itself, its pin slowed that leaf's edges past the clock slew limit.
+# A leaf below a clock gate is never taken, because the SRAM would lose the edges that the gate
+# holds back. The gate can sit several buffers up, so each leaf's drivers are followed to clk.
+proc below_clock_gate {inst} {
+    while 1 {
+        set driver NULL
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            error "clock leaf [$inst getName] is driven through [$driver getName] ($master)"
+        }
+        set inst $driver
+    }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -85,7 +109,9 @@ foreach inst [$block getInsts] {
     foreach iterm [$output getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-            lappend leaves $inst
+            if {![below_clock_gate $inst]} {
+                lappend leaves $inst
+            }
             break
         }
     }
