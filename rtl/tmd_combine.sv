@@ -7,6 +7,7 @@ module tmd_combine #(
     parameter int LANES = 4
 ) (
     input  logic                  clk,
+    input  logic                  scan_en,
     input  logic [2:0]            slot,
     input  logic [3:0]            cfg_mask,
     input  logic [7:0]            cfg_mod,
@@ -89,14 +90,30 @@ module tmd_combine #(
         end
     endfunction
 
-    // Decisions
-    always_ff @(posedge clk) begin
-        if (slot == 3'd5) begin
-            decision0 <= {slice(filter_q[27:14], limit0), slice(filter_q[13:0], limit0)};
-        end
-        if (slot == 3'd0) begin
-            decision1 <= {slice(filter_q[27:14], limit1), slice(filter_q[13:0], limit1)};
-        end
+    // Decisions, one gate each
+    logic decision0_clock;
+    logic decision1_clock;
+
+    tmd_clock_gate decision0_gate (
+        .clk         (clk),
+        .enable      (slot == 3'd5),
+        .test_enable (scan_en),
+        .gated_clk   (decision0_clock)
+    );
+
+    tmd_clock_gate decision1_gate (
+        .clk         (clk),
+        .enable      (slot == 3'd0),
+        .test_enable (scan_en),
+        .gated_clk   (decision1_clock)
+    );
+
+    always_ff @(posedge decision0_clock) begin
+        decision0 <= {slice(filter_q[27:14], limit0), slice(filter_q[13:0], limit0)};
+    end
+
+    always_ff @(posedge decision1_clock) begin
+        decision1 <= {slice(filter_q[27:14], limit1), slice(filter_q[13:0], limit1)};
     end
 
 endmodule

@@ -6,6 +6,7 @@
 module tmd_demapper (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
     input  logic [2:0]   slot,
     input  logic         demap_valid,
     input  logic         demap_first,
@@ -69,11 +70,17 @@ module tmd_demapper (
 
     // Gains of the current bundle
     logic [63:0] gain_q;
+    logic        gain_clock;
 
-    always_ff @(posedge clk) begin
-        if (slot == 3'd0 && demap_first) begin
-            gain_q <= gains;
-        end
+    tmd_clock_gate gain_gate (
+        .clk         (clk),
+        .enable      (slot == 3'd0 && demap_first),
+        .test_enable (scan_en),
+        .gated_clk   (gain_clock)
+    );
+
+    always_ff @(posedge gain_clock) begin
+        gain_q <= gains;
     end
 
     always_ff @(posedge clk) begin
@@ -241,10 +248,17 @@ module tmd_demapper (
     // The words read again in slots 4 and 5 land at the ends of slots 3 and 4 of the
     // next frame, as llr_word is taken or later, and before the next subcarrier's own.
     for (genvar l = 0; l < 4; l++) begin : gather
-        always_ff @(posedge clk) begin
-            if (layer5_q == l) begin
-                word_q[48*l +: 48] <= llrs;
-            end
+        logic layer_clock;
+
+        tmd_clock_gate layer_gate (
+            .clk         (clk),
+            .enable      (layer5_q == l),
+            .test_enable (scan_en),
+            .gated_clk   (layer_clock)
+        );
+
+        always_ff @(posedge layer_clock) begin
+            word_q[48*l +: 48] <= llrs;
         end
     end
 

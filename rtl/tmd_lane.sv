@@ -91,9 +91,19 @@ module tmd_lane (
     always_ff @(posedge clk) begin
         coefficient_q <= coefficient;
         operand_q <= operand;
-        if (slot == 3'd2) begin
-            sample_q <= read_data;
-        end
+    end
+
+    logic sample_clock;
+
+    tmd_clock_gate sample_gate (
+        .clk         (clk),
+        .enable      (slot == 3'd2),
+        .test_enable (scan_en),
+        .gated_clk   (sample_clock)
+    );
+
+    always_ff @(posedge sample_clock) begin
+        sample_q <= read_data;
     end
 
     // Complex multiply
@@ -124,21 +134,42 @@ module tmd_lane (
     end
 
     // Regeneration
-    // The sums run every cycle, and only two of them count: 4y + 2 - H0 d0 formed in
-    // slot 5 and the H1 d1 taken off in slot 0, so the residual is ready in slot 1.
+    // Only two sums count: 4y + 2 - H0 d0 formed in slot 5 and the H1 d1 taken off in
+    // slot 0, so the residual is ready in slot 1. Each term register loads only in its
+    // own slot, and the residual is read only in slot 1, so what it shows in the other
+    // slots is of no use.
     logic signed [18:0] term0_real_q;
     logic signed [18:0] term0_imag_q;
     logic signed [18:0] term1_real;
     logic signed [18:0] term1_imag;
     logic [16:0]        term1_real_q;
     logic [16:0]        term1_imag_q;
+    logic               term0_clock;
+    logic               term1_clock;
 
     assign term1_real = term0_real_q - product_real[18:0];
     assign term1_imag = term0_imag_q - product_imag[18:0];
 
-    always_ff @(posedge clk) begin
+    tmd_clock_gate term0_gate (
+        .clk         (clk),
+        .enable      (slot == 3'd5),
+        .test_enable (scan_en),
+        .gated_clk   (term0_clock)
+    );
+
+    tmd_clock_gate term1_gate (
+        .clk         (clk),
+        .enable      (slot == 3'd0),
+        .test_enable (scan_en),
+        .gated_clk   (term1_clock)
+    );
+
+    always_ff @(posedge term0_clock) begin
         term0_real_q <= {{3{sample_q[13]}}, sample_q[13:0], 2'b10} - product_real[18:0];
         term0_imag_q <= {{3{sample_q[27]}}, sample_q[27:14], 2'b10} - product_imag[18:0];
+    end
+
+    always_ff @(posedge term1_clock) begin
         term1_real_q <= term1_real[18:2];
         term1_imag_q <= term1_imag[18:2];
     end

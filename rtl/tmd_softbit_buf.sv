@@ -9,6 +9,7 @@ module tmd_softbit_buf (
     input  logic         clk,
     input  logic         reset,
     input  logic         reset_early,
+    input  logic         scan_en,
 
     // Demapper
     input  logic         llr_we,
@@ -42,6 +43,7 @@ module tmd_softbit_buf (
     logic [127:0] low_word;
     logic [127:0] high_word;
     logic [195:0] read_word;
+    logic       spare_clock;
 
     // FIFO read, only with room for it in the output stage
     assign read = (fill != 9'd0) && !llr_we && !spare_valid && !(llr_valid && read_pending);
@@ -114,8 +116,17 @@ module tmd_softbit_buf (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_pending && (spare_valid || !head_free)) begin
+    // The spare's gate opens on a read that may land in the spare, from flops only, and
+    // llr_ready stays on the load enable inside it.
+    tmd_clock_gate spare_gate (
+        .clk         (clk),
+        .enable      (read_pending && (spare_valid || llr_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+        if (spare_valid || !head_free) begin
             spare_data <= read_word;
         end
     end

@@ -10,6 +10,7 @@ module tmd_unpacker (
     input  logic         clk,
     input  logic         reset,
     input  logic         reset_early,
+    input  logic         scan_en,
 
     // Sample port
     input  logic         smp_valid,
@@ -65,6 +66,9 @@ module tmd_unpacker (
     logic        pop;
     logic [1:0]  held;
     logic [1:0]  held_bound;
+    logic        head_clock;
+    logic        spare_clock;
+    logic        header_clock;
 
     // Slot state
     state_t      state;
@@ -125,15 +129,27 @@ module tmd_unpacker (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!head_valid || pop) begin
-            head_header <= spare_valid ? spare_header : smp_header;
-            head_data <= spare_valid ? spare_data : smp_data;
-        end
+    tmd_clock_gate head_gate (
+        .clk         (clk),
+        .enable      (!head_valid || pop),
+        .test_enable (scan_en),
+        .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+        head_header <= spare_valid ? spare_header : smp_header;
+        head_data <= spare_valid ? spare_data : smp_data;
     end
 
-    always_ff @(posedge clk) begin
-        if (smp_ready && (spare_valid || (head_valid && !pop))) begin
+    tmd_clock_gate spare_gate (
+        .clk         (clk),
+        .enable      (smp_ready && (spare_valid || head_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+        if (spare_valid || (head_valid && !pop)) begin
             spare_header <= smp_header;
             spare_data <= smp_data;
         end
@@ -262,21 +278,27 @@ module tmd_unpacker (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (take_header) begin
-            slot_number <= next_slot_number;
-        end
+    // Slot number and configuration, behind one gate
+    tmd_clock_gate header_gate (
+        .clk         (clk),
+        .enable      (take_header),
+        .test_enable (scan_en),
+        .gated_clk   (header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+        slot_number <= next_slot_number;
+        cfg_mask <= mask;
+        cfg_mod <= head_data[11:4];
+        cfg_exp <= head_data[41:26];
+        last_bundle <= bundle_count - 7'd1;
+        last_subcarrier <= {rlast, 3'b000} + {1'b0, rlast, 2'b00} - 6'd1;
+        last_symbol <= symbol_count - 4'd1;
     end
 
-    // Slot configuration and counters
+    // Slot counters
     always_ff @(posedge clk) begin
         if (take_header) begin
-            cfg_mask <= mask;
-            cfg_mod <= head_data[11:4];
-            cfg_exp <= head_data[41:26];
-            last_bundle <= bundle_count - 7'd1;
-            last_subcarrier <= {rlast, 3'b000} + {1'b0, rlast, 2'b00} - 6'd1;
-            last_symbol <= symbol_count - 4'd1;
             subcarrier <= 6'd0;
             bundle <= 7'd0;
             symbol <= 4'd0;

@@ -93,6 +93,7 @@ module tomintoul #(
         .clk           (clk),
         .reset         (reset),
         .reset_early   (reset_early),
+        .scan_en       (scan_en),
         .smp_valid     (smp_valid),
         .smp_header    (smp_header),
         .smp_data      (smp_data),
@@ -204,6 +205,7 @@ module tomintoul #(
         .LANES (LANES)
     ) u_combine (
         .clk           (clk),
+        .scan_en       (scan_en),
         .slot          (slot),
         .cfg_mask      (cfg_mask),
         .cfg_mod       (cfg_mod),
@@ -219,6 +221,7 @@ module tomintoul #(
     tmd_demapper u_demapper (
         .clk          (clk),
         .reset        (reset),
+        .scan_en      (scan_en),
         .slot         (slot),
         .demap_valid  (demap_valid),
         .demap_first  (demap_first),
@@ -236,6 +239,7 @@ module tomintoul #(
         .clk         (clk),
         .reset       (reset),
         .reset_early (reset_early),
+        .scan_en     (scan_en),
         .llr_we      (llr_we),
         .llr_word    (llr_word),
         .slot_number (slot_number),

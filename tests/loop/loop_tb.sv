@@ -70,12 +70,12 @@ module loop_tb;
     end
 
     tmd_combine u_combine (
-        .clk, .slot, .cfg_mask, .cfg_mod, .product_real, .product_imag, .residual,
+        .clk, .scan_en(1'b0), .slot, .cfg_mask, .cfg_mod, .product_real, .product_imag, .residual,
         .decision0, .decision1, .wr1_low_data, .wr1_word_data
     );
 
     tmd_demapper u_demapper (
-        .clk, .reset, .slot, .demap_valid, .demap_first, .demap_data, .cfg_mask,
+        .clk, .reset, .scan_en(1'b0), .slot, .demap_valid, .demap_first, .demap_data, .cfg_mask,
         .cfg_mod, .cfg_exp, .gains(coef_word[639:576]), .gains_loaded, .llr_we, .llr_word
     );
 
