@@ -39,9 +39,6 @@ module tmd_coef_mem (
     logic         pop;
     logic [1:0]   held;
     logic [1:0]   held_bound;
-    logic         arrival;
-    logic         head_clock;
-    logic         spare_clock;
 
     // Tables
     logic         fill_table;
@@ -111,31 +108,15 @@ module tmd_coef_mem (
         end
     end
 
-    // The head loads only when a beat moves into it. An empty head is never written
-    // to an SRAM, so it keeps its old word instead of following the port.
-    assign arrival = spare_valid || (coef_valid && coef_ready);
-
-    tmd_clock_gate head_gate (
-        .clk         (clk),
-        .enable      ((!head_valid || pop) && arrival),
-        .test_enable (scan_en),
-        .gated_clk   (head_clock)
-    );
-
-    always_ff @(posedge head_clock) begin
-        head_last <= spare_valid ? spare_last : coef_last;
-        head_data <= spare_valid ? spare_data : coef_data;
+    always_ff @(posedge clk) begin
+        if (!head_valid || pop) begin
+            head_last <= spare_valid ? spare_last : coef_last;
+            head_data <= spare_valid ? spare_data : coef_data;
+        end
     end
 
-    tmd_clock_gate spare_gate (
-        .clk         (clk),
-        .enable      (coef_ready && (spare_valid || head_valid)),
-        .test_enable (scan_en),
-        .gated_clk   (spare_clock)
-    );
-
-    always_ff @(posedge spare_clock) begin
-        if (spare_valid || (head_valid && !pop)) begin
+    always_ff @(posedge clk) begin
+        if (coef_ready && (spare_valid || (head_valid && !pop))) begin
             spare_last <= coef_last;
             spare_data <= coef_data;
         end

@@ -66,8 +66,6 @@ module tmd_unpacker (
     logic        pop;
     logic [1:0]  held;
     logic [1:0]  held_bound;
-    logic        head_clock;
-    logic        spare_clock;
     logic        header_clock;
 
     // Slot state
@@ -129,27 +127,15 @@ module tmd_unpacker (
         end
     end
 
-    tmd_clock_gate head_gate (
-        .clk         (clk),
-        .enable      (!head_valid || pop),
-        .test_enable (scan_en),
-        .gated_clk   (head_clock)
-    );
-
-    always_ff @(posedge head_clock) begin
-        head_header <= spare_valid ? spare_header : smp_header;
-        head_data <= spare_valid ? spare_data : smp_data;
+    always_ff @(posedge clk) begin
+        if (!head_valid || pop) begin
+            head_header <= spare_valid ? spare_header : smp_header;
+            head_data <= spare_valid ? spare_data : smp_data;
+        end
     end
 
-    tmd_clock_gate spare_gate (
-        .clk         (clk),
-        .enable      (smp_ready && (spare_valid || head_valid)),
-        .test_enable (scan_en),
-        .gated_clk   (spare_clock)
-    );
-
-    always_ff @(posedge spare_clock) begin
-        if (spare_valid || (head_valid && !pop)) begin
+    always_ff @(posedge clk) begin
+        if (smp_ready && (spare_valid || (head_valid && !pop))) begin
             spare_header <= smp_header;
             spare_data <= smp_data;
         end
