@@ -39,6 +39,7 @@ module tmd_coef_mem (
     logic         pop;
     logic [1:0]   held;
     logic [1:0]   held_bound;
+    logic         arrival;
 
     // Tables
     logic         fill_table;
@@ -108,8 +109,13 @@ module tmd_coef_mem (
         end
     end
 
+    // The head loads only when a beat moves into it. An empty head that followed
+    // the port would toggle the SRAMs' write bus in every idle cycle, and it is
+    // never written to an SRAM.
+    assign arrival = spare_valid || (coef_valid && coef_ready);
+
     always_ff @(posedge clk) begin
-        if (!head_valid || pop) begin
+        if ((!head_valid || pop) && arrival) begin
             head_last <= spare_valid ? spare_last : coef_last;
             head_data <= spare_valid ? spare_data : coef_data;
         end
