@@ -389,6 +389,8 @@ Memories
 
 A bundle read and a coefficient write can meet on a single-port coefficient
 SRAM. The read takes the cycle and the write waits in the skid buffer. The
+skid buffer's head drives the SRAMs' write bus and loads only when a beat
+enters it, so the bus holds still while no table is written. The
 soft-bit SRAMs drive rd_out for one cycle, so the output stage captures it in
 the cycle after the read, and a FIFO read is issued only when the output stage
 has room counting reads in flight. The demapper's write takes the soft-bit
@@ -410,11 +412,37 @@ Clocks and test
 ===============
 
 There is one functional clock. Clock gates (tmd_clock_gate around the kit's
-ICG, with SE driven by scan_en) cover only datapath registers: the register
-file per context and word group, the lane coefficient registers per phase, and
-the 640-bit read register. Port registers are never gated. Control, valid and
-count registers are never behind a clock gate, and a gate whose group holds a
-reset register has the reset in its enable.
+ICG, with SE driven by scan_en) cover only datapath and slot configuration
+registers. Port registers are never gated. Control, valid and count registers
+are never behind a clock gate, and a gate whose group holds a reset register
+has the reset in its enable. The 58 gates are these.
+
+=======================================  =====  ======  ==========================================
+Gates                                    Count  Flops   Open when
+=======================================  =====  ======  ==========================================
+u_regfile.contexts[c].low_gate           4      112     either port writes words 0 to 3 of c
+u_regfile...filter_words[w].word_gate    16     28      port 1 writes word 4+w of c
+g_lane[a].u_lane.{w1,h,w2}_gate          12     48      load_w1, load_h, load_w2
+g_lane[a].u_lane.sample_gate             4      28      slot 2
+g_lane[a].u_lane.term0_gate              4      38      slot 5
+g_lane[a].u_lane.term1_gate              4      34      slot 0
+u_combine.decision0_gate                 1      10      slot 5
+u_combine.decision1_gate                 1      10      slot 0
+u_demapper.gain_gate                     1      64      slot 0 with demap_first
+u_demapper.gather[l].layer_gate          4      48      layer5_q is l
+u_coef_mem.g_word[s].u_gate              5      128     read_pending
+u_unpacker.header_gate                   1      49      take_header (slot number, configuration)
+u_softbit_buf.spare_gate                 1      196     read_pending, and the spare or head is full
+=======================================  =====  ======  ==========================================
+
+Every enable is computed from flops only: the slot counter, the bundle-start
+flag, the demapper's layer tag, the unpacker's state and the soft-bit
+buffer's valid flags. A gate either opens exactly when its registers load,
+and then they have no hold multiplexer, or opens on a wider condition and
+keeps the rest of the load enable as a multiplexer behind it. The soft-bit
+buffer's spare gate is of the second kind, so that llr_ready stays off its
+enable. The lanes' term registers load only in the slot that forms their
+term and hold a value in the other slots that no output reads.
 
 Every flop is scanned except the spare flops, which have their clock tied low
 (Floorplan, Spare cells). Scan flops are swapped in after the floorplan, and eight
@@ -450,7 +478,7 @@ synchronizer's first flop, which is on a chain, too early, so rst_n must be
 steady from 2.5 ns before the capture edge until the next shift edge. scan_en
 is held constant by case analysis in both modes, so its fall before the
 capture edge and its rise after it are not timed at the 5,549 scan flops or
-the 37 clock gates. The tester must switch it well away from the clock edges,
+the 58 clock gates. The tester must switch it well away from the clock edges,
 for example at the middle of a 5.0 ns capture cycle. test_mode stays high for
 the whole test, and the spare flops have no clock and take no part.
 
