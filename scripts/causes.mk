@@ -11,7 +11,7 @@ CAUSES_TIMER = BUILD=$(CAUSES_OUT) $(LAYOUT_RUN)
 
 HOLD_CELLS_MAX ?= 2000
 HOLD_CELLS_NETLIST ?= $(BUILD)/final.v
-HOLD_CELLS = python3 scripts/hold_cells.py --lef $(CAUSES_LEFS)
+HOLD_COUNT = python3 scripts/hold_cells.py --lef $(CAUSES_LEFS)
 
 .PHONY: causes hold-cells hold-cells-bad
 .SECONDARY: $(CAUSES_OUT)/endpoints_func.tsv $(CAUSES_OUT)/endpoints_shift.tsv
@@ -24,7 +24,7 @@ causes: $(CAUSES_OUT)/hold_cells.txt $(CAUSES_OUT)/hold_paths.txt $(CAUSES_OUT)/
 # Hold-repair cells by class, and the stage that inserted each
 $(CAUSES_OUT)/hold_cells.txt: $(CAUSES_LAYOUT)/final.v scripts/hold_cells.py
 	@mkdir -p $(@D)
-	@$(HOLD_CELLS) --netlist $< --chains $(CAUSES_OUT)/chains.tsv --stage place=$(CAUSES_STAGES)/5_place.def \
+	@$(HOLD_COUNT) --netlist $< --chains $(CAUSES_OUT)/chains.tsv --stage place=$(CAUSES_STAGES)/5_place.def \
 		--stage repair=$(CAUSES_STAGES)/6_cts.def --stage groute=$(CAUSES_STAGES)/7_1_groute.def > $@
 
 $(CAUSES_OUT)/chains.tsv: $(CAUSES_OUT)/hold_cells.txt
@@ -71,12 +71,12 @@ $(CAUSES_OUT)/power_classes.txt: $(CAUSES_SIGNOFF)/power/instances.tsv scripts/p
 
 # Count of hold-repair cells against the release 1.3 bar
 hold-cells:
-	@$(HOLD_CELLS) --netlist $(HOLD_CELLS_NETLIST) --max $(HOLD_CELLS_MAX)
+	@$(HOLD_COUNT) --netlist $(HOLD_CELLS_NETLIST) --max $(HOLD_CELLS_MAX)
 
 # Release 1.2's netlist holds 3,981 hold-repair cells and must fail the bar
 hold-cells-bad:
 	@mkdir -p $(CAUSES_OUT)
-	@if $(HOLD_CELLS) --netlist $(CAUSES_LAYOUT)/final.v --max $(HOLD_CELLS_MAX) > $(CAUSES_OUT)/hold_cells_bad.log 2>&1; then \
+	@if $(HOLD_COUNT) --netlist $(CAUSES_LAYOUT)/final.v --max $(HOLD_CELLS_MAX) > $(CAUSES_OUT)/hold_cells_bad.log 2>&1; then \
 		cat $(CAUSES_OUT)/hold_cells_bad.log; echo "hold-cells: passed release 1.2's netlist"; exit 1; \
 	elif ! grep -q '^FAIL .*more than' $(CAUSES_OUT)/hold_cells_bad.log; then \
 		cat $(CAUSES_OUT)/hold_cells_bad.log; echo "hold-cells: failed for another reason"; exit 1; \
