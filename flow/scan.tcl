@@ -196,9 +196,11 @@ proc strip_buffers {net {inverted 0}} {
 }
 
 # scan_en is distributed by a tree of its own: clusters of loads by location, each driven by
-# a buffer at its centre, and so on up to the port. Buffers that earlier repairs put on the
-# net are taken out first. The tree is kept from later repairs, which rebuilt it into long chains
-# of buffers, but the port's own net is left to them.
+# a buffer at its centre, and so on up to one buffer under the port. With the top level on the
+# port's own net, its weak driver across the die had repairs on global routes chain six buffers
+# there, past the tree's depth. Buffers that earlier repairs put on the net are taken out
+# first. The tree is kept from later repairs, which rebuilt it into long chains of buffers, but
+# the port's own net is left to them.
 proc buffer_scan_enable {leaf_cell cell fanout} {
     set net [port_net scan_en]
     set loads [strip_buffers $net]
@@ -207,7 +209,7 @@ proc buffer_scan_enable {leaf_cell cell fanout} {
     }
     set level 0
     set buffers {}
-    while {[llength [$net getITerms]] > $fanout} {
+    while {[llength [$net getITerms]] > 1} {
         set items {}
         foreach iterm [$net getITerms] {
             lassign [[$iterm getInst] getLocation] x y
