@@ -144,6 +144,10 @@ foreach iterm $sram_clocks {
         [$buffer getName] [$best getName] [micron $nearest]]
     incr index
 }
+
+# Scan chains again, now by clock leaf
+restitch_scan_chains $::settings(scan_chains)
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -265,3 +265,174 @@ proc check_scan_enable {fanout depth} {
     }
     puts "check_scan_enable: $loads loads, $level levels, fanout up to $widest"
 }
+
+# Net that the chain's first flop takes from scan_in, behind the port's buffers
+proc scan_head_net {chain} {
+    set net [port_net "scan_in\[$chain\]"]
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[lindex $loads 0] findITerm Y] getNet]
+    }
+}
+
+# Pin that takes the chain's last flop to scan_out: the port buffer's input, or the port itself
+proc scan_tail_pin {chain} {
+    set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                return [$inst findITerm A]
+            }
+        }
+    }
+    return $bterm
+}
+
+# Order the flops of a group by nearest neighbour, starting from the one closest to x y
+proc nearest_path {items x y} {
+    set order {}
+    while {[llength $items]} {
+        set best 0
+        set nearest Inf
+        set index 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $index
+            }
+            incr index
+        }
+        set item [lindex $items $best]
+        set items [lreplace $items $best $best]
+        lappend order [lindex $item 0]
+        lassign [lrange $item 1 2] x y
+    }
+    return $order
+}
+
+# Chains by clock leaf, behind the clock tree. The flops of one leaf net (under one buffer, so
+# under one clock gate too) are linked in a row, and a link between flops of two leaves, which
+# takes their skew, is the exception. The leaves are cut into equal bands by the height of
+# their centres, splitting one leaf at each cut, and each chain visits the leaves of the lower
+# half of its band eastwards and those of the upper half westwards, so both of its ends lie
+# near the scan pins. The placement-time chains are taken out first, with the buffers that
+# repairs put on their links.
+proc restitch_scan_chains {count} {
+    set block [ord::get_db_block]
+
+    # Leaves
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+    }
+    set groups {}
+    dict for {name flops} $leaves {
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 2 }]] / [llength $flops]}]
+        lappend groups [list $name $y [lsort -integer -index 2 $flops]]
+    }
+    set flops {}
+    foreach group [lsort -real -index 1 $groups] {
+        foreach flop [lindex $group 2] {
+            lappend flops [list {*}$flop [lindex $group 0]]
+        }
+    }
+
+    # Old chains out
+    set heads {}
+    set tails {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend heads [scan_head_net $chain]
+        lappend tails [scan_tail_pin $chain]
+    }
+    set old {}
+    foreach flop $flops {
+        set iterm [[lindex $flop 0] findITerm SI]
+        if {[$iterm getNet] ne "NULL"} {
+            lappend old [[$iterm getNet] getName]
+            $iterm disconnect
+        }
+    }
+    foreach pin $tails {
+        if {[$pin getNet] ne "NULL"} {
+            lappend old [[$pin getNet] getName]
+            $pin disconnect
+        }
+    }
+
+    # New chains
+    set total [llength $flops]
+    set lengths {}
+    set start 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set end [expr {($chain + 1) * $total / $count}]
+        set band [lrange $flops $start [expr {$end - 1}]]
+        set parts [dict create]
+        foreach flop $band {
+            dict lappend parts [lindex $flop 3] [lrange $flop 0 2]
+        }
+        set pieces {}
+        dict for {name members} $parts {
+            set x [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex $flop 1 }]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex $flop 2 }]] / [llength $members]}]
+            lappend pieces [list $members $x $y]
+        }
+        set pieces [lsort -real -index 2 $pieces]
+        set half [expr {[llength $band] / 2}]
+        set outbound {}
+        set inbound {}
+        set seen 0
+        foreach piece $pieces {
+            if {$seen < $half} {
+                lappend outbound $piece
+            } else {
+                lappend inbound $piece
+            }
+            incr seen [llength [lindex $piece 0]]
+        }
+        set route [concat [lsort -real -index 1 $outbound] [lsort -real -decreasing -index 1 $inbound]]
+        set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+        set x [$pin xMin]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set order {}
+        foreach piece $route {
+            set path [nearest_path [lindex $piece 0] $x $y]
+            lappend order {*}$path
+            lassign [[lindex $path end] getLocation] x y
+        }
+        if {[is_reset_first_stage [lindex $order end]]} {
+            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+        }
+
+        set net [lindex $heads $chain]
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [output_net $inst QN]
+        }
+        set pin [lindex $tails $chain]
+        $pin connect $net
+
+        lappend lengths [llength $order]
+        set start $end
+    }
+
+    # Links left driving nothing
+    foreach name [lsort -unique $old] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            prune_net $net
+        }
+    }
+    puts "restitch_scan_chains: $total flops of [dict size $leaves] clock leaves in chains of [lsort -integer -unique $lengths]"
+    return $lengths
+}
