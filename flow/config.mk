@@ -36,6 +36,11 @@ SRAM_LEF := $(LEF_DIR)/fakeram_256x128.lef
 # set/reset flops, latches, scan flops (swapped in after the floorplan) and clock gates
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
 
+# Delay cells, barred above with the weak cells, are free for hold repair alone. Per area they
+# give about twice the delay of BUFx2 or BUFx4 at FF and SS and leak less, and they place, route
+# and pass DRC like the other cells. Only the LVT ones, because SLVT leaks ten times as much.
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 export DESIGN THREADS LANES BUILD RTL_FILES SDC_FUNC SDC_SHIFT PLATFORM_DIR
 export LIB_SS_CELLS LIB_FF_CELLS LIB_SS_DRIVER LIB_FF_DRIVER LIB_SRAM SRAM_VERILOG
-export TECH_LEF CELL_LEFS SRAM_LEF DONT_USE
+export TECH_LEF CELL_LEFS SRAM_LEF DONT_USE HOLD_CELLS

@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
 # Misses are judged on the routed report's extraction, read back, because an extraction in this
-# session would drop the router's patches from what is written.
+# session would drop the router's patches from what is written. Hold counts as missed below the
+# repair margin, which routing erodes by up to 8 ps and which sign-off needs.
 foreach corner {ss ff} {
     read_spef -corner $corner $::build/7_route.spef
 }
@@ -17,14 +18,14 @@ with_output_to_variable limits { report_check_types -max_slew -max_capacitance -
 set limit_misses [regexp -all -line {VIOLATED} $limits]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold $limit_misses]
 
-if {$setup < 0 || $hold < 0 || $limit_misses} {
+if {$setup < 0 || $hold < $::settings(hold_margin) || $limit_misses} {
     remove_fillers
     global_route -start_incremental
     repair_design
     if {$setup < 0} {
         repair_timing -setup -setup_margin $::settings(setup_margin)
     }
-    repair_timing -hold -hold_margin $::settings(hold_margin)
+    repair_hold
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

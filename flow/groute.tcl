@@ -23,7 +23,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::settings(setup_margin)
-repair_timing -hold -hold_margin $::settings(hold_margin)
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -20,7 +20,7 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::settings(setup_margin)
 }
 # Both corners are loaded, so hold is repaired at FF while setup is watched at SS.
-repair_timing -hold -hold_margin $::settings(hold_margin)
+repair_hold
 detailed_placement
 check_placement -verbose
 

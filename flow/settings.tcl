@@ -90,7 +90,10 @@ set ::settings(port_window) 50
 
 # Repair
 set ::settings(setup_margin) 0
-set ::settings(hold_margin) 10
+# Hold slack kept at FF beyond the SDC's uncertainty. At the ends that repair leaves within
+# 10 ps of its margin, the flow's routed FF slack was at most 2.8 ps above sign-off's
+# (runs/release-1.3-flow.rst), so 4 ps leaves sign-off about 1 ps.
+set ::settings(hold_margin) 4
 
 # Routing
 set ::settings(routing_adjustment) 0.20

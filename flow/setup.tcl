@@ -25,6 +25,29 @@ proc read_timing_libraries {} {
     }
     set_dont_use $::env(DONT_USE)
     set_dont_use [get_lib_cells *_ASAP7_75t_R]
+    hold_only_cells [get_lib_cells $::env(HOLD_CELLS)]
+}
+
+# Steps that the layout tool may do in a form of its own, which the hooks named by LAYOUT_HOOKS
+# then give (see the tools' README). The forms here are OpenROAD's: the delay cells stay barred
+# but for hold repair, and hold repair pads every end it is given.
+proc hold_only_cells {cells} {
+}
+proc repair_hold_timing {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# Hold repair to the margin, with the delay cells free for it alone: left free for every step,
+# they were taken as port buffers and by the sizing of setup repair (401 port buffers and 323
+# rebuffers sized down to HB1xp67).
+proc repair_hold {} {
+    set cells [get_lib_cells $::env(HOLD_CELLS)]
+    unset_dont_use $cells
+    repair_hold_timing $::settings(hold_margin)
+    set_dont_use $cells
 }
 
 proc set_wire_values {} {
