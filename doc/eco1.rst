@@ -316,7 +316,7 @@ Mutants, ``--seed 2``           29 of 30, control 19/20    29 of 30, 19/20
 ==============================  =========================  ====================
 
 The line and branch not reached are the guard of the register file's
-write-port assertion, as in release 1.1. We also ran the patched testbench on
+write-port assertion, as in release 1.1. The patched testbench was also run on
 release 1.1's RTL by hand: test=workload passed, and test=faults,
 test=outside and test=resync failed, the first at "coefficient beat 58 taken
 while both tables are in use" when release 1.1 released the longer table of

@@ -233,7 +233,7 @@ QPSK        (1 - 2 c0)
 
 The LLR follows the decoder's soft-input convention, LLR = ln P(b = 0) /
 P(b = 1), so a positive value favours 0 (Channel Coding in 5G New Radio,
-section 2.2.4). We use the max-log form. For one dimension with filter output
+section 2.2.4). The detector uses the max-log form. For one dimension with filter output
 x and bit c, let o0 and o1 be the levels with c = 0 and c = 1 nearest to
 x / 256 (nearest in the distance from x to 256 o). The raw LLR is::
 

@@ -265,7 +265,7 @@ what is left between the two. The Liberty values are rounded to 0.01 ps, and
 the early arcs, the hold and the minimum period agreed within that (0.005
 ps). The late clock-to-output arcs came out up to 0.51 ps above the block and
 the setup up to 0.14 ps below it, from the way the writer carries slews on the
-late path. We took twice the larger of these. A view timed on parasitics 10%
+late path. The tolerance is twice the larger of these. A view timed on parasitics 10%
 heavier than sign-off's moved every compared arc by 2.9 ps or more (the
 smallest was the setup of smp_valid), so the tolerance stands well inside
 what an extraction off by that much would show.
