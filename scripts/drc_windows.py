@@ -158,6 +158,7 @@ def main():
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, one a draw")
     parser.add_argument("--die-layer", type=int, default=235)
     parser.add_argument("--share", type=float, default=0.8, help="share of the windows to be covered")
+    parser.add_argument("--windows", type=int, default=0, help="number of windows to be covered")
     parser.add_argument("--def", dest="layout", help="DEF whose listed nets must lie in drawn windows")
     parser.add_argument("--nets", help="listing of those nets, one a line")
     arguments = parser.parse_args()
@@ -195,6 +196,9 @@ def main():
     print(f"FIGURE drc_windows_total {columns * lines}")
     print(f"FIGURE drc_windows_share {share:.3f}")
     missing = sorted(set((column, line) for column in range(columns) for line in range(lines)) - covered)
+    if len(covered) < arguments.windows:
+        print(f"drc-windows: {len(missing)} windows never drawn")
+        fail(f"the draws cover {len(covered)} windows, under {arguments.windows}")
     if share < arguments.share:
         print(f"drc-windows: {len(missing)} windows never drawn")
         fail(f"the draws cover {share:.1%} of the windows, under {arguments.share:.0%}")
