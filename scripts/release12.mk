@@ -14,7 +14,7 @@ R12_SIGNOFF_JOBS ?= 8
 # The commit's make runs with none of this checkout's settings in its environment
 R12_CLEAN_ENV := $(foreach name,MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL DESIGN THREADS LANES BUILD RTL_FILES \
 	SDC_FUNC SDC_SHIFT PLATFORM_DIR LIB_SS_CELLS LIB_FF_CELLS LIB_SS_DRIVER LIB_FF_DRIVER LIB_SRAM SRAM_VERILOG \
-	TECH_LEF CELL_LEFS SRAM_LEF DONT_USE,-u $(name))
+	TECH_LEF CELL_LEFS SRAM_LEF DONT_USE HOLD_CELLS LAYOUT_HOOKS,-u $(name))
 R12_MAKE = cd $(R12_TREE) && env $(R12_CLEAN_ENV) $(MAKE) --no-print-directory THREADS=$(R12_THREADS)
 
 .PHONY: release-1.2 release-1.2-tree release-1.2-bad release-1.2-signoff release-1.2-manifest

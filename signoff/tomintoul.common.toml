@@ -45,7 +45,7 @@ output_ns = [0.0, 0.40]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches eight chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan, stitches eight chains after global placement and stitches them again by clock leaf after the clock tree"
 
 [[crossing]]
 scheme = "synchroniser"
