@@ -22,10 +22,11 @@ LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 	slvt-share slvt-share-bad utilization-outline utilization-outline-bad regfile-report regfile-report-bad \
 	sram-margin sram-margin-bad
 
-scripts-signoff: scan-shift reset-4state slvt-share utilization-outline regfile-report sram-margin loop
+scripts-signoff: scan-shift reset-4state slvt-share utilization-outline regfile-report sram-margin loop \
+	clock-insertion
 
 scripts-signoff-bad: scan-shift-bad reset-4state-bad slvt-share-bad utilization-outline-bad regfile-report-bad sram-margin-bad \
-	loop-bad
+	loop-bad clock-insertion-bad
 
 # A bad case passes only when its script fails with a FAIL line that matches the fault
 define expect_script_failure
@@ -140,6 +141,29 @@ sram-margin-bad:
 		>> $(SCRIPTS_BAD)/sram_func.sdc
 	$(call expect_script_failure,sram-margin,SRAM_CORNER=SS SRAM_SDC=$(SCRIPTS_BAD)/sram_func.sdc \
 		SRAM_REPORTS=$(SCRIPTS_BAD)/sram-margin $(SRAM_MARGIN),below the 65.0 ps margin)
+
+# Clock insertion delay of the registers and SRAM clock pins, for the integration notes, on the
+# sign-off run's own extraction, one timer session a corner
+CLOCK_INSERTION = CLOCK_SPEF=$(SRAM_PARASITICS)/$$corner.spef CLOCK_SDC=$(SDC_FUNC) \
+	THREADS=$(SCRIPTS_THREADS) $(TIMER) scripts/clock_insertion.tcl
+
+clock-insertion:
+	@mkdir -p $(SCRIPTS_BUILD)/clock-insertion
+	@status=0; for corner in SS FF; do \
+		log=$(SCRIPTS_BUILD)/clock-insertion/$$corner.log; \
+		CLOCK_CORNER=$$corner CLOCK_DEF=$(SIGNOFF_DEF) CLOCK_OUT=$(SCRIPTS_BUILD)/clock-insertion $(CLOCK_INSERTION) \
+			> $$log 2>&1; result=$$?; grep -E '^(FIGURE|FAIL|clock-insertion:)' $$log; \
+		if [ $$result -ne 0 ] || ! grep -q '^clock-insertion: .* done' $$log; then \
+			grep -q '^FAIL' $$log || { tail -20 $$log; echo "FAIL clock-insertion: the $$corner session stopped, see $$log"; }; \
+			status=1; \
+		fi; \
+	done; exit $$status
+
+# The placed layout, which has no clock tree
+clock-insertion-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	$(call expect_script_failure,clock-insertion,corner=SS; CLOCK_CORNER=SS CLOCK_DEF=$(BUILD)/5_place.def \
+		CLOCK_OUT=$(SCRIPTS_BAD)/clock-insertion $(CLOCK_INSERTION),has no clock tree)
 
 # Further draws of the sign-off DRC over other windows of the die, and the windows they cover
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
