@@ -271,8 +271,9 @@ tools-check:
 ci: verify ci-flow fold-verify
 
 # Whole sign-off of the block: its layout and hand-off views, the sign-off command, then the
-# project's own scripts, the count of hold cells, the check of the views, the routing check of
-# the abstract and the abstract against release 1.2's.
+# project's own scripts, the count of hold cells, the equivalence of the final netlist with the
+# RTL, the check of the views, the routing check of the abstract and the abstract against
+# release 1.2's.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
@@ -282,6 +283,7 @@ signoff: layout views
 	$(MAKE) --no-print-directory scripts-signoff SIGNOFF_DEF=$(BUILD)/final.def \
 		SIGNOFF_NETLIST=$(BUILD)/final.v SIGNOFF_SPEF=$(BUILD)/final.spef || status=1; \
 	$(MAKE) --no-print-directory hold-cells HOLD_CELLS_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory abstract-route || status=1; \
 	$(MAKE) --no-print-directory lef-compare || status=1; \
