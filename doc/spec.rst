@@ -447,9 +447,16 @@ term and hold a value in the other slots that no output reads.
 Every flop is scanned except the spare flops, which have their clock tied low
 (Floorplan, Spare cells). Scan flops are swapped in after the floorplan, and eight
 chains, balanced within one flop, are stitched by placement after a first
-global placement. In shift mode scan_en and test_mode are 1 by case analysis,
-in func both are 0. scan_en gets its own buffer tree. No chain ends on the
-reset synchronizer's first stage.
+global placement, which guides the placer. From release 1.3 the chains are
+stitched again after the clock tree, by clock leaf: the flops of one leaf net
+are linked in a row, so that a link takes the skew between two leaves, or a
+clock gate's delay, only where a chain passes from one leaf to the next. The
+leaves are cut into eight bands by height, each chain runs east through the
+lower half of its band and back west through the upper half, and both ends of
+every chain lie near the west pins. In shift mode scan_en and test_mode are 1
+by case analysis, in func both are 0. scan_en gets its own buffer tree, with
+one buffer under the port at its top. No chain ends on the reset
+synchronizer's first stage.
 
 A capture cycle (test_mode high, scan_en low) is not a constrained mode of its
 own. With scan_en low every scan flop takes its D input and every clock gate

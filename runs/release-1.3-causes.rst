@@ -257,8 +257,14 @@ area.
 Clock-pin power by register group
 ---------------------------------
 
-Left for the separate study of clock-pin power and load frequency per
-register group.
+Each register group's flops, their internal power (mostly the clock pin's)
+in release 1.2's power table and how often the group loads and changes in the
+workload are tabled in the run record on clock gates on holding registers
+(section Register groups), with the groups that release 1.3 puts behind gates
+of their own. Of the 5.9 mW of flop internal power, 3.9 mW is in registers
+that load in every cycle with data that change in nearly every cycle (the
+lanes' multiplier and regeneration registers, the demapper's pipeline and the
+soft-bit output stage), where a gate cannot pay.
 
 Trial repairs
 -------------
