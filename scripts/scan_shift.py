@@ -190,6 +190,7 @@ def main():
 
     # Stimulus and the expected values from a model of the traced chains
     lengths = [len(links) for links, _ in chains]
+    print("FIGURE scan_chain_lengths " + " ".join(f"{chain}:{length}" for chain, length in enumerate(lengths)))
     cycles = max(lengths) + EXTRA_CYCLES
     generator = random.Random(arguments.seed)
     stimulus = [generator.getrandbits(arguments.chains) for _ in range(cycles)]
