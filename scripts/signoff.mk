@@ -23,10 +23,10 @@ LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 	sram-margin sram-margin-bad
 
 scripts-signoff: scan-shift reset-4state slvt-share utilization-outline regfile-report sram-margin loop \
-	clock-insertion
+	clock-insertion spare-cells
 
 scripts-signoff-bad: scan-shift-bad reset-4state-bad slvt-share-bad utilization-outline-bad regfile-report-bad sram-margin-bad \
-	loop-bad clock-insertion-bad
+	loop-bad clock-insertion-bad spare-cells-bad
 
 # A bad case passes only when its script fails with a FAIL line that matches the fault
 define expect_script_failure
@@ -164,6 +164,25 @@ clock-insertion-bad:
 	@mkdir -p $(SCRIPTS_BAD)
 	$(call expect_script_failure,clock-insertion,corner=SS; CLOCK_CORNER=SS CLOCK_DEF=$(BUILD)/5_place.def \
 		CLOCK_OUT=$(SCRIPTS_BAD)/clock-insertion $(CLOCK_INSERTION),has no clock tree)
+
+# 26 groups of the same twelve cells, as the specification's Floorplan section gives them
+SPARE_MIX := tie=TIELOx1_ASAP7_75t_L:0 flop=DFFHQNx1_ASAP7_75t_L:2 nand=NAND2x1_ASAP7_75t_L:2 \
+	nor=NOR2x1_ASAP7_75t_L:2 aoi=AOI21x1_ASAP7_75t_L:3 oai=OAI21x1_ASAP7_75t_L:3 mux=AO22x1_ASAP7_75t_L:4 \
+	inv1=INVx1_ASAP7_75t_L:1 inv2=INVx2_ASAP7_75t_L:1 inv4=INVx4_ASAP7_75t_L:1 buf2=BUFx2_ASAP7_75t_L:1 \
+	buf4=BUFx4f_ASAP7_75t_L:1
+SPARE_CELLS = python3 scripts/spare_cells.py --groups 26 --mix $(SPARE_MIX)
+
+spare-cells:
+	@$(SPARE_CELLS) --def $(SIGNOFF_DEF)
+
+# One copy has group 05's tie net renamed, as if its inputs hung on another net, the other a group
+# short of its inverter
+spare-cells-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	@sed -e 's/^\( *- \)spare_05_low (/\1spare_05_other (/' $(SIGNOFF_DEF) > $(SCRIPTS_BAD)/spare_rewired.def
+	$(call expect_script_failure,spare-cells,$(SPARE_CELLS) --def $(SCRIPTS_BAD)/spare_rewired.def,is on net spare_05_other)
+	@grep -v '^ *- spare_03_inv2 ' $(SIGNOFF_DEF) > $(SCRIPTS_BAD)/spare_missing.def
+	$(call expect_script_failure,spare-cells,$(SPARE_CELLS) --def $(SCRIPTS_BAD)/spare_missing.def,group 03 holds)
 
 # Further draws of the sign-off DRC over other windows of the die, and the windows they cover
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
