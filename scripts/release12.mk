@@ -27,15 +27,23 @@ release-1.2-tree:
 	@echo "release-1.2: sources of $(RELEASE_1_2) in $(R12_TREE)"
 
 # Layout, ECO 1 and both sets of views, byte for byte as released (GDS time stamps and the SPEF
-# date aside), and ECO 1's patched sources equal to the folded ones on main
+# date aside), and ECO 1's patched sources equal to those of the commit that folded ECO 1 into
+# main. Main's RTL has changed since (release 1.3's clock gates), and make lockstep compares its
+# function with that commit's; its model, testbench and cases are the fold's, which the lock
+# check and make fold-check hold.
+R12_FOLD := $(R12)/fold
+
 release-1.2: release-1.2-tree
 	@$(R12_MAKE) layout views eco-src eco1-synth eco1-layout eco1-views
 	@python3 scripts/release_files.py --root $(R12_TREE)/build --manifest $(R12_MANIFEST)
+	@rm -rf $(R12_FOLD) && mkdir -p $(R12_FOLD)
+	@git archive $(ECO1_FOLD) rtl model tb tests/cases | tar -x -C $(R12_FOLD) \
+		|| { echo "release-1.2: commit $(ECO1_FOLD) is not in this clone"; exit 1; }
 	@for folder in rtl model tb tests/cases; do \
-		diff -r -q -x __pycache__ $$folder $(R12_TREE)/build/eco1/src/$$folder \
-			|| { echo "release-1.2: $$folder differs from ECO 1's patched sources"; exit 1; }; \
+		diff -r -q -x __pycache__ $(R12_FOLD)/$$folder $(R12_TREE)/build/eco1/src/$$folder \
+			|| { echo "release-1.2: $$folder of the fold differs from ECO 1's patched sources"; exit 1; }; \
 	done
-	@echo "release-1.2: rtl, model, tb and tests/cases equal ECO 1's patched copy of release 1.1"
+	@echo "release-1.2: rtl, model, tb and tests/cases of the fold ($(ECO1_FOLD)) equal ECO 1's patched copy of release 1.1"
 
 # The comparison must fail on a manifest with one digest changed
 release-1.2-bad:
