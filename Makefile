@@ -268,7 +268,7 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: verify ci-flow fold-verify
+ci: verify ci-flow fold-verify lockstep
 
 # Whole sign-off of the block: its layout and hand-off views, the sign-off command, then the
 # project's own scripts, the count of hold cells, the equivalence of the final netlist with the

@@ -8,9 +8,10 @@ per carrier group. Each instance takes samples and coefficient tables on its
 north edge from the front end and the weight computation, sends soft bits to
 the LDPC decoder on its south edge, and has its clock, reset and scan pins on
 its west edge. The block holds seven 256x128 SRAMs, 16.72 by 84 um each, and
-32,174 standard cells after routing (run corrected-limits). That count leaves
-out the taps, the fill and the 114 tie cells, and it includes the spare cells
-below except their tie cells.
+28,822 standard cells after routing in release 1.3 (run release-1.3), against
+32,174 in releases 1.0 to 1.2. That count leaves out the taps, the fill and
+the 114 tie cells, and it includes the spare cells below except their tie
+cells.
 
 The block also carries 312 spare cells in 26 groups, about 1% of the routed
 block, so that a fix after hand-off can be made in the metal layers alone.
@@ -115,18 +116,21 @@ Supply
 The block's supply pins are its M9 straps, listed in table Supply pins under
 Pins. There are nine VDD and nine VSS straps, each 1.6 um wide, at a 32.4 um
 pitch, and they run north-south from y = 2.151 to 97.209 um (final DEF of run
-corrected-limits). VSS straps are centred at x = 14.48 + 32.4 k um and VDD
+corrected-limits; release 1.3 keeps the same grid). VSS straps are centred at x = 14.48 + 32.4 k um and VDD
 straps at x = 17.08 + 32.4 k um (k = 0 to 8). The top connects by laying its
 own M9 straps over them with the same width and centres, so the top's M9
 pattern also fixes the block's x origin modulo 32.4 um.
 
 Static IR drop is budgeted at 3% of the supply on each rail, from the top's
-supply to every cell. The block's own drop, from its M9 straps down, was 1.20%
-(8.4 mV of 0.70 V, on VSS) in run corrected-limits. That leaves 1.80%
-(12.6 mV) for the top's grid up to the straps of each instance. The block drew
-60.0 mW at TT on the workload in the same run, about 86 mA per instance at
-0.70 V. All three figures rest on the SRAM's typical-only model and are
-estimates.
+supply to every cell. The block's own drop, from its M9 straps down, was 1.18%
+(8.3 mV of 0.70 V, on VSS) in run release-1.3, against 1.20% in releases 1.0
+to 1.2. That leaves 1.82% (12.7 mV) for the top's grid up to the straps of
+each instance. The block drew 56.7 mW at TT on the workload in the same run,
+about 81 mA per instance at 0.70 V: 40.8 mW in the seven SRAMs (their Liberty
+power and the 3 mW each that the specification states) and 15.9 mW in the
+standard cells (sequential 5.67, clock 2.07, combinational 8.17), against
+60.0 mW and 19.2 mW in release 1.2. All of these figures rest on the SRAM's
+typical-only model and are estimates.
 
 Clock
 =====
@@ -134,30 +138,33 @@ Clock
 ``clk`` is the only clock. It runs at 1.0 GHz in functional mode and at 200
 MHz in scan shift, and it enters at the west pin and is carried to the centre
 of the strip, where a balanced tree fans out to the registers and the SRAM
-clock pins. The insertion delay from the clk pin was measured on the final
-layout of run corrected-limits with its extraction, one timer session for
-each corner. Each value is the rising arrival midway between its early and late
-figures, so the 5% derates cancel. Clock gates are not counted as sinks, and
-neither are the 26 spare flops, whose clock pins are tied low.
+clock pins. In release 1.3, 58 clock gates sit in the tree and 3,033 of the
+5,549 registers are behind them. The insertion delay from the clk pin was
+measured on the final layout of run release-1.3 with sign-off's extraction,
+one timer session for each corner (``make clock-insertion``). Each value is
+the rising arrival midway between its early and late figures, so the 5%
+derates cancel. Clock gates are not counted as sinks, and neither are the 26
+spare flops, whose clock pins are tied low.
 
-=================  ======  =====  ========  =========  ========
-Sinks              Corner  Count  Min (ps)  Mean (ps)  Max (ps)
-=================  ======  =====  ========  =========  ========
-Registers          SS      5,549  312.1     319.9      326.7
-SRAM clock pins    SS      7      330.1     332.5      335.5
-Registers          FF      5,549  186.2     191.6      198.1
-SRAM clock pins    FF      7      199.0     201.3      202.6
-=================  ======  =====  ========  =========  ========
+=================  ======  =====  ========  =========  ========  ===============
+Sinks              Corner  Count  Min (ps)  Mean (ps)  Max (ps)  Mean, rel. 1.2
+=================  ======  =====  ========  =========  ========  ===============
+Registers          SS      5,549  314.2     325.1      333.6     319.9
+SRAM clock pins    SS      7      334.4     337.0      340.5     332.5
+Registers          FF      5,549  189.4     195.2      201.8     191.6
+SRAM clock pins    FF      7      202.4     204.1      207.6     201.3
+=================  ======  =====  ========  =========  ========  ===============
 
-Sign-off of the same run, timed on its own extraction, gives a mean clock
-arrival of 320.3 ps at SS and 192.3 ps at FF, within 0.7 ps of the register
-means above.
+The last column is the mean of releases 1.0 to 1.2 (run corrected-limits),
+whose clock tree ECO 1 left as it was. Sign-off of run release-1.3, timed on
+its own extraction, gives a mean clock arrival of 325.1 ps at SS and 195.2 ps
+at FF, the same as the register means above.
 
 The top should treat the clk pin of each instance as a sink with the
 registers' mean as its insertion delay, so that the block's registers see the
 clock when the top's registers do. The registers on the port paths are within
-50 ps of the mean by requirement and were within 6.7 ps at sign-off (run
-corrected-limits). The block was signed off with a BUFx2 driving clk. The
+50 ps of the mean by requirement and were within 10.8 ps at SS and 6.6 ps at
+FF at sign-off (run release-1.3). The block was signed off with a BUFx2 driving clk. The
 timing views carry no driving cell, so the top times clk with its own last
 clock buffer, and that buffer should be at least as strong as a BUFx2. The
 views were timed on sign-off's own extraction, the parasitics of the sign-off
@@ -237,9 +244,12 @@ are in the Tomintoul-MD specification, section Clocks and test.
 
 Every flop but the 26 spare flops is a scan flop. The 5,549 scan flops form
 eight chains, balanced within one flop, each from scan_in[i] to scan_out[i] on
-the west edge. The spare flops are on no chain. The lengths below were counted
-by tracing the final netlist of run corrected-limits from each scan input
-through the flops' scan inputs to its scan output.
+the west edge. The spare flops are on no chain. From release 1.3 the chains
+are stitched again after the clock tree, so that each link joins two flops of
+one clock leaf wherever it can; the flops of every chain and their order
+differ from release 1.2's, and the lengths do not. The lengths below were
+counted by tracing the final netlist of run release-1.3 from each scan input
+through the flops' scan inputs to its scan output (``make scan-shift``).
 
 =====  ============  =============  =====
 Chain  Input         Output         Flops
@@ -257,7 +267,8 @@ Chain  Input         Output         Flops
 Shift runs at 200 MHz (5.0 ns), so loading or unloading the longest chain
 takes 694 cycles, 3.47 us. Each link leaves its flop at the inverting output
 QN, so test patterns must be generated from the final netlist. Shift setup
-slack at SS was +1,675 ps at sign-off (run corrected-limits).
+slack at SS was +1,602 ps at sign-off (run release-1.3), against +1,671 ps in
+release 1.2.
 
 Interface rules
 ===============
@@ -282,8 +293,8 @@ Parasitics
 ==========
 
 The kit has a single RC model, so the block was extracted once and sign-off
-timed every corner on that one extraction (30.27 pF of wire capacitance at
-SS, TT and FF alike). The hand-off SPEF is that extraction, and the timing
+timed every corner on that one extraction (29.85 pF of wire capacitance at
+SS, TT and FF alike in run release-1.3). The hand-off SPEF is that extraction, and the timing
 views were timed on it. A top that wants RC corners cannot get them by
 scaling the SPEF. It can cover wire variation with net derates, as the block
 did (5% early and late), or, once the process gives corner rules, have the
@@ -322,7 +333,7 @@ ECO 1
 Release 1.2 is ECO 1 on the routed release 1.1 block. It changes one rule of
 the unpacker's header check (Tomintoul-MD ECO 1) with 19 of the spare cells,
 in groups 07, 08, 12, 20 and 21, and routes 45 nets again. Nothing is added,
-moved or resized, so these notes hold for release 1.2 as written. The outline,
+moved or resized, so the figures of release 1.1 held for release 1.2. The outline,
 the pins and their tables, the supply pins, the port budgets, the clock
 insertion delays and the scan chains are those of release 1.1, and the other
 293 spare cells stay tied as before.
@@ -370,3 +381,39 @@ eco1-drc-windows``) drew 15 of them. Window (14, 9), the column from x = 139.1
 um in the north row, was never drawn, and only ``_00636_`` crosses it. The
 draws took the same windows as release 1.1's draws of the same seeds, which
 never drew that window either, so its ECO wire has not been through the deck.
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout of release 1.2's function, with ECO 1 in the RTL,
+on release 1.2's outline and pins. It adds 21 clock gates (58 in all, 3,033
+of the 5,549 registers behind them), stitches the scan chains again after the
+clock tree by clock leaf, and repairs hold with the kit's delay cells. The
+spare cells are new instances in the same 26 groups, placed by the same rule and all tied
+low again, since the ECO's use of 19 of them is now in the RTL. Run
+release-1.3 gave these figures against release 1.2's (run release-1.2):
+
+=====================================  ======================  ======================
+Item                                   Release 1.2             Release 1.3
+=====================================  ======================  ======================
+Abstract LEF                           as release 1.1          release 1.2's, byte for byte
+Standard cells after routing           32,174                  28,822
+Clock insertion, registers, mean       319.9 ps SS, 191.6 FF   325.1 ps SS, 195.2 FF
+Port registers from the mean           6.9 ps                  10.8 ps
+Scan chains                            8 of 693 to 694 flops   8 of 693 to 694 flops,
+                                                               new order of flops
+Shift setup at SS                      +1,671 ps               +1,602 ps
+Power at TT, workload (estimate)       60.0 mW                 56.7 mW
+Standard cells' power (estimate)       19.2 mW                 15.9 mW
+IR drop (estimate)                     1.20%                   1.18%
+=====================================  ======================  ======================
+
+To take release 1.3 over release 1.2, the integrator replaces the GDS, the
+four Liberty views, both netlists, the SPEF and the two mode SDCs with those
+that ``make views`` writes into ``build/flow/views/``, and keeps the LEF.
+The port budgets of the SDCs are unchanged; their reference register is the
+register clock pin nearest the new mean arrival. The top's clock balancing
+takes the new insertion delays above, and test patterns are generated again
+from the new netlist, because every chain visits its flops in a new order.
+The pin table, the supply pins and the keep-out rules above hold as written.
+

@@ -325,8 +325,11 @@ budgets of their own.
 ECO 1
 =====
 
-ECO 1, which makes release 1.2, rewires 19 spare cells of the routed release
-1.1 block and routes its 45 changed nets again. No cell is added, moved or
+This section describes release 1.2's views as its own commit (684c037) made
+them; from release 1.3 the ``eco1-*`` targets below live only there, and
+``make release-1.2`` rebuilds them from it. ECO 1, which makes release 1.2,
+rewires 19 spare cells of the routed release 1.1 block and routes its 45
+changed nets again. No cell is added, moved or
 resized, so only the signal wires and vias change (Tomintoul-MD ECO 1).
 ``make eco1-views`` builds the same views from the ECO's layout in
 ``build/eco1/flow/`` into ``build/eco1/flow/views/``. It runs the rules of
@@ -385,3 +388,42 @@ Routing check of two instances           896 of 896 nets, no marker  896 of 896 
 
 Every bad case of the views check and of the routing check failed on the
 ECO's views as it does on release 1.1's, and so did the LEF comparison's.
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout, so ``make views`` builds every view again from
+``build/flow/`` as above, and ``make signoff`` checks them. ``make
+lef-compare`` holds its abstract to release 1.2's, which ``make release-1.2``
+rebuilds from release 1.2's commit (``build/r12/tree``), with the same rules
+as the ECO's LEF comparison above. Against release 1.2's views (run
+release-1.3):
+
+====================  =================================================  ==========
+View                  Release 1.3 against release 1.2                    Integrator
+====================  =================================================  ==========
+GDS                   a new layout on the same outline and pins          replaces
+LEF                   the same file, byte for byte                       keeps
+Liberty, four views   the same number of tables, new values              replaces
+Netlists              the new netlist (28,822 cells, new scan order)     replaces
+SPEF                  32,663 nets and 29.850 pF of wire capacitance, in  replaces
+                      place of 36,059 nets and 30.394 pF
+Mode SDCs             the same constraints and budgets; the register of  replaces
+                      the ``-reference_pin`` is now
+                      ``g_lane[0].u_lane.h_q[40]``, nearest the new mean
+                      clock arrival
+====================  =================================================  ==========
+
+The checks gave:
+
+=======================================  ==========================
+Figure                                   Release 1.3 views
+=======================================  ==========================
+Arcs against the block's own timing      100, worst +0.58 ps
+                                         (365.68 against 365.10)
+SDC reads without a message              4 of 4
+LEF against release 1.2                  450 pins and the outline
+                                         as released
+Routing check of two instances           896 of 896 nets, no marker
+=======================================  ==========================
+
