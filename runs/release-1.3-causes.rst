@@ -17,7 +17,13 @@ What was run
     make causes THREADS=3 CAUSES_LAYOUT=/var/cache/tomintoul/r12-build/eco1/flow \
         CAUSES_SIGNOFF=/var/cache/tomintoul/r12-build/signoff/tomintoul-eco1
 
-``scripts/causes.mk`` runs the  scripts below and writes their reports to
+The two folders were the build of release 1.2 from its own commit and its
+release sign-off, made before ``make release-1.2`` existed, whose 32 files
+equal the release's. ``make release-1.2-signoff SIGNOFF_FLAGS=--release``
+now rebuilds both in ``build/r12/tree``, where ``make causes`` finds them with
+its defaults (``CAUSES_LAYOUT`` and ``CAUSES_SIGNOFF``).
+
+``scripts/causes.mk`` runs the scripts below and writes their reports to
 ``build/causes``. The inputs are release 1.2's ``final.v``, ``final.def`` and
 ``final.spef`` (the layout tool's own extraction), release 1.1's stage layouts
 beside it (``5_place.def``, ``6_1_tree.def``, ``6_cts.def``,
