@@ -18,39 +18,53 @@ on the south edge, clock, reset and scan are on the west edge.
 
 ## Status
 
-Release 1.2 is commit 684c037. It is ECO 1 on the routed release 1.1 block
-(commit 82c201f): a slot may now read a coefficient table that holds more
-bundles than its header's K, and a header is bad when K is 0 or greater than
-its table's whole bundles (Tomintoul-MD ECO 1). The change was made in the
-metal layers alone, with 19 of the block's spare cells and 45 nets routed
-again; no cell was added, removed, moved or resized. Release 1.1 stays
-buildable as it was, and ECO 1 is a patch of its sources (`eco/eco1.patch`)
-and a stage on its routed database (`flow/eco1.tcl`). `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of 684c037, beside the
-specification's locked limits, gave SIGNOFF PASS with the release bars for
-release 1.1 as frozen and for ECO 1, and the project's own scripts, both views
-checks and both routing checks of the abstract passed (run record Release
-1.2). The figures below are those of the ECO'd block from that run.
+Release 1.3 is commit 83188be. It is a new layout of release 1.2's
+function on release 1.2's outline and pins, with the standard cells' area and
+power recovered. ECO 1 is now in the sources (commit 0cd5fe2), and release
+1.2 still rebuilds from its own commit (`make release-1.2`, run record
+Release 1.2 rebuilt from main). The changes were made at the causes that the
+record of release 1.2's hold cells and power found (run record Causes of
+release 1.2's hold cells and standard-cell power):
+
+- The scan chains are stitched again after the clock tree, by clock leaf, so
+  that a link joins two flops of one leaf wherever it can (run record Release
+  1.3 flow). The eight chains keep their ports and lengths (693 to 694).
+- Hold repair uses the kit's delay cells HB1xp67 to HB4xp67 (LVT), freed for
+  hold repair alone, pads only the ends that miss its margin, and keeps 4 ps
+  of margin, set from the layout tool's FF hold slack against sign-off's.
+- 21 more clock gates on nine register groups that hold their value in most
+  cycles of the workload (58 gates, 3,033 of 5,549 flops gated), and the
+  coefficient skid buffer's head loads only when a beat enters it (run record
+  Release 1.3: clock gates on holding registers).
+
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 83188be,
+beside the specification's locked limits, gave SIGNOFF PASS with the release
+bars, and every project script, the views check, the routing check of the
+abstract and the comparison of the abstract with release 1.2's passed (run
+record Release 1.3). The figures below are from that run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.0 GHz | +38.5 ps | release-1.2 | 684c037 |
-| Setup at SS, shift | 5.0 ns | +1,671 ps | release-1.2 | 684c037 |
-| Hold at SS and FF | no violation | +8.6 ps (FF), +20.4 ps (SS) | release-1.2 | 684c037 |
-| Paths through ECO 1's spare cells | no violation | setup +222.8 ps (SS), +581.7 ps (FF); hold +115.4 ps (SS), +54.7 ps (FF) | release-1.2 | 684c037 |
-| Port registers against the mean clock arrival | within 50 ps | 6.9 ps | release-1.2 | 684c037 |
-| SRAM paths, setup at SS | 65 ps beyond sign-off | +398.1 ps into an SRAM, +581.6 ps out of one; hold +63.7 ps (SS), +13.5 ps (FF); estimates | release-1.2 | 684c037 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), estimate | release-1.2 | 684c037 |
-| Power, workload at TT | | 60.0 mW, estimate | release-1.2 | 684c037 |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.2 | 684c037 |
-| Metal-only ECO | no cell added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized; 45 nets rerouted; M8, M9 and their vias unchanged | release-1.2 | 684c037 |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.2 | 684c037 |
-| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop), unchanged by the ECO | release-1.2 | 684c037 |
-| SLVT share | 35% of cells at most | 9.8% (3,148 of 32,174) | release-1.2 | 684c037 |
-| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.5% at first placement; outline and pins as release 1.1 | release-1.2 | 684c037 |
-| Register file | no multicycle or false path | 551.8 um2; read slack +673.5 ps (SS), +818.2 ps (FF); no exception | release-1.2 | 684c037 |
-| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,515 when the patched RTL is synthesized, 32,174 routed (312 of them spare cells, 19 now in use) | release-1.2 | 684c037 |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.2 | 684c037 |
+| Setup at SS, func, routed | no violation at 1.0 GHz | +42.4 ps (release 1.2: +38.5 ps) | release-1.3 | 83188be |
+| Setup at SS, shift | 5.0 ns | +1,602 ps | release-1.3 | 83188be |
+| Hold at SS and FF | no violation | +2.5 ps (FF, at an SRAM data pin, estimate), +15.6 ps (SS) | release-1.3 | 83188be |
+| Hold-repair cells (release 1.3) | at most 2,000 | 1,133 (release 1.2: 3,981) | release-1.3 | 83188be |
+| Cell area (release 1.3) | at most 4,690 um2 | 4,628.8 um2 (release 1.2: 4,933.9) | release-1.3 | 83188be |
+| Standard-cell power at TT (release 1.3) | at most 17.3 mW | 15.9 mW, estimate (release 1.2: 19.2) | release-1.3 | 83188be |
+| Port registers against the mean clock arrival | within 50 ps | 10.8 ps | release-1.3 | 83188be |
+| SRAM paths, setup at SS | 65 ps beyond sign-off | +376.1 ps into an SRAM, +574.7 ps out of one; hold +45.5 ps (SS), +2.5 ps (FF); estimates | release-1.3 | 83188be |
+| Static IR drop | 3% per rail | 1.18% (8.3 mV), estimate | release-1.3 | 83188be |
+| Power, workload at TT | | 56.7 mW (SRAMs 40.8, standard cells 15.9), estimate | release-1.3 | 83188be |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.3 | 83188be |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.3 | 83188be |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | release-1.3 | 83188be |
+| SLVT share | 35% of cells at most | 12.0% (3,447 of 28,822) | release-1.3 | 83188be |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.3% at first placement; outline and pins as release 1.2 (`make lef-compare`) | release-1.3 | 83188be |
+| Register file | no multicycle or false path | 479.7 um2; read slack +648.7 ps (SS), +806.5 ps (FF); no exception | release-1.3 | 83188be |
+| Spare cells | 26 groups of the same mix | 312 cells in 26 groups, all tied | release-1.3 | 83188be |
+| Equivalence of the final netlist with the RTL | | proved with scan_en held at 0 (`make equivalence-final`) | release-1.3 | 83188be |
+| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 24,885 at synthesis, 28,822 routed (312 of them spare cells) | release-1.3 | 83188be |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.3 | 83188be |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
 ### Releases
@@ -60,39 +74,42 @@ checks and both routing checks of the abstract passed (run record Release
 | 1.0 | e499286 | first release with the release bars: layout with spare cells, SRAM-path margin, hand-off views with their check, integration notes |
 | 1.1 | 82c201f | hand-off only, layout unchanged: timing views on sign-off's own extraction in place of a ±10% RC spread, Liberty views of func and shift at SS and FF, SDCs that name no library for the driver, abstract cut back by the wide-metal spacing; the views check compares arcs with the block's own timing, reads every SDC at every corner and checks the GDS; two instances of the abstract routed from a top die; the capture cycle accounted for in the specification |
 | 1.2 | 684c037 | ECO 1, metal only: a header's K may be less than its table's whole bundles, and K = 0 is bad; 19 spare cells and 45 rerouted nets on release 1.1's routed database; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
+| 1.3 | 83188be | new layout of release 1.2's function on its outline and pins: ECO 1 in the sources, 21 more clock gates, scan chains stitched by clock leaf after the clock tree, hold repair with delay cells; 1,133 hold cells, 4,628.8 um2 of cells and 15.9 mW of standard cells; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
 
 Figures from the layout come from the runs recorded in `runs/` (table
 `runs/runs.csv`, notes in `runs/*.rst`, sign-off figures in
 `runs/signoff.csv`). Paths that touch an SRAM, and the power and IR figures,
 rest on the SRAM's typical-only model and are estimates.
 
-Closed: the specification, the model, the RTL of every unit, the testbench with
-coverage and mutants, the constraints by mode, the layout to GDS with spare
-cells, the whole sign-off against the locked limits, the hand-off views of
-both modes on sign-off's extraction with their check against the block's own
-timing, the routing check of the abstract, the integration notes, ECO 1 as
-a patch and a metal-only stage with both configurations signed off, and the
-timing of the scan links out of gated registers in shift, which sign-off
-times at SS and FF (run record on scan links out of gated registers). Still
-open or not fully shown:
+Closed: the specification, the model, the RTL of every unit with ECO 1 in it,
+the testbench with coverage and mutants and ECO 1's two deliberate faults,
+the constraints by mode, the layout to GDS with spare cells, the whole
+sign-off against the locked limits, the hand-off views of both modes on
+sign-off's extraction with their check against the block's own timing, the
+routing check of the abstract, the integration notes, release 1.2 rebuilt and
+signed off from its own commit, and the three recovery targets of release
+1.3. Still open or not fully shown:
 
 - The SRAM has a typical-only timing model and no layout in the kit, so SRAM
   path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
   only as its LEF pins.
-- The equivalence of the final netlist with the RTL rests on random cycles for
-  798 of 17,905 compare points (bits of the lanes' multipliers), and for 799
-  in ECO 1's netlist against the patched RTL. The project's own equivalence
-  step proves ECO 1's netlist against the patched RTL in full.
+- Hold at FF is +2.5 ps at sign-off, at an SRAM data pin (release 1.2: +8.6
+  ps at a scan input). The hold margin of repair is now 4 ps, and the SRAM
+  pins rest on the typical-only model with a 10% derate, so this figure is an
+  estimate and should be renewed with the real macro's FF model.
+- The equivalence of the final netlist with the RTL: the project's own
+  equivalence step proves it with scan_en held at 0; sign-off's rtl check
+  rests on random cycles for 795 of 17,905 compare points (bits of the lanes'
+  multipliers).
 - Mutants that survive: 19 in the default draw, and 24 and 91 in the draw with
   seed 2, for the reasons given under Tests.
-- Eleven draws of the DRC deck covered 171 of the die's 300 windows (57%),
-  short of four fifths. The windows never drawn lie over the SRAMs (run record
-  DRC draws). ECO 1's rerouted nets cross 16 windows, and nine draws of the
-  ECO drew 15 of them. Window (14, 9), crossed only by `_00636_` (K bit 3),
-  was never drawn, so that wire has not been through the deck (run record
-  eco1-physical).
-- ECO 1's own path report times func only. Shift paths through the spare
-  cells are timed by sign-off's shift mode alone.
+- Fifteen draws of the DRC deck on release 1.3's layout (sign-off's default
+  draw and seeds 1 to 14) covered 190 of the die's 300 windows (63%), past
+  release 1.1's 171 but short of four fifths; the windows never drawn lie over
+  the SRAMs (run record Release 1.3, section DRC draws). Every draw passed,
+  but six of them marked GATE.S.1, a rule that release 1.1's draws never
+  marked, at two lines of 11 points in the bottom row of cells, at an edge of
+  an OA332x1 cell (x = 76.609 and 28.387 um). Its cause was not examined.
 - Two paths of a capture cycle in test mode (test_mode high, scan_en low) are
   timed by neither mode: rst_n through the reset bypass, which shift bounds to
   2,500 ps without a hold check, and the switching of scan_en, which both modes
@@ -108,17 +125,19 @@ open or not fully shown:
   RC corners (Tomintoul-MD integration notes, section Parasitics).
 - The testbench checks that a slot ended by an early header drains, is
   numbered and lets the next header through, but not the exact cycle at which
-  it releases its table. This holds for the patched testbench of ECO 1 too.
+  it releases its table.
 - Slot numbers are 4 bits, so 16 or more dropped slots in a row cannot be told
   from none.
+- Release 1.2's rebuild signs off with the lock check not applicable, because
+  the sign-off command looks for the locked copy beside the checkout it runs
+  in, and the rebuilt tree has none (run record Release 1.2 rebuilt from
+  main).
 
 ## Hand-off
 
 Chip integration places two instances of the block, one per carrier group.
-Release 1.2's views are ECO 1's: `make eco1-views` builds them from the ECO's
-layout into `build/eco1/flow/views/`, with the same file names as release
-1.1's, which `make views` still builds from the frozen layout into
-`build/flow/views/`. `make signoff` builds and checks both sets:
+`make views` builds release 1.3's views into `build/flow/views/`, and `make
+signoff` builds and checks them:
 
 | View | File |
 |---|---|
@@ -129,18 +148,23 @@ layout into `build/eco1/flow/views/`, with the same file names as release
 | Parasitics | `tomintoul.spef`, the extraction that sign-off timed at every corner |
 | Constraints | `tomintoul_func.sdc`, `tomintoul_shift.sdc` |
 
-To take release 1.2 over release 1.1, an integrator replaces the GDS, the four
-Liberty views, both netlists, the SPEF and the two SDCs, and keeps the LEF,
-which is the same byte for byte. The outline, pins, port budgets, clock
-insertion delays and scan chains do not change (Tomintoul-MD integration
-notes, section ECO 1).
+To take release 1.3 over release 1.2, an integrator replaces the GDS, the
+four Liberty views, both netlists, the SPEF and the two SDCs, and keeps the
+LEF, which is release 1.2's byte for byte. The outline, the pins, the port
+budgets, the chain ports and lengths and the supply pins stay. The clock insertion delay to the registers grew by 5.2 ps at SS
+and 3.6 ps at FF, the scan chains visit the flops in a new order, so test
+patterns must be generated again from the new netlist, and the block draws
+56.7 mW in place of 60.0 mW (estimates; Tomintoul-MD integration notes,
+section Release 1.3).
 
 `make views-check` compares the views with each other, with the final DEF,
 with sign-off's extraction and with the block's own timing of 25 arcs in each
 Liberty view, reads each mode SDC at each corner with only that corner's
 libraries, and checks the GDS. `make abstract-route` places two instances of
 the abstract as the integration notes advise and routes every signal pin to
-the edge of a top die and the supply pins to a top grid.
+the edge of a top die and the supply pins to a top grid. `make lef-compare`
+compares the abstract's outline and pins with release 1.2's, which `make
+release-1.2` rebuilds.
 
 The Tomintoul-MD hand-off views document in doc/ says how each view is made,
 and the Tomintoul-MD integration notes give the outline,
@@ -189,10 +213,13 @@ generator, measures the cancellation loop, runs the testbench with its
 coverage and mutants through the sign-off command, and runs the flow through placement with its
 checks: the equivalence of the placed netlist with the RTL, the floorplan and
 scan check (and its bad case), the flow's fault tests and the sign-off early
-checks on the placed DEF. It then runs ECO 1's function (`make eco-verify`):
-the patch's bad cases, the patched model's self-test, and the patched
-testbench with coverage, mutants and the two deliberate faults through ECO 1's
-sign-off configuration. `.ci/run` installs what these use and calls it.
+checks on the placed DEF. It then checks the fold of ECO 1 (`make
+fold-verify`): that `eco/eco1.patch` comes out of the sources and goes back
+in exactly, its bad case, and ECO 1's two deliberate faults through the
+sign-off configuration, and last it runs the RTL in lockstep with release
+1.2's function (`make lockstep`, against commit 0cd5fe2) over the twelve
+bench runs and four random runs. `.ci/run` installs what these use and calls
+it.
 
 The testbench (`tb/tomintoul_tb.sv`) was written from the specification,
 apart from the RTL. It plays the cases in `tests/cases/` into the block and
@@ -218,9 +245,8 @@ the reset's cycle rules. The runs are listed in `design.json`:
 | test=outside | extra sample beats before the first header and after every slot, which must be taken within 12 cycles |
 | test=resync | two 273-RB slots of 14 symbols around a dropped one, a short slot ended by the next header, extra beats after a slot, a header straight after a header, and 20 headers so that the slot number wraps; a watchdog on the sample stream |
 
-ECO 1's patched testbench keeps these twelve runs and reads its cases from
-the patched copy (`+cases`). Its test=faults and test=outside also play the
-new case `tables`: 69-bundle tables under K of 1, 4, 68 and 69, long and short
+Since ECO 1 is in the sources, test=faults and test=outside also play the
+case `tables`: 69-bundle tables under K of 1, 4, 68 and 69, long and short
 tables in turn, a table one bundle short of K and K = 0 over a 69-bundle table
 (Tomintoul-MD ECO 1, section Verification of function).
 
@@ -246,8 +272,8 @@ The read register changes only when a header is taken, with nothing in flight,
 or at slot 4 of the frame in which the demapper loads the gains of a bundle's
 first subcarrier. The subcarrier in pass 2 of that frame was admitted two
 frames after that one, so it belongs to the same bundle, which has at least 12
-subcarriers, and the lanes still multiply by the same coefficients. We
-simulated each mutated netlist in lockstep with the RTL over the twelve runs
+subcarriers, and the lanes still multiply by the same coefficients. Each
+mutated netlist was simulated in lockstep with the RTL over the twelve runs
 and over two runs of about 5 million cycles of random short tables, short and
 bad slots and resets, each with about 7,850 bundle reads and 63,000 pass-2
 coefficient checks of a bundle's first subcarrier. No port differed.
@@ -261,17 +287,18 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make floorplan` | floorplan, pins, taps and supply grid |
 | `make place` | scan swap, global placement, eight scan chains, repair, detailed placement and timing reports |
 | `make layout` | clock tree, repair, routing, extraction, the ECO stage and the GDS (`build/flow/final.*`) |
-| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts, the check of the views and the routing check of the abstract, first for release 1.1 as frozen and then for ECO 1; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts, the count of hold cells, the equivalence of the final netlist, the check of the views, the routing check of the abstract and the abstract against release 1.2's (which runs `make release-1.2` first); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views in `build/flow/views/` (see Hand-off below); `make views-check` checks them against each other, the final DEF, sign-off's extraction and the block's own timing, and `make views-check-bad` shows the check failing on seven broken views |
 | `make abstract-route` | two instances of the abstract routed from a top die; `make abstract-route-bad` shows it failing on a pin moved under its obstruction |
-| `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length; `make scripts-signoff-bad` shows each failing on a broken input |
-| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`), and the windows and markers by rule that the draws cover |
-| `make eco-src` | the patched copy of the sources in `build/eco1/src`: release 1.1's RTL, model, generator and testbench with `eco/eco1.patch` applied, its cases regenerated and its `design.json`; `make eco-src-bad` shows the patch refused on an altered unpacker |
-| `make eco-verify` | ECO 1's function: the patch's bad cases, the patched model's self-test, the testbench with coverage and mutants and the two deliberate faults, through `signoff/tomintoul-eco1.toml` |
-| `make eco1-layout` | ECO 1 on release 1.1's routed database (`flow/eco1.tcl`), its extraction and GDS in `build/eco1/flow/`; `make eco1-synth` synthesizes the patched RTL, and `make eco1-equivalence` proves the ECO's netlist against it (`make eco1-equivalence-bad` against the frozen RTL must fail) |
-| `make eco1-views`, `make eco1-physical` | ECO 1's hand-off views, then its views check, routing check of the abstract, LEF against release 1.1's, paths through the spare cells and project scripts; `make eco1-physical-bad` shows each failing on a broken input |
-| `make eco1-drc-draws`, `make eco1-drc-windows` | further DRC draws of ECO 1, and the windows that its rerouted nets cross that no draw reached |
-| `make eco1-image` | `doc/eco1_nets.png`, the rerouted nets over the block's cells |
+| `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length, clock insertion delay, spare cells; `make scripts-signoff-bad` shows each failing on a broken input |
+| `make hold-cells` | the hold-repair cells of the final netlist by class, against release 1.3's bar of 2,000; `make hold-cells-bad` fails release 1.2's netlist |
+| `make equivalence-final` | the final netlist against the RTL, with scan_en held at 0 |
+| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 14), and the windows and markers by rule that the draws cover, against release 1.1's 171 windows; `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
+| `make release-1.2`, `make release-1.2-signoff` | release 1.2 rebuilt from its commit in `build/r12/tree` with that commit's own make, compared file by file with the released files (`runs/release-1.2-files.sha256`), then signed off there (release 1.1 as frozen and ECO 1); `make release-1.2-bad` shows the comparison failing |
+| `make lef-compare` | release 1.3's abstract against release 1.2's: outline and every pin; `make lef-compare-bad` fails a pin moved by one track |
+| `make fold-check`, `make fold-verify` | ECO 1's patch reversed out of the sources and applied again with no fuzz, its bad case, and the two deliberate faults of ECO 1 through the sign-off configuration |
+| `make causes` | the figures of the record of release 1.2's hold cells and standard-cell power, from the rebuilt release 1.2 |
+| `make register-groups`, `make lockstep` | each register group's flops, power and load rate in the workload; the RTL in lockstep with release 1.2's function (`make lockstep-bad` shows it failing) |
 | `make pin-table` | regenerates the pin table of the integration notes from the final DEF |
 | `make equivalence` | the placed netlist against the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
@@ -284,10 +311,9 @@ build/ holds every generated file and is never committed. The tools each step
 uses, with their versions, are listed in `tools/README.rst`. The sign-off
 command `signoff` must be installed; the project's sign-off configuration is
 `signoff/tomintoul.toml`, which includes the specification's limits in
-`signoff/tomintoul.limits.toml` and the settings shared with ECO 1 in
-`signoff/tomintoul.common.toml`. ECO 1's configuration,
-`signoff/tomintoul-eco1.toml`, includes the same two files and adds the
-patched design and testbench, the ECO's files and its frozen table.
+`signoff/tomintoul.limits.toml` and the common settings in
+`signoff/tomintoul.common.toml`, and adds release 1.3's goals (cell area and
+standard-cell power) and ECO 1's deliberate faults.
 
 ## Layout of the repository
 
@@ -297,7 +323,8 @@ patched design and testbench, the ECO's files and its frozen table.
 | `rtl/` | the RTL, one module per file, top `tomintoul` |
 | `model/` | bit-exact model, test-case generator and the model's self-test |
 | `tests/cases/` | generated test inputs and expected outputs |
-| `eco/` | ECO 1's patch of the RTL, model, generator and testbench, its deliberate faults and its make rules |
+| `eco/` | ECO 1's patch of the RTL, model, generator and testbench, kept to show the fold, and its make rules |
+| `tests/faults/` | ECO 1's two deliberate faults, as patches of the RTL |
 | `tests/loop/` | the cancellation loop test |
 | `tb/` | the top-level testbench, and a clock-gate cell model for the project's own simulations |
 | `constraints/` | SDC for the func and shift modes |
