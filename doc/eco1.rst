@@ -8,8 +8,10 @@ table that holds more bundles than its header's K.
 
 From release 1.3 the change is part of the sources. ``eco/eco1.patch`` was
 applied to ``rtl/``, ``model/`` and ``tb/`` and the cases regenerated, and
-``make fold-check`` shows that the patch comes out of the sources and goes back
-in with no fuzz. The ECO stage, its configuration and its physical checks named
+``make fold-check`` shows that the patch comes out of the sources of the fold
+(commit 0cd5fe2) as release 1.1's, exactly, and goes back in with no fuzz.
+Release 1.3 then added clock gates to the RTL, and ``make lockstep`` shows
+its outputs equal to the fold's in every cycle. The ECO stage, its configuration and its physical checks named
 below stay in release 1.2's commit (684c037). ``make release-1.2`` takes that
 commit into ``build/r12/tree`` and runs its own make there, so the targets
 below run as they did for release 1.2, and ``make release-1.2-signoff`` signs

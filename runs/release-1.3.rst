@@ -73,6 +73,23 @@ held at 0 (``make equivalence-final``, exit 0). The abstract is release 1.2's
 LEF byte for byte. Release 1.2 was rebuilt from its commit for the
 comparison, and its 32 files equal the release's.
 
+Function
+--------
+
+The release run's testbench, coverage, mutant and fault checks ran on the
+folded sources with release 1.3's clock gates: 12 of 12 bench runs passed,
+coverage was 99.5% of lines and 99.4% of branches (the register file's
+write-port guard, as before), 29 of 30 mutants and 20 of 20 in control
+logic were caught (the survivor is mutant 19, as before), and the bench
+failed both of ECO 1's deliberate faults, the ``<`` fault in test=workload
+and the K = 0 fault in test=faults. These are release 1.2's results (run
+release-1.2). ``make fold-check`` (under ``make ci``) shows ECO 1's patch
+coming out of the fold's sources (commit 0cd5fe2) as release 1.1's exactly
+and going back in with no fuzz, and ``make lockstep`` shows the gated RTL's
+outputs equal to the fold's in every cycle of the 12 bench runs and 4 random
+runs. The equivalence step and sign-off's rtl check compare the final
+netlist with the gated RTL.
+
 Before and after
 ----------------
 
