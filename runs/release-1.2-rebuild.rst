@@ -23,9 +23,18 @@ took 56.9 minutes, of which about 8 were the rebuild and the comparisons::
     release-1.2: rtl, model, tb and tests/cases equal ECO 1's patched copy of release 1.1
     SIGNOFF PASS tomintoul: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tomintoul-eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  record       16 of 16 items passed, 0 s
     eco1-physical: pass
+
+Both lock checks were not applicable (see below).
+
+Since release 1.3's clock gates changed main's RTL, ``make release-1.2``
+compares ECO 1's patched copy with the sources of the commit that folded ECO
+1 (0cd5fe2) in place of main's. In run release-1.3, which rebuilt release 1.2
+for the comparison of the abstract, it gave::
+
+    release_files: 32 files equal the release's, by runs/release-1.2-files.sha256
+    release-1.2: rtl, model, tb and tests/cases of the fold (0cd5fe2a20a0ac9912a1729a5e12a99f0b67936d) equal ECO 1's patched copy of release 1.1
 
 The record check of each configuration compared the run's figures with the
 commit's own ``runs/signoff.csv`` and passed, and the figures are those of run
