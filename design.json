@@ -15,7 +15,7 @@
     "rtl/tomintoul.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "tomintoul_tb",

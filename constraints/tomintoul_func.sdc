@@ -5,7 +5,10 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The speed grade's period: 909 ps is 1.1 GHz. It is set here alone; the port budgets below are
+# the outside world's share and do not move with it.
+set clk_period 909
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$::clock_tree_built} {

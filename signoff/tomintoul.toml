@@ -6,15 +6,19 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 1.3 recovers the standard cells' area and power of release 1.2 (4,933.87 um2, 19.20 mW)
+# Release 1.4, the 1.1 GHz speed grade on release 1.3's outline and pins
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[goal]]
 figure = "cell_area_um2"
-max = 4690
+max = 4800
 
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 17.3
+max = 18.4
 
 # Deliberate faults in the unpacker's count comparison from ECO 1, each caught by the testbench
 [[fault]]
