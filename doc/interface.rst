@@ -15,7 +15,7 @@ Ports
 ==========  ===  =====  =====  ==============================================================
 Port        Dir  Width  Edge   Meaning
 ==========  ===  =====  =====  ==============================================================
-clk         in   1      west   clock, 1.0 GHz in func, 200 MHz in shift
+clk         in   1      west   clock, 1.1 GHz in func, 200 MHz in shift
 rst_n       in   1      west   reset, active low, asynchronous at the pin
 test_mode   in   1      west   high during scan test, bypasses the reset synchronizer
 scan_en     in   1      west   scan shift enable
@@ -145,8 +145,9 @@ With LANES = 4 the block takes one subcarrier every 6 cycles. With the sample
 input always valid and llr_ready high, LLR beats of one slot leave exactly 6
 cycles apart. The testbench's workload run reports subcarrier_cycles, the mean
 number of cycles between LLR beats over at least 1,000 consecutive subcarriers
-of one slot under those conditions, which must be at most 6.0. A 100 MHz carrier needs 92 million subcarriers a second, one
-every 10.9 cycles at 1.0 GHz.
+of one slot under those conditions, which must be at most 6.0. That is 183
+million subcarriers a second at 1.1 GHz and 167 million at 1.0 GHz. A 100 MHz
+carrier needs 92 million, one every 12.0 cycles at 1.1 GHz.
 
 Reset
 =====

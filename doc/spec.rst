@@ -11,7 +11,8 @@ contribution from the received vector, filters the residual with the weak
 point's two rows, and demaps all four filter outputs to 6-bit LLRs for the LDPC
 decoder. The modem carries two instances, one per carrier group.
 
-The block is one flat ASAP7 hard macro clocked at 1.0 GHz. Samples and
+The block is one flat ASAP7 hard macro clocked at 1.1 GHz (909 ps). The same
+layout and views also serve a 1.0 GHz part. Samples and
 coefficients arrive on the north edge, soft bits leave on the south edge, and
 clock, reset and scan pins sit on the west edge. Ports, header fields,
 handshakes and the reset's cycle rules are given in the Tomintoul-MD
@@ -27,7 +28,7 @@ Top module, level         ``tomintoul``
 Module prefix             ``tmd_``, one module per file
 Clock                     port ``clk``, SDC clock ``clk``, one domain
 Reset                     port ``rst_n``, active low, asynchronous at the pin
-Modes                     ``func`` (1.0 ns) and ``shift`` (scan shift, 5.0 ns)
+Modes                     ``func`` (0.909 ns) and ``shift`` (scan shift, 5.0 ns)
 Sizing parameter          ``LANES`` (planned 4, accepted 3 to 4)
 Port prefixes             ``smp_`` samples, ``coef_`` coefficient writes,
                           ``llr_`` soft bits, ``scan_`` scan
@@ -469,7 +470,7 @@ cycle are therefore timed as follows.
 =================================  =================================  ===============================
 Path in a capture cycle            Timed by                           Covers capture when
 =================================  =================================  ===============================
-Register to register, clock-gate   func setup at 1.0 ns, func hold    the capture period is 1.0 ns
+Register to register, clock-gate   func setup at 0.909 ns, func hold  the capture period is 0.909 ns
 enables, SRAM in and out                                              or more
 Ports smp\_, coef\_, llr\_          func budgets                       the tester keeps them
 scan_in, scan links, scan_out      shift and func                     always (SI is not taken)
@@ -491,7 +492,8 @@ the whole test, and the spare flops have no clock and take no part.
 
 The clock enters at the west pin and is carried to the centre of the strip,
 where a balanced tree with a skew bound fans out, so that the port registers at
-both ends of the strip arrive within 50 ps of the mean arrival at SS and FF.
+both ends of the strip arrive within 45 ps (5% of the period) of the mean
+arrival at SS and FF.
 The SRAM clock pins hang on the register tree.
 
 Floorplan
@@ -605,28 +607,32 @@ Timing budgets
 ==================  =======================================================
 Item                Value
 ==================  =======================================================
-clk, func           1.000 ns at SS (0.63 V, 100 C), 5% OCV, setup
+clk, func           0.909 ns (1.1 GHz) at SS (0.63 V, 100 C), 5% OCV, setup
                     uncertainty 30 ps, hold uncertainty 8 ps, hold also at FF
 clk, shift          5.000 ns with the same derates and uncertainty
 smp and coef ports  input and output delay 450 ps from the mean clock arrival
 llr ports           input and output delay 400 ps from the mean clock arrival
-Port registers      within 50 ps of the mean clock arrival
+Port registers      within 45 ps (5% of the period) of the mean clock arrival
 SRAM                typical-only Liberty derated by 10%, with 65 ps of slack
                     kept beyond sign-off on SRAM paths (figures are estimates)
 Threshold           LVT as the base, SLVT on at most 35% of cells
 ==================  =======================================================
 
-A north input leaves 1,000 - 450 - 30 = 520 ps, less the flop's setup and up
-to 50 ps of early clock at its register, so about 440 ps for the wire from the
-pin to its flop. A north output has the same 520 ps, less up to 50 ps of late
-clock, for clock to output and the wire. llr_ready leaves 1,000 - 400 - 30 =
-570 ps, less setup and the 50 ps window, so about 490 ps for the enable tree
-of the 192-bit output stage. The minimum input and output delay is 0 ps from
+The port delays are the outside world's share of the cycle and stay as they
+were at 1.0 GHz, so the block's share shrinks by the whole 91 ps. A north input
+leaves 909 - 450 - 30 = 429 ps, less the flop's setup and up to 45 ps of early
+clock at its register, so about 355 ps for the wire from the pin to its flop.
+A north output has the same 429 ps, less up to 45 ps of late clock, for clock
+to output and the wire. llr_ready leaves 909 - 400 - 30 = 479 ps, less setup
+and the 45 ps window, so about 405 ps for the enable tree of the 192-bit output
+stage. At 1.0 GHz the same ports had 520 and 570 ps. The minimum input and output delay is 0 ps from
 the mean clock arrival.
 
 The SRAM model gives 218 ps clock to output. The cells are 1.38 to 1.40 times
 slower at SS than at TT, which leaves 61 to 65 ps of slowdown that the 10%
 derate does not cover, so SRAM paths keep 65 ps of slack beyond sign-off.
+That slowdown is the SRAM's own and does not scale with the period, so the
+65 ps stands at 909 ps.
 The write bus's hold buffers (75 to 100 ps at SS) sit ahead of the fan-out to
 the five SRAMs and count in their setup budget.
 
