@@ -254,5 +254,71 @@ changed before the RTL.
        bundle, and a watchdog on the sample stream), ``test=faults`` (a
        header-flagged sample inside a good slot)
 
+The plan of the 1.1 GHz speed grade (release 1.4) was read in the same way
+and found R25 to R29. None changes the architecture. The speed grade keeps
+the loop, the register file's ports and the lanes' pipeline, so its fixes are
+budgets, bars and the way the release is run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - The SRAM's hold constraint of about
+       50 ps comes from its typical-only model, and the SDC's 10% derate
+       scales cell delays, not that check. Scaled by the cells' own corner
+       ratios it is about 70 ps at SS, so a layout trimmed to +10 ps of SS
+       hold at an SRAM pin passes sign-off and misses the scaled check by
+       about 10 ps.
+     - serious
+     - SRAM input pins keep a hold margin beyond sign-off at SS and at FF,
+       derived from the kit's corner ratios (specification, section Timing
+       budgets).
+     - ``make sram-margin`` (hold at every SRAM input pin at SS and FF
+       against those margins) and its bad case, under ``make signoff``, run
+       release-1.4
+   * - R26
+     - The first placement must stay within 52% plus or minus 2% utilization
+       on the frozen core. Release 1.3 placed at 53.3%, about 190 um2 short
+       of the bound, so a cell-area bar of 4,900 um2 would let synthesis at
+       909 ps fail that check with every other bar met.
+     - serious
+     - The cell area bar of the speed grade is 4,800 um2, and the
+       first-placement check stays the bound on growth from synthesis and
+       RTL.
+     - the goal ``cell_area_um2`` at most 4,800 in the sign-off
+       configuration, and ``make utilization-outline`` under ``make
+       signoff``, run release-1.4
+   * - R27
+     - A bar listed as missed makes the release run fail, and a fall-back to
+       1.0 GHz that left the period goal in the configuration would fail
+       release 1.3's own sign-off.
+     - serious
+     - A listed miss means the README says that the release is not signed
+       off. If 909 ps were missed, the period goal would leave main's
+       configuration and main would stay at 1.0 GHz.
+     - the goal ``period_ns`` at most 0.909 in the sign-off configuration,
+       and the release run's verdict, run release-1.4
+   * - R28
+     - Any RTL stage of four bits or more breaks chains of 693 to 694 flops.
+     - minor
+     - Eight chains on the same ports, balanced within one flop, holding
+       every flop but the spares.
+     - ``make scan-shift`` (chain lengths and a flush of every chain) under
+       ``make signoff``, run release-1.4
+   * - R29
+     - The record check holds period, slack and power within 2% of the
+       recorded figures, and the period moves by 9.1%.
+     - minor
+     - The record is renewed with ``--record`` on the final layout before
+       the clean release run.
+     - ``runs/signoff.csv`` renewed from the final layout, and the check
+       ``record`` of run release-1.4
+
 Runs named ``test=`` are runs of the top-level testbench
 (``tb/tomintoul_tb.sv``), which the sign-off command's bench check runs.
