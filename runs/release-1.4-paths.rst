@@ -38,9 +38,8 @@ DEF with the SS libraries of ``flow/config.mk`` and the wire values of
 placed stages and as propagated once the tree is built; the script tells which
 from the clock port's fan-out. Parasitics are the stage's SPEF where it has one
 (``final.spef``, the layout tool's own extraction), and placement estimates
-otherwise. This OpenROAD cannot read the stage databases that laypnr writes
-(``incompatible database schema revision 0.139 > 0.129``), so the DEFs are
-read.
+otherwise. The open timer cannot read the layout tool's stage databases,
+whose schema is newer than its own, so the DEFs are read.
 
 - 5_place is the placed layout after the placement stage's repair, with an
   ideal clock and placement estimates.
@@ -51,9 +50,9 @@ read.
 
 On final the timer agrees with the flow's report to within 0.3 ps: +28.1 ps
 against +28.0 ps, at the same worst endpoint. OpenROAD's placement estimates
-differ from laypnr's more. At 5_1_global this run gives -56.4 ps, 21 endpoints
-and -375.3 ps, where laypnr's log has -56.5 ps, 23 and -388.1 ps. At 5_place
-it gives +7.1 ps, where laypnr's log ends its repair at +15.6 ps.
+differ from the layout tool's more. At 5_1_global this run gives -56.4 ps, 21 endpoints
+and -375.3 ps, where the placement log has -56.5 ps, 23 and -388.1 ps. At 5_place
+it gives +7.1 ps, where the placement log ends its repair at +15.6 ps.
 
 ``setup-paths-bad`` passed. It fails a layout with its cells' places taken
 away (``27922 instances ... are not placed``), parasitics of the clock net
