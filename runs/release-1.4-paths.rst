@@ -11,10 +11,14 @@ it.
 The layout
 ----------
 
-``/var/cache/tomintoul/base909`` holds the stages of the layout. It was built
-from commit 173e10b's flow, with release 1.3's synthesized netlist
-(``1_synth.v``, synthesized at 1.0 GHz) and the 909 ps SDC, through
-``final.*``. The flow's own final report (``reports/final_func.figures``) gave
+The layout was built from commit 173e10b's flow at eight threads, with
+release 1.3's synthesized netlist (``1_synth.v``, synthesized at 1.0 GHz) and
+the 909 ps SDC, through ``final.*``. Its stages were kept in
+``/var/cache/tomintoul/base909`` on the build machine. To build it again, take
+release 1.3's netlist from ``make release-1.3`` (``build/r13/tree/build/flow/1_synth.v``),
+copy it to ``build/flow/1_synth.v`` of a checkout of 173e10b and run
+``make -o build/flow/1_synth.v route-reports THREADS=8`` there, so that the
+netlist is not synthesized again. The flow's own final report (``reports/final_func.figures``) gave
 setup WNS +28.0 ps at SS, TNS 0, SLVT share 18.0% and 29,386 cells. Its
 placement log showed a worst slack of -56.5 ps before the placement stage's
 repair, and 23 failing endpoints at the repair's first row.
