@@ -611,8 +611,10 @@ clk, shift          5.000 ns with the same derates and uncertainty
 smp and coef ports  input and output delay 450 ps from the mean clock arrival
 llr ports           input and output delay 400 ps from the mean clock arrival
 Port registers      within 50 ps of the mean clock arrival
-SRAM                typical-only Liberty derated by 10%, with 65 ps of slack
-                    kept beyond sign-off on SRAM paths (figures are estimates)
+SRAM                typical-only Liberty derated by 10%, with 65 ps of setup
+                    slack kept beyond sign-off on SRAM paths, and 23 ps of
+                    hold slack at SS (0 ps at FF) on SRAM inputs (figures
+                    are estimates)
 Threshold           LVT as the base, SLVT on at most 35% of cells
 ==================  =======================================================
 
@@ -627,6 +629,32 @@ the mean clock arrival.
 The SRAM model gives 218 ps clock to output. The cells are 1.38 to 1.40 times
 slower at SS than at TT, which leaves 61 to 65 ps of slowdown that the 10%
 derate does not cover, so SRAM paths keep 65 ps of slack beyond sign-off.
+
+The SRAM model asks for 50 ps of hold on every input (ce_in, we_in, addr_in
+and wd_in), at TT only, and the 10% derate scales cell delays, not checks, so
+sign-off checks 50 ps at SS and at FF alike. An SRAM's hold time comes from
+its own internal delays, which move with the corner as the cells' delays do.
+In the kit's LVT Liberty, at input slews of 10 to 40 ps and loads of 0.72 to
+2.88 fF, the delays of DFFHQNx1 (clock to QN), INVx1, BUFx2, AO22x1 and
+HB1xp67 to HB4xp67 are 1.31 to 1.45 times their TT delays at SS (DFFHQNx1
+1.39 to 1.43) and 0.74 to 0.79 times at FF (DFFHQNx1 0.74 to 0.76):
+
+======  ===============  =================  ====================  ======
+Corner  Ratio to TT      SRAM hold, scaled  Checked at sign-off   Margin
+======  ===============  =================  ====================  ======
+SS      1.31 to 1.45     66 to 73 ps        50 ps                 23 ps
+FF      0.74 to 0.79     37 to 40 ps        50 ps                 0 ps
+======  ===============  =================  ====================  ======
+
+At SS the largest ratio gives 50 x 1.45 = 72.5 ps, 22.5 ps more than sign-off
+checks, so SRAM inputs keep 23 ps of hold slack beyond sign-off at SS. At FF
+the scaled hold is below the 50 ps that sign-off checks, so the FF margin is
+0 ps: sign-off's own FF check already covers it. The flop's own hold
+constraint is no guide: DFFHQNx1's is -2.5 to +15.5 ps at TT over the same
+slews, and its ratios swing from 1.07 to 1.70 at SS on a few ps, but even its
+larger (falling) constraint is at most 1.00 times its TT value at FF, so it
+does not raise the FF margin either.
+
 The write bus's hold buffers (75 to 100 ps at SS) sit ahead of the fan-out to
 the five SRAMs and count in their setup budget.
 

@@ -20,7 +20,7 @@ LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
 .PHONY: scripts-signoff scripts-signoff-bad scan-shift scan-shift-bad reset-4state reset-4state-bad \
 	slvt-share slvt-share-bad utilization-outline utilization-outline-bad regfile-report regfile-report-bad \
-	sram-margin sram-margin-bad
+	sram-margin sram-margin-bad sram-margin-hold-bad
 
 scripts-signoff: scan-shift reset-4state slvt-share utilization-outline regfile-report sram-margin loop \
 	clock-insertion spare-cells
@@ -141,6 +141,37 @@ sram-margin-bad:
 		>> $(SCRIPTS_BAD)/sram_func.sdc
 	$(call expect_script_failure,sram-margin,SRAM_CORNER=SS SRAM_SDC=$(SCRIPTS_BAD)/sram_func.sdc \
 		SRAM_REPORTS=$(SCRIPTS_BAD)/sram-margin $(SRAM_MARGIN),below the 65.0 ps margin)
+	@for corner in SS FF; do $(MAKE) --no-print-directory sram-margin-hold-bad SRAM_BAD_CORNER=$$corner || exit 1; done
+
+# At each corner a copy of the constraints puts hold uncertainty on the SRAM clock pins in place of
+# the clock's 8 ps, as much as leaves the worst SRAM input 10 ps short of the corner's hold margin:
+# at SS 13 ps of slack, which sign-off passes but the 23 ps margin does not, and at FF -10 ps. The
+# uncertainty follows the layout: it comes from make sram-margin's session of the corner when that is
+# newer than the layout, its parasitics, the constraints and the script, else from a session of its own.
+SRAM_BAD_CORNER ?= SS
+SRAM_BAD_KEY = $(shell echo $(SRAM_BAD_CORNER) | tr A-Z a-z)
+SRAM_BAD_HOLD = $(SCRIPTS_BAD)/sram-margin-hold-$(SRAM_BAD_KEY)
+
+sram-margin-hold-bad:
+	@mkdir -p $(SRAM_BAD_HOLD)
+	@log=$(SCRIPTS_BUILD)/sram-margin/$(SRAM_BAD_CORNER).log; \
+	if [ ! -f $$log ] || [ $$log -ot $(SIGNOFF_DEF) ] || [ $$log -ot $(SRAM_PARASITICS)/$(SRAM_BAD_CORNER).spef ] \
+		|| [ $$log -ot $(SDC_FUNC) ] || [ $$log -ot scripts/sram_margin.tcl ]; then \
+		log=$(SRAM_BAD_HOLD)/as_is.log; \
+		SRAM_CORNER=$(SRAM_BAD_CORNER) SRAM_SDC=$(SDC_FUNC) SRAM_REPORTS=$(SRAM_BAD_HOLD) $(SRAM_MARGIN) > $$log 2>&1; \
+	fi; \
+	worst=$$(sed -n 's/^FIGURE sram_hold_in_$(SRAM_BAD_KEY)_min_ps \([-0-9.]*\) .*/\1/p' $$log); \
+	margin=$$(sed -n 's/^FIGURE sram_hold_margin_$(SRAM_BAD_KEY)_ps \([-0-9.]*\)$$/\1/p' $$log); \
+	if [ -z "$$worst" ] || [ -z "$$margin" ]; then tail -20 $$log; \
+		echo "sram-margin-hold-bad: no $(SRAM_BAD_CORNER) hold figures in $$log"; exit 1; fi; \
+	uncertainty=$$(awk "BEGIN { print $$worst + 8 - $$margin + 10 }"); \
+	echo "sram-margin-hold-bad: $(SRAM_BAD_CORNER) hold $$worst ps, margin $$margin ps, $$uncertainty ps of hold uncertainty on the SRAM clock pins"; \
+	cp $(SDC_FUNC) $(SRAM_BAD_HOLD)/sram_func.sdc; \
+	echo "set_clock_uncertainty -hold $$uncertainty [get_pins -of_objects [get_cells -filter \"ref_name == fakeram_256x128\" *] -filter \"lib_pin_name == clk\"]" \
+		>> $(SRAM_BAD_HOLD)/sram_func.sdc
+	$(call expect_script_failure,sram-margin-hold-$(SRAM_BAD_KEY),SRAM_CORNER=$(SRAM_BAD_CORNER) \
+		SRAM_SDC=$(SRAM_BAD_HOLD)/sram_func.sdc SRAM_REPORTS=$(SRAM_BAD_HOLD) $(SRAM_MARGIN),below the [0-9.]+ ps hold margin)
+	@grep '^FIGURE sram_hold_in_$(SRAM_BAD_KEY)_min_ps' $(SCRIPTS_BAD)/sram-margin-hold-$(SRAM_BAD_KEY).log
 
 # Clock insertion delay of the registers and SRAM clock pins, for the integration notes, on the
 # sign-off run's own extraction, one timer session a corner

@@ -30,6 +30,10 @@ source flow/setup.tcl
 # Limits
 # The margin stands for the slowdown from typical to SS that the SRAM's 10% derate leaves out.
 set margin 65.0
+# Hold slack kept at the SRAM inputs beyond sign-off, by corner: the SRAM's 50 ps typical hold scaled
+# by the cells' slowdown to SS (1.45 at most, 72.5 ps); at FF the scaled hold is below the 50 ps
+# that sign-off checks (specification, section Timing budgets).
+set hold_margins {SS 23.0 FF 0.0}
 set longest_period 1000.0
 set widest_derates {cell 0.95 1.05 net 0.95 1.05 sram 0.90 1.10}
 
@@ -300,7 +304,10 @@ if {$corner eq "SS"} {
     }
 }
 
-# Hold on the inputs of every SRAM, at both corners
+# Hold on the data, address, write-enable and chip-enable inputs of every SRAM, at both corners,
+# beyond sign-off by the corner's hold margin
+set hold_margin [dict get $hold_margins $corner]
+puts [format "FIGURE sram_hold_margin_%s_ps %.1f" [string tolower $corner] $hold_margin]
 set worst_hold {}
 set key [string tolower $corner]
 dict for {label name} $srams {
@@ -318,8 +325,9 @@ dict for {label name} $srams {
     if {$count < [llength $pins]} {
         miss "[expr {[llength $pins] - $count}] input pins of $name have no hold path" {}
     }
-    if {$slack < 0} {
-        miss [format "hold slack %.1f ps at %s on the inputs of %s" $slack $corner $name] $lines
+    if {$slack < $hold_margin} {
+        miss [format "hold slack %.1f ps at %s on the inputs of %s, below the %.1f ps hold margin" \
+            $slack $corner $name $hold_margin] $lines
     }
     report_path $report min -to $pins
     if {![llength $worst_hold] || $slack < [lindex $worst_hold 0]} {
@@ -334,4 +342,5 @@ close $report
 if {$failures} {
     exit 1
 }
-puts "sram-margin: SRAM paths met at $corner[expr {$corner eq "SS" ? ", setup above the $margin ps margin" : ""}], see $::env(SRAM_REPORTS)/sram_margin_$corner.rpt"
+puts "sram-margin: SRAM paths met at $corner[expr {$corner eq "SS" ? ", setup above the $margin ps margin" : ""}],\
+ hold above the $hold_margin ps margin, see $::env(SRAM_REPORTS)/sram_margin_$corner.rpt"
