@@ -78,7 +78,7 @@ $(REPORTS)/5_place_%.figures: $(BUILD)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(ca
 # Clock tree, then repair in functional mode and hold repair of the shift paths in scan mode
 cts: $(BUILD)/6_cts.odb
 
-$(BUILD)/6_1_tree.odb: $(BUILD)/5_place.odb $(SDC_FUNC) $(call STAGE_DEPS,clock) flow/scan.tcl
+$(BUILD)/6_1_tree.odb: $(BUILD)/5_place.odb $(SDC_FUNC) $(call STAGE_DEPS,clock) flow/scan.tcl flow/sram_hold.tcl
 	$(call layout_stage,clock)
 
 $(BUILD)/6_2_repair.odb: $(BUILD)/6_1_tree.odb $(SDC_FUNC) $(call STAGE_DEPS,repair) flow/scan.tcl

@@ -532,7 +532,7 @@ Region          Contents
 West end        the five coefficient SRAMs, flush with the south core edge, pins facing
                 east, each followed by a channel of about 7 um that holds its part of the
                 read register; above them, under the ``coef_`` pins, the coefficient skid
-                buffer and the write bus's hold buffers, placed before the bus fans out
+                buffer, whose head drives the write bus
 West edge pins  clk, rst_n, test_mode, scan_en, scan_in and scan_out, in the strip above
                 the coefficient SRAMs, clear of their obstruction
 Centre          lanes 0 and 1 west of the register file, lanes 2 and 3 east of it, the
@@ -655,8 +655,15 @@ slews, and its ratios swing from 1.07 to 1.70 at SS on a few ps, but even its
 larger (falling) constraint is at most 1.00 times its TT value at FF, so it
 does not raise the FF margin either.
 
-The write bus's hold buffers (75 to 100 ps at SS) sit ahead of the fan-out to
-the five SRAMs and count in their setup budget.
+The shortest paths into the SRAMs are a flop and an inverter (the soft-bit
+write data from the demapper's gathered word, the coefficient write bus from
+the skid buffer's head), about 50 ps at FF, short of the 50 ps hold and 8 ps
+uncertainty when the SRAMs are clocked with their registers. The SRAM clock
+pins therefore hang higher up the clock tree than the registers' leaves, at
+least 20 ps at FF ahead of the earliest register that launches into them on
+placement estimates (26 to 29 ps at FF and 55 to 61 ps at SS routed), and the
+inputs need no hold buffers. The lead counts in the SRAMs' setup budget, which
+the 65 ps margin above still holds.
 
 Size
 ====

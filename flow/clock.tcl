@@ -144,6 +144,7 @@ foreach iterm $sram_clocks {
         [$buffer getName] [$best getName] [micron $nearest]]
     incr index
 }
+source flow/sram_hold.tcl
 
 # Scan chains again, now by clock leaf
 restitch_scan_chains $::settings(scan_chains)

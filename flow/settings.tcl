@@ -88,6 +88,13 @@ set ::settings(clock_max_skew) 20
 set ::settings(sram_clock_pin) clk
 set ::settings(port_window) 50
 
+# SRAM hold (flow/sram_hold.tcl)
+# Fast-corner clock arrival at each SRAM's clock pin at least this far ahead of the earliest register
+# that launches into its inputs, on placement estimates after the clock tree
+set ::settings(sram_clock_lead) 20
+# The latest early-enough net of the tree within this distance of the pin (um) feeds its buffer
+set ::settings(sram_clock_reach) 100
+
 # Repair
 set ::settings(setup_margin) 0
 # Hold slack kept at FF beyond the SDC's uncertainty. At the ends that repair leaves within
