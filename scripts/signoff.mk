@@ -224,3 +224,61 @@ drc-windows-count-bad:
 	@mkdir -p $(SCRIPTS_BAD)
 	$(call expect_script_failure,drc-windows,$(KLAYOUT_PYTHON) scripts/drc_windows.py \
 		$(sort $(wildcard $(DRC_RUN)/drc $(DRC_DRAWS)/seed*/drc)) --windows 100000 --share 0,windows, under 100000)
+
+# GATE.S.1 markers: a block of kit cells laid to show them, run through the kit's deck, and the
+# sites of a whole layout's markers with the cells there. The deck is made flat, as sign-off runs
+# it, by taking the macro's wrapper and its tiling, deep mode and thread lines out.
+GATE_S1 := $(SCRIPTS_BUILD)/gate-s1
+GATE_S1_GDS ?= $(BUILD)/final.gds
+GATE_S1_DECK := klayout -b -r
+KIT_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+
+.PHONY: gate-s1-block gate-s1-block-bad gate-s1-sites
+
+$(GATE_S1)/deck.drc: $(KIT_DECK)
+	@mkdir -p $(@D)
+	@sed -e 's/\r$$//' -e '1,/<text>/d' -e '/<\/text>/,$$d' -e 's/^\(tiles\|tile_borders\|deep\|threads\|verbose\)\b.*//' \
+		-e 's/&lt;/</g' -e 's/&gt;/>/g' -e 's/&quot;/"/g' -e "s/&apos;/'/g" -e 's/&amp;/\&/g' $< > $@
+	@grep -q '"GATE.S.1"' $@ || { echo "FAIL gate-s1: no GATE.S.1 in $@"; exit 1; }
+
+# The one rule over a whole die, in tiles
+$(GATE_S1)/rule.drc: $(GATE_S1)/deck.drc
+	@{ echo 'source($$in_gds)'; echo 'report("GATE.S.1", $$report_file)'; \
+		echo 'tiles(20.um)'; echo 'tile_borders(0.5.um)'; echo 'threads($$threads.to_i)'; \
+		grep -E '^(fin|gate) = input' $<; grep -E '^gate\.space\(.*"GATE\.S\.1"' $<; } > $@
+
+# $(1) name, $(2) options of the block: the block's DEF streamed as flow/gds.py streams the layout,
+# then the whole deck
+define gate_s1_block
+	@mkdir -p $(GATE_S1)
+	@$(KLAYOUT_PYTHON) scripts/gate_s1.py block $(GATE_S1)/$(1).def $(2)
+	@$(STREAM) -r flow/gds.py -rd def_file=$(GATE_S1)/$(1).def -rd gds_out=$(GATE_S1)/$(1).gds -rd top=gate_s1_block \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+		> $(GATE_S1)/$(1).log 2>&1 || { tail -20 $(GATE_S1)/$(1).log; exit 1; }
+	@$(GATE_S1_DECK) $(GATE_S1)/deck.drc -rd in_gds=$(abspath $(GATE_S1))/$(1).gds -rd report_file=$(abspath $(GATE_S1))/$(1).lyrdb \
+		>> $(GATE_S1)/$(1).log 2>&1 || { tail -20 $(GATE_S1)/$(1).log; exit 1; }
+endef
+
+gate-s1-block: $(GATE_S1)/deck.drc
+	$(call gate_s1_block,block,)
+	@$(KLAYOUT_PYTHON) scripts/gate_s1.py sites $(GATE_S1)/block.lyrdb $(GATE_S1)/block.gds --block $(GATE_S1)/block.def
+
+# One block has an empty site before an OA332x1, the other an OA332x2 where case a has its OA332x1
+gate-s1-block-bad: $(GATE_S1)/deck.drc
+	@mkdir -p $(SCRIPTS_BAD)
+	$(call gate_s1_block,gap,--gap)
+	$(call expect_script_failure,gate-s1,$(KLAYOUT_PYTHON) scripts/gate_s1.py sites $(GATE_S1)/gap.lyrdb \
+		$(GATE_S1)/gap.gds --block $(GATE_S1)/gap.def,not across the short gate)
+	$(call gate_s1_block,swap,--swap)
+	$(call expect_script_failure,gate-s1,$(KLAYOUT_PYTHON) scripts/gate_s1.py sites $(GATE_S1)/swap.lyrdb \
+		$(GATE_S1)/swap.gds --block $(GATE_S1)/swap.def,case a .* has 0 sites)
+
+# Every GATE.S.1 site of a layout, about 6 minutes for the whole die, after the OA332x1 and
+# AO332x1 whose first gate lies at the edge of the rows
+GATE_S1_DEF ?= $(GATE_S1_GDS:.gds=.def)
+
+gate-s1-sites: $(GATE_S1)/rule.drc
+	@$(KLAYOUT_PYTHON) scripts/gate_s1.py exposed $(GATE_S1_DEF) $(LAYOUT_LEFS)
+	@$(GATE_S1_DECK) $(GATE_S1)/rule.drc -rd in_gds=$(abspath $(GATE_S1_GDS)) -rd report_file=$(abspath $(GATE_S1))/sites.lyrdb \
+		-rd threads=$(SCRIPTS_THREADS) > $(GATE_S1)/sites.log 2>&1 || { tail -20 $(GATE_S1)/sites.log; exit 1; }
+	@$(KLAYOUT_PYTHON) scripts/gate_s1.py sites $(GATE_S1)/sites.lyrdb $(GATE_S1_GDS)
