@@ -107,9 +107,13 @@ signed off from its own commit, and the three recovery targets of release
   draw and seeds 1 to 14) covered 190 of the die's 300 windows (63%), past
   release 1.1's 171 but short of four fifths; the windows never drawn lie over
   the SRAMs (run record Release 1.3, section DRC draws). Every draw passed,
-  but six of them marked GATE.S.1, a rule that release 1.1's draws never
-  marked, at two lines of 11 points in the bottom row of cells, at an edge of
-  an OA332x1 cell (x = 76.609 and 28.387 um). Its cause was not examined.
+  but six of them marked GATE.S.1 at two lines of 11 points in the bottom row
+  of cells, at an edge of an OA332x1 cell (x = 76.609 and 28.387 um). The
+  kit's OA332x1 and AO332x1 draw their first gate 1.5 nm short of the row's
+  edge, which the deck marks where no row lies beyond that edge, and a block
+  of kit cells placed the same way gives the same markers. Release 1.1's
+  layout has three such places too, in a window that its draws never reached
+  (run record GATE.S.1 at the OA332x1 in the bottom row).
 - Two paths of a capture cycle in test mode (test_mode high, scan_en low) are
   timed by neither mode: rst_n through the reset bypass, which shift bounds to
   2,500 ps without a hold check, and the switching of scan_en, which both modes
@@ -294,6 +298,7 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make hold-cells` | the hold-repair cells of the final netlist by class, against release 1.3's bar of 2,000; `make hold-cells-bad` fails release 1.2's netlist |
 | `make equivalence-final` | the final netlist against the RTL, with scan_en held at 0 |
 | `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 14), and the windows and markers by rule that the draws cover, against release 1.1's 171 windows; `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
+| `make gate-s1-block`, `make gate-s1-sites` | a block of kit cells through the kit's DRC deck, which shows GATE.S.1 at the short first gate of OA332x1 and AO332x1 in the bottom and top rows, and every GATE.S.1 site of a layout (`GATE_S1_GDS`) with the cells there; `make gate-s1-block-bad` shows the check failing |
 | `make release-1.2`, `make release-1.2-signoff` | release 1.2 rebuilt from its commit in `build/r12/tree` with that commit's own make, compared file by file with the released files (`runs/release-1.2-files.sha256`), then signed off there (release 1.1 as frozen and ECO 1); `make release-1.2-bad` shows the comparison failing |
 | `make lef-compare` | release 1.3's abstract against release 1.2's: outline and every pin; `make lef-compare-bad` fails a pin moved by one track |
 | `make fold-check`, `make fold-verify` | ECO 1's patch reversed out of the sources and applied again with no fuzz, its bad case, and the two deliberate faults of ECO 1 through the sign-off configuration |
@@ -329,7 +334,7 @@ standard-cell power) and ECO 1's deliberate faults.
 | `tb/` | the top-level testbench, and a clock-gate cell model for the project's own simulations |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | the layout scripts and settings, by stage |
-| `scripts/` | the floorplan and scan check, the cell count per unit, the project's sign-off scripts, the view check and its timing and SDC sessions, the routing check of the abstract, the pin table and DRC window count |
+| `scripts/` | the floorplan and scan check, the cell count per unit, the project's sign-off scripts, the view check and its timing and SDC sessions, the routing check of the abstract, the pin table, the DRC window count and the GATE.S.1 sites |
 | `tools/` | the tool layer: make include, synthesis script, equivalence script, tool notes |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the run table and the records of decisive runs |
