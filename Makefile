@@ -259,6 +259,7 @@ include scripts/abstract.mk
 include scripts/docs.mk
 include eco/eco.mk
 include scripts/release12.mk
+include scripts/release13.mk
 include scripts/causes.mk
 
 .PHONY: ci tools-check signoff
