@@ -274,7 +274,7 @@ ci: verify ci-flow fold-verify lockstep
 # Whole sign-off of the block: its layout and hand-off views, the sign-off command, then the
 # project's own scripts, the count of hold cells, the equivalence of the final netlist with the
 # RTL, the check of the views, the routing check of the abstract and the abstract against
-# release 1.2's.
+# release 1.3's.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 

@@ -427,3 +427,7 @@ LEF against release 1.2                  450 pins and the outline
 Routing check of two instances           896 of 896 nets, no marker
 =======================================  ==========================
 
+From release 1.4 on, ``make lef-compare`` holds the abstract to release 1.3's,
+which ``make release-1.3`` rebuilds from release 1.3's commit
+(``build/r13/tree``). That LEF is release 1.2's byte for byte, so the bar is
+the same.

@@ -71,27 +71,3 @@ release-1.2-manifest:
 	@test -n "$(R12_RELEASE_BUILD)" || { echo "release-1.2-manifest: give R12_RELEASE_BUILD"; exit 1; }
 	@python3 scripts/release_files.py --root $(R12_RELEASE_BUILD) --manifest $(R12_MANIFEST) \
 		--source "run release-1.2 (make signoff on a clean checkout of commit 684c037)" --write $(R12_FILES)
-
-# Release 1.3 keeps release 1.2's outline and pins: its abstract against the one that the rebuild
-# of release 1.2 writes
-RELEASED_LEF := $(R12_TREE)/build/eco1/flow/views/$(DESIGN).lef
-COMPARE_LEF = python3 scripts/compare_lef.py --top $(DESIGN) --released $(RELEASED_LEF)
-LEF_BAD := build/lef-compare-bad
-
-.PHONY: lef-compare lef-compare-bad
-
-$(RELEASED_LEF):
-	@$(MAKE) --no-print-directory release-1.2
-
-lef-compare: $(RELEASED_LEF)
-	@$(MAKE) -s --no-print-directory views
-	@$(COMPARE_LEF) --lef $(BUILD)/views/$(DESIGN).lef
-
-# The copy has smp_valid moved one track east along the north edge
-lef-compare-bad: $(RELEASED_LEF)
-	@$(MAKE) -s --no-print-directory views
-	@mkdir -p $(LEF_BAD) $(SCRIPTS_BAD)
-	@awk '$$1 == "PIN" && $$2 == "smp_valid" { pin = 1 } \
-		pin && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; $$0 = "        " $$0; pin = 0; moved = 1 } \
-		{ print } END { exit !moved }' $(BUILD)/views/$(DESIGN).lef > $(LEF_BAD)/moved_pin.lef
-	$(call expect_script_failure,lef-compare,$(COMPARE_LEF) --lef $(LEF_BAD)/moved_pin.lef,pin smp_valid is M5 .* in the release)

@@ -63,3 +63,27 @@ release-1.3-manifest:
 	@python3 scripts/release_files.py --root $(R13_RELEASE_BUILD) --manifest $(R13_MANIFEST) \
 		--source "run release-1.3 (make signoff SIGNOFF_FLAGS=--release on a clean checkout of commit 83188be)" \
 		--write $(R13_FILES)
+
+# Release 1.4 keeps release 1.3's outline and pins: its abstract against the one that the rebuild
+# of release 1.3 writes. That LEF is byte for byte release 1.2's, which release 1.3 was held to.
+RELEASED_LEF := $(R13_TREE)/build/flow/views/$(DESIGN).lef
+COMPARE_LEF = python3 scripts/compare_lef.py --top $(DESIGN) --released $(RELEASED_LEF)
+LEF_BAD := build/lef-compare-bad
+
+.PHONY: lef-compare lef-compare-bad
+
+$(RELEASED_LEF):
+	@$(MAKE) --no-print-directory release-1.3
+
+lef-compare: $(RELEASED_LEF)
+	@$(MAKE) -s --no-print-directory views
+	@$(COMPARE_LEF) --lef $(BUILD)/views/$(DESIGN).lef
+
+# The copy has smp_valid moved one track east along the north edge
+lef-compare-bad: $(RELEASED_LEF)
+	@$(MAKE) -s --no-print-directory views
+	@mkdir -p $(LEF_BAD) $(SCRIPTS_BAD)
+	@awk '$$1 == "PIN" && $$2 == "smp_valid" { pin = 1 } \
+		pin && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; $$0 = "        " $$0; pin = 0; moved = 1 } \
+		{ print } END { exit !moved }' $(BUILD)/views/$(DESIGN).lef > $(LEF_BAD)/moved_pin.lef
+	$(call expect_script_failure,lef-compare,$(COMPARE_LEF) --lef $(LEF_BAD)/moved_pin.lef,pin smp_valid is M5 .* in the release)

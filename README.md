@@ -163,8 +163,8 @@ Liberty view, reads each mode SDC at each corner with only that corner's
 libraries, and checks the GDS. `make abstract-route` places two instances of
 the abstract as the integration notes advise and routes every signal pin to
 the edge of a top die and the supply pins to a top grid. `make lef-compare`
-compares the abstract's outline and pins with release 1.2's, which `make
-release-1.2` rebuilds.
+compares the abstract's outline and pins with release 1.3's, which `make
+release-1.3` rebuilds. That LEF is release 1.2's byte for byte.
 
 The Tomintoul-MD hand-off views document in doc/ says how each view is made,
 and the Tomintoul-MD integration notes give the outline,
@@ -287,7 +287,7 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make floorplan` | floorplan, pins, taps and supply grid |
 | `make place` | scan swap, global placement, eight scan chains, repair, detailed placement and timing reports |
 | `make layout` | clock tree, repair, routing, extraction, the ECO stage and the GDS (`build/flow/final.*`) |
-| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts, the count of hold cells, the equivalence of the final netlist, the check of the views, the routing check of the abstract and the abstract against release 1.2's (which runs `make release-1.2` first); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts, the count of hold cells, the equivalence of the final netlist, the check of the views, the routing check of the abstract and the abstract against release 1.3's (which runs `make release-1.3` first); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views in `build/flow/views/` (see Hand-off below); `make views-check` checks them against each other, the final DEF, sign-off's extraction and the block's own timing, and `make views-check-bad` shows the check failing on seven broken views |
 | `make abstract-route` | two instances of the abstract routed from a top die; `make abstract-route-bad` shows it failing on a pin moved under its obstruction |
 | `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length, clock insertion delay, spare cells; `make scripts-signoff-bad` shows each failing on a broken input |
@@ -295,7 +295,7 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make equivalence-final` | the final netlist against the RTL, with scan_en held at 0 |
 | `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 14), and the windows and markers by rule that the draws cover, against release 1.1's 171 windows; `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
 | `make release-1.2`, `make release-1.2-signoff` | release 1.2 rebuilt from its commit in `build/r12/tree` with that commit's own make, compared file by file with the released files (`runs/release-1.2-files.sha256`), then signed off there (release 1.1 as frozen and ECO 1); `make release-1.2-bad` shows the comparison failing |
-| `make lef-compare` | release 1.3's abstract against release 1.2's: outline and every pin; `make lef-compare-bad` fails a pin moved by one track |
+| `make lef-compare` | the abstract against release 1.3's (release 1.2's byte for byte): outline and every pin; `make lef-compare-bad` fails a pin moved by one track |
 | `make fold-check`, `make fold-verify` | ECO 1's patch reversed out of the sources and applied again with no fuzz, its bad case, and the two deliberate faults of ECO 1 through the sign-off configuration |
 | `make causes` | the figures of the record of release 1.2's hold cells and standard-cell power, from the rebuilt release 1.2 |
 | `make register-groups`, `make lockstep` | each register group's flops, power and load rate in the workload; the RTL in lockstep with release 1.2's function (`make lockstep-bad` shows it failing) |
