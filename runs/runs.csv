@@ -18,3 +18,4 @@ release-1.1,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,1.20,
 release-1.2,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,1.20,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 684c037 beside the locked limits; SIGNOFF PASS with the release bars for release 1.1 as frozen and for ECO 1 (19 spare cells; 45 nets rerouted; 0 cells added removed or moved); every project script and both views checks passed; power and IR are estimates
 release-1.2-rebuild,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,1.20,make release-1.2-signoff SIGNOFF_FLAGS=--release on main after the fold of ECO 1: commit 684c037 rebuilt in build/r12/tree with its own make; 32 files equal the release's; SIGNOFF PASS for release 1.1 as frozen and for ECO 1 with the lock check not applicable there; every project script passed; power and IR are estimates
 release-1.3,sign-off,4,28822,5549,4628.8,0.533,42.4,0.0,2.5,0,0,0.120,56.7,1.18,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 83188be beside the locked limits; SIGNOFF PASS with the release bars and release 1.3 goals (cell area 4628.8 <= 4690 um2; standard cells 15.9 <= 17.3 mW); 1133 hold cells <= 2000; every project script; views check; abstract routed; LEF equal to release 1.2 byte for byte; release 1.2 rebuilt with 32 files equal; 57.9 min; power and IR are estimates
+release-1.3-rebuild,sign-off,4,28822,5549,4628.8,0.533,42.4,0.0,2.5,0,0,0.120,56.7,1.18,make release-1.3-signoff SIGNOFF_FLAGS=--release on r14: commit 83188be rebuilt in build/r13/tree with its own make; 16 files equal the release's; release 1.2 rebuilt with 32 files equal for the abstract; SIGNOFF PASS with the release bars and the lock check not applicable there; figures line equal to run release-1.3; every project script passed; 75.7 min; power and IR are estimates
