@@ -128,10 +128,10 @@ signed off from its own commit, and the three recovery targets of release
   it releases its table.
 - Slot numbers are 4 bits, so 16 or more dropped slots in a row cannot be told
   from none.
-- Release 1.2's rebuild signs off with the lock check not applicable, because
-  the sign-off command looks for the locked copy beside the checkout it runs
-  in, and the rebuilt tree has none (run record Release 1.2 rebuilt from
-  main).
+- The rebuilds of releases 1.2 and 1.3 sign off with the lock check not
+  applicable, because the sign-off command looks for the locked copy beside
+  the checkout it runs in, and a rebuilt tree has none (run records Release
+  1.2 rebuilt from main and Release 1.3 rebuilt from its commit).
 
 ## Hand-off
 
@@ -295,6 +295,7 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make equivalence-final` | the final netlist against the RTL, with scan_en held at 0 |
 | `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 14), and the windows and markers by rule that the draws cover, against release 1.1's 171 windows; `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
 | `make release-1.2`, `make release-1.2-signoff` | release 1.2 rebuilt from its commit in `build/r12/tree` with that commit's own make, compared file by file with the released files (`runs/release-1.2-files.sha256`), then signed off there (release 1.1 as frozen and ECO 1); `make release-1.2-bad` shows the comparison failing |
+| `make release-1.3`, `make release-1.3-signoff` | release 1.3 rebuilt from its commit in `build/r13/tree` with that commit's own make (layout and views), compared file by file with the released files (`runs/release-1.3-files.sha256`, written by `make release-1.3-manifest` from the release run's build), then signed off there with the commit's own `make signoff`, which holds the abstract to release 1.2's as `make release-1.2` rebuilds it; `make release-1.3-bad` shows the comparison failing |
 | `make lef-compare` | the abstract against release 1.3's (release 1.2's byte for byte): outline and every pin; `make lef-compare-bad` fails a pin moved by one track |
 | `make fold-check`, `make fold-verify` | ECO 1's patch reversed out of the sources and applied again with no fuzz, its bad case, and the two deliberate faults of ECO 1 through the sign-off configuration |
 | `make causes` | the figures of the record of release 1.2's hold cells and standard-cell power, from the rebuilt release 1.2 |
