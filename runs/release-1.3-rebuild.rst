@@ -99,6 +99,19 @@ Hold-repair cells              1,133                   1,133
 Sign-off checks passed         30                      29, lock not applicable
 =============================  ======================  ======================
 
+The abstract of release 1.4
+---------------------------
+
+``make lef-compare`` now holds the abstract to the LEF of this rebuild
+(``build/r13/tree/build/flow/views/tomintoul.lef``), which is release 1.2's
+byte for byte. After the run, ``make lef-compare`` and ``make
+lef-compare-bad`` ran on r14's layout at 909 ps (sources of commit 173e10b,
+layout and views from synthesis in 7.8 minutes)::
+
+    compare-lef: outline and 450 pins as in build/r13/tree/build/flow/views/tomintoul.lef
+    FAIL compare-lef: pin smp_valid is M5 242.352 99.276 242.376 99.36 against M5 242.304 99.276 242.328 99.36 in the release
+    lef-compare: failed the bad input, as it should
+
 What was not checked
 --------------------
 
