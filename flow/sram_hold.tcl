@@ -1,14 +1,9 @@
-# SRAM clocks ahead of the registers that launch into the SRAMs, sourced by flow/clock.tcl once each
-# SRAM hangs on its own buffer beside the nearest ungated leaf
-#
-# The SRAM model asks for 50 ps of hold on every input, and the shortest paths into the SRAMs are a
-# flop and an inverter (the soft-bit write data from the demapper's gathered word, the coefficient
-# write bus from the skid buffer's head). Clocked with the leaf's registers, and behind the wire
-# from a leaf up to 40 um away, the SRAM pins missed hold by up to 59 ps at FF before repair, and
-# hold repair padded each pin after the fan-out. Here each SRAM's clock buffer is moved to its clock
-# pin and hung higher up the ungated tree, on a net early enough that the pin's fast clock comes at
-# least settings(sram_clock_lead) before the earliest of the registers that launch into the SRAM's
-# inputs. The setup into the SRAMs pays for the lead, within their margin.
+# SRAM clocks ahead of the registers that launch into them
+
+# The shortest paths into the SRAMs are a flop and an inverter, short of the SRAM's 50 ps hold when
+# the SRAMs are clocked with their registers. Each SRAM's clock buffer is moved to its clock pin and
+# hung higher up the ungated tree, so that its fast clock leads the earliest launching register by
+# settings(sram_clock_lead). The setup into the SRAMs pays for the lead, within their margin.
 
 proc lead_sram_clocks {} {
     set block [ord::get_db_block]
