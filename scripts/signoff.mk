@@ -220,10 +220,10 @@ DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 DRC_DRAWS := build/drc-draws
 DRC_CONFIG := $(SIGNOFF_CONFIG)
 DRC_RUN := build/signoff/$(DESIGN)
-# Release 1.3's bar is the 171 windows that release 1.1's draws reached. The four fifths of the
+# Release 1.4's bar is the 190 windows that release 1.3's draws reached. The four fifths of the
 # die that the DRC plan asks for are not reached (README, open items), so the share is printed
 # and not checked.
-DRC_WINDOWS_OPTIONS := --windows 171 --share 0
+DRC_WINDOWS_OPTIONS := --windows 190 --share 0
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: drc-draws drc-windows drc-windows-bad drc-windows-count-bad
