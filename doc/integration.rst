@@ -3,13 +3,14 @@ Tomintoul-MD integration notes
 =================================
 
 Tomintoul-MD is the four-layer MIMO detector of the modem, built as one flat
-ASAP7 hard macro that runs at 1.0 GHz. The modem carries two instances, one
+ASAP7 hard macro that runs at 1.1 GHz (909 ps) from release 1.4. The same
+block and views serve a 1.0 GHz part. The modem carries two instances, one
 per carrier group. Each instance takes samples and coefficient tables on its
 north edge from the front end and the weight computation, sends soft bits to
 the LDPC decoder on its south edge, and has its clock, reset and scan pins on
 its west edge. The block holds seven 256x128 SRAMs, 16.72 by 84 um each, and
-28,822 standard cells after routing in release 1.3 (run release-1.3), against
-32,174 in releases 1.0 to 1.2. That count leaves out the taps, the fill and
+28,649 standard cells after routing in release 1.4 (run release-1.4), against
+28,822 in release 1.3 and 32,174 in releases 1.0 to 1.2. That count leaves out the taps, the fill and
 the 114 tie cells, and it includes the spare cells below except their tie
 cells.
 
@@ -122,49 +123,56 @@ own M9 straps over them with the same width and centres, so the top's M9
 pattern also fixes the block's x origin modulo 32.4 um.
 
 Static IR drop is budgeted at 3% of the supply on each rail, from the top's
-supply to every cell. The block's own drop, from its M9 straps down, was 1.18%
-(8.3 mV of 0.70 V, on VSS) in run release-1.3, against 1.20% in releases 1.0
-to 1.2. That leaves 1.82% (12.7 mV) for the top's grid up to the straps of
-each instance. The block drew 56.7 mW at TT on the workload in the same run,
-about 81 mA per instance at 0.70 V: 40.8 mW in the seven SRAMs (their Liberty
-power and the 3 mW each that the specification states) and 15.9 mW in the
-standard cells (sequential 5.67, clock 2.07, combinational 8.17), against
-60.0 mW and 19.2 mW in release 1.2. All of these figures rest on the SRAM's
-typical-only model and are estimates.
+supply to every cell. The block's own drop, from its M9 straps down, was 1.24%
+(8.7 mV of 0.70 V) at 1.1 GHz in run release-1.4, against 1.18% at 1.0 GHz in
+release 1.3. That leaves 1.76% (12.3 mV) for the top's grid up to the straps
+of each instance. The block drew 60.4 mW at TT on the workload at 1.1 GHz in
+the same run, about 86 mA per instance at 0.70 V: 42.7 mW in the seven SRAMs
+(their Liberty power at 909 ps, 3.1 mW each, and the 3 mW each that the
+specification states) and 17.7 mW in the standard cells (sequential 6.22,
+clock 2.28, combinational 9.20), against 56.7 mW and 15.9 mW in release 1.3
+at 1.0 GHz. The specification gives each SRAM 3.3 mW at 1.1 GHz, and the
+drop was computed with 6.1 mW in each, so it covers that. All of these
+figures rest on the SRAM's typical-only model and are estimates. A 1.0 GHz
+part does the same work per cycle, so its standard cells should draw about
+17.7 / 1.1 = 16.1 mW. That is a scaling, not a run.
 
 Clock
 =====
 
-``clk`` is the only clock. It runs at 1.0 GHz in functional mode and at 200
+``clk`` is the only clock. It runs at 1.1 GHz in functional mode (1.0 GHz
+for the slower part, which the same block meets with more margin) and at 200
 MHz in scan shift, and it enters at the west pin and is carried to the centre
-of the strip, where a balanced tree fans out to the registers and the SRAM
-clock pins. In release 1.3, 58 clock gates sit in the tree and 3,033 of the
-5,549 registers are behind them. The insertion delay from the clk pin was
-measured on the final layout of run release-1.3 with sign-off's extraction,
+of the strip, where a balanced tree fans out to the registers. From release
+1.4 the SRAM clock pins hang higher up the tree, so that each SRAM is clocked
+at least 20 ps at FF before the registers that write it (Tomintoul-MD
+specification, section Timing budgets). 58 clock gates sit in the tree and
+3,033 of the 5,549 registers are behind them. The insertion delay from the
+clk pin was measured on the final layout of run release-1.4 with sign-off's
+extraction,
 one timer session for each corner (``make clock-insertion``). Each value is
 the rising arrival midway between its early and late figures, so the 5%
 derates cancel. Clock gates are not counted as sinks, and neither are the 26
 spare flops, whose clock pins are tied low.
 
 =================  ======  =====  ========  =========  ========  ===============
-Sinks              Corner  Count  Min (ps)  Mean (ps)  Max (ps)  Mean, rel. 1.2
+Sinks              Corner  Count  Min (ps)  Mean (ps)  Max (ps)  Mean, rel. 1.3
 =================  ======  =====  ========  =========  ========  ===============
-Registers          SS      5,549  314.2     325.1      333.6     319.9
-SRAM clock pins    SS      7      334.4     337.0      340.5     332.5
-Registers          FF      5,549  189.4     195.2      201.8     191.6
-SRAM clock pins    FF      7      202.4     204.1      207.6     201.3
+Registers          SS      5,549  314.8     328.4      338.9     325.1
+SRAM clock pins    SS      7      271.3     273.1      274.4     337.0
+Registers          FF      5,549  186.3     197.4      209.2     195.2
+SRAM clock pins    FF      7      163.0     166.1      168.6     204.1
 =================  ======  =====  ========  =========  ========  ===============
 
-The last column is the mean of releases 1.0 to 1.2 (run corrected-limits),
-whose clock tree ECO 1 left as it was. Sign-off of run release-1.3, timed on
-its own extraction, gives a mean clock arrival of 325.1 ps at SS and 195.2 ps
-at FF, the same as the register means above.
+The last column is release 1.3's (run release-1.3). Sign-off of run
+release-1.4, timed on its own extraction, gives a mean clock arrival of 328.4
+ps at SS and 197.4 ps at FF, the same as the register means above.
 
 The top should treat the clk pin of each instance as a sink with the
 registers' mean as its insertion delay, so that the block's registers see the
 clock when the top's registers do. The registers on the port paths are within
-50 ps of the mean by requirement and were within 10.8 ps at SS and 6.6 ps at
-FF at sign-off (run release-1.3). The block was signed off with a BUFx2 driving clk. The
+45 ps (5% of the period) of the mean by requirement and were within 11.8 ps
+at sign-off (run release-1.4). The block was signed off with a BUFx2 driving clk. The
 timing views carry no driving cell, so the top times clk with its own last
 clock buffer, and that buffer should be at least as strong as a BUFx2. The
 views were timed on sign-off's own extraction, the parasitics of the sign-off
@@ -202,9 +210,12 @@ ignore clock latency, because rst_n is asynchronous at the pin, and neither
 mode checks its hold. test_mode and scan_en are constant in each mode and are
 not timed.
 
-With the clock balanced as above, a north input at 1.0 GHz leaves the top 450
-ps, less its own uncertainty, from its launching register to the pin, and a
-north output leaves it 450 ps from the pin to its capturing register. The
+With the clock balanced as above, a north input leaves the top 450 ps, less
+its own uncertainty, from its launching register to the pin, and a north
+output leaves it 450 ps from the pin to its capturing register. The budgets
+are the same at 1.1 and 1.0 GHz, so the top's side of every port is
+unchanged by the speed grade, and the block's side shrank to 429 ps (north)
+and 479 ps (south) at 909 ps. The
 minimum delays are 0 ps, so an input may change as soon as the clock reaches
 the block's registers and an output may change right after it. The top's paths
 to and from the pins must carry their own hold margin.
@@ -231,7 +242,7 @@ A capture cycle (test_mode high, scan_en low) has no constraints of its own.
 With scan_en low every flop takes its functional input and every clock gate
 follows its enable, and test_mode switches only the reset bypass, so the
 block's register, clock-gate and SRAM paths are those of func, which times
-them at 1.0 ns. Any capture period of 1.0 ns or more is therefore covered,
+them at 0.909 ns. Any capture period of 0.909 ns or more is therefore covered,
 hold does not depend on the period, and the ports keep their func budgets.
 Two inputs are left to the tester, because neither mode times them in a
 capture cycle. rst_n reaches the reset logic through the bypass, which shift
@@ -247,8 +258,9 @@ eight chains, balanced within one flop, each from scan_in[i] to scan_out[i] on
 the west edge. The spare flops are on no chain. From release 1.3 the chains
 are stitched again after the clock tree, so that each link joins two flops of
 one clock leaf wherever it can; the flops of every chain and their order
-differ from release 1.2's, and the lengths do not. The lengths below were
-counted by tracing the final netlist of run release-1.3 from each scan input
+differ from release 1.2's, and the lengths do not. Release 1.4 has new
+chains of the same lengths. The lengths below were
+counted by tracing the final netlist of run release-1.4 from each scan input
 through the flops' scan inputs to its scan output (``make scan-shift``).
 
 =====  ============  =============  =====
@@ -267,8 +279,8 @@ Chain  Input         Output         Flops
 Shift runs at 200 MHz (5.0 ns), so loading or unloading the longest chain
 takes 694 cycles, 3.47 us. Each link leaves its flop at the inverting output
 QN, so test patterns must be generated from the final netlist. Shift setup
-slack at SS was +1,602 ps at sign-off (run release-1.3), against +1,671 ps in
-release 1.2.
+slack at SS was +1,628 ps at sign-off (run release-1.4), against +1,602 ps in
+release 1.3.
 
 Interface rules
 ===============
@@ -293,8 +305,8 @@ Parasitics
 ==========
 
 The kit has a single RC model, so the block was extracted once and sign-off
-timed every corner on that one extraction (29.85 pF of wire capacitance at
-SS, TT and FF alike in run release-1.3). The hand-off SPEF is that extraction, and the timing
+timed every corner on that one extraction (29.63 pF of wire capacitance at
+SS, TT and FF alike in run release-1.4). The hand-off SPEF is that extraction, and the timing
 views were timed on it. A top that wants RC corners cannot get them by
 scaling the SPEF. It can cover wire variation with net derates, as the block
 did (5% early and late), or, once the process gives corner rules, have the
@@ -305,9 +317,10 @@ Estimates and the SRAM
 ======================
 
 The kit gives the SRAM a typical-only Liberty model. The constraints derate it
-by 10% in both directions, and SRAM paths keep 65 ps of slack beyond sign-off
-for the slowdown that the derate does not cover (Tomintoul-MD specification,
-section Timing budgets). Timing of every path that touches an SRAM, the power
+by 10% in both directions, SRAM paths keep 65 ps of setup slack beyond
+sign-off for the slowdown that the derate does not cover, and SRAM inputs keep
+23 ps of hold slack beyond sign-off at SS (Tomintoul-MD specification, section
+Timing budgets). Timing of every path that touches an SRAM, the power
 and the IR drop are therefore estimates, and they should be renewed with the
 real macro's SS and FF models.
 
@@ -417,3 +430,47 @@ takes the new insertion delays above, and test patterns are generated again
 from the new netlist, because every chain visits its flops in a new order.
 The pin table, the supply pins and the keep-out rules above hold as written.
 
+
+Release 1.4
+===========
+
+Release 1.4 is the 1.1 GHz speed grade of release 1.3's function, on release
+1.3's outline and pins. The RTL, the port budgets, the chain ports and the
+supply pins are unchanged. Synthesis now maps for 909 ps, and the SRAM clock
+pins hang higher up the clock tree, so the block needs 557 hold cells in
+place of 1,133. Run release-1.4 gave these figures against release 1.3's (run
+release-1.3):
+
+=====================================  ======================  ======================
+Item                                   Release 1.3             Release 1.4
+=====================================  ======================  ======================
+func clock at SS                       1.0 GHz, +42.4 ps       1.1 GHz, +31.0 ps
+Abstract LEF                           release 1.2's           release 1.3's, byte for byte
+Standard cells after routing           28,822                  28,649
+Clock insertion, registers, mean       325.1 ps SS, 195.2 FF   328.4 ps SS, 197.4 FF
+Clock insertion, SRAMs, mean           337.0 ps SS, 204.1 FF   273.1 ps SS, 166.1 FF
+Port registers from the mean           10.8 ps                 11.8 ps
+Scan chains                            8 of 693 to 694 flops   8 of 693 to 694 flops,
+                                                               new order of flops
+Shift setup at SS                      +1,602 ps               +1,628 ps
+Power at TT, workload (estimate)       56.7 mW at 1.0 GHz      60.4 mW at 1.1 GHz
+Standard cells' power (estimate)       15.9 mW                 17.7 mW
+IR drop (estimate)                     1.18%                   1.24%
+=====================================  ======================  ======================
+
+To take release 1.4 over release 1.3, the integrator replaces the GDS, the
+four Liberty views, both netlists, the SPEF and the two mode SDCs with those
+that ``make views`` writes into ``build/flow/views/``, and keeps the LEF. The
+func SDC and the func Liberty views now carry the 909 ps clock. The port
+budgets are the same numbers as before, counted from the mean clock arrival,
+and the reference register of the SDCs is the register clock pin nearest the
+new mean. The top's clock balancing takes the new insertion delay of the
+registers above. The SRAMs' earlier clock is inside the block and needs
+nothing from the top. Test patterns are generated again from the new netlist,
+because every chain visits its flops in a new order.
+
+A 1.0 GHz part uses the same block and the same views. Its top clocks the
+block at 1,000 ps, so every register path gains 91 ps over the figures
+above, and the port arcs of the Liberty views do not depend on the period.
+The block was signed off at 909 ps only. Setup only gains from a longer
+period and hold does not depend on it, so that sign-off covers 1,000 ps.

@@ -431,3 +431,45 @@ From release 1.4 on, ``make lef-compare`` holds the abstract to release 1.3's,
 which ``make release-1.3`` rebuilds from release 1.3's commit
 (``build/r13/tree``). That LEF is release 1.2's byte for byte, so the bar is
 the same.
+
+Release 1.4
+===========
+
+Release 1.4 is a new layout of the same RTL with func clocked at 909 ps, so
+``make views`` builds every view again and ``make signoff`` checks them. The
+func SDC and both func Liberty views carry the 909 ps clock; the shift views
+keep 5.0 ns. ``make lef-compare`` holds the abstract to release 1.3's. Against
+release 1.3's views (run release-1.4):
+
+====================  =================================================  ==========
+View                  Release 1.4 against release 1.3                    Integrator
+====================  =================================================  ==========
+GDS                   a new layout on the same outline and pins          replaces
+LEF                   the same file, byte for byte                       keeps
+Liberty, four views   the same 1,664 tables a mode, new values; func     replaces
+                      at 909 ps
+Netlists              the new netlist (28,649 cells, new scan order)     replaces
+SPEF                  32,371 nets and 29.631 pF of wire capacitance, in  replaces
+                      place of 32,663 nets and 29.850 pF
+Mode SDCs             the same budgets; func at 909 ps; the register of  replaces
+                      the ``-reference_pin`` is now
+                      ``u_coef_mem.bundle[2]``, nearest the new mean
+                      clock arrival
+====================  =================================================  ==========
+
+The checks gave:
+
+=======================================  ==========================
+Figure                                   Release 1.4 views
+=======================================  ==========================
+Arcs against the block's own timing      100, worst +0.49 ps
+                                         (558.39 against 557.90)
+SDC reads without a message              4 of 4
+LEF against release 1.3                  450 pins and the outline
+                                         as released
+Routing check of two instances           896 of 896 nets, no marker
+=======================================  ==========================
+
+The same views serve a 1.0 GHz part. Its top times the block with its own
+1,000 ps clock, and the port arcs and the clock-to-output arcs of the views
+do not depend on the period.
