@@ -62,7 +62,7 @@ checks after it all passed::
     PASS 1133 hold-repair cells, at most 2000
     check-views: 18 ports agree in the netlists, the LEF and 4 Liberty views, 450 LEF pins lie on the DEF, 100 arcs agree with the block's timing, the constraints read at every corner
     abstract-route: every pin reached, no marker, every supply pin joined
-    compare-lef: outline and 450 pins as in /work/wt-rel13b/build/r12/tree/build/eco1/flow/views/tomintoul.lef
+    compare-lef: outline and 450 pins as in build/r12/tree/build/eco1/flow/views/tomintoul.lef
 
 The equivalence of the final netlist with the RTL passed (``make
 equivalence-final`` in the tree, exit 0). ``make release-1.3-bad`` changed
