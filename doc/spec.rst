@@ -627,8 +627,8 @@ clock at its register, so about 355 ps for the wire from the pin to its flop.
 A north output has the same 429 ps, less up to 45 ps of late clock, for clock
 to output and the wire. llr_ready leaves 909 - 400 - 30 = 479 ps, less setup
 and the 45 ps window, so about 405 ps for the enable tree of the 192-bit output
-stage. At 1.0 GHz the same ports had 520 and 570 ps. The minimum input and output delay is 0 ps from
-the mean clock arrival.
+stage. At 1.0 GHz the same ports had 520 and 570 ps. The minimum input and
+output delay is 0 ps from the mean clock arrival.
 
 The SRAM model gives 218 ps clock to output. The cells are 1.38 to 1.40 times
 slower at SS than at TT, which leaves 61 to 65 ps of slowdown that the 10%
