@@ -216,7 +216,7 @@ spare-cells-bad:
 	$(call expect_script_failure,spare-cells,$(SPARE_CELLS) --def $(SCRIPTS_BAD)/spare_missing.def,group 03 holds)
 
 # Further draws of the sign-off DRC over other windows of the die, and the windows they cover
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 DRC_DRAWS := build/drc-draws
 DRC_CONFIG := $(SIGNOFF_CONFIG)
 DRC_RUN := build/signoff/$(DESIGN)
