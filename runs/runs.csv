@@ -19,3 +19,5 @@ release-1.2,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,1.20,
 release-1.2-rebuild,sign-off,4,32174,5549,4933.9,0.550,38.5,0.0,8.6,0,0,0.098,60.0,1.20,make release-1.2-signoff SIGNOFF_FLAGS=--release on main after the fold of ECO 1: commit 684c037 rebuilt in build/r12/tree with its own make; 32 files equal the release's; SIGNOFF PASS for release 1.1 as frozen and for ECO 1 with the lock check not applicable there; every project script passed; power and IR are estimates
 release-1.3,sign-off,4,28822,5549,4628.8,0.533,42.4,0.0,2.5,0,0,0.120,56.7,1.18,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 83188be beside the locked limits; SIGNOFF PASS with the release bars and release 1.3 goals (cell area 4628.8 <= 4690 um2; standard cells 15.9 <= 17.3 mW); 1133 hold cells <= 2000; every project script; views check; abstract routed; LEF equal to release 1.2 byte for byte; release 1.2 rebuilt with 32 files equal; 57.9 min; power and IR are estimates
 release-1.3-rebuild,sign-off,4,28822,5549,4628.8,0.533,42.4,0.0,2.5,0,0,0.120,56.7,1.18,make release-1.3-signoff SIGNOFF_FLAGS=--release on r14: commit 83188be rebuilt in build/r13/tree with its own make; 16 files equal the release's; release 1.2 rebuilt with 32 files equal for the abstract; SIGNOFF PASS with the release bars and the lock check not applicable there; figures line equal to run release-1.3; every project script passed; 75.7 min; power and IR are estimates
+release-1.4-paths,routed,4,29386,5549,4677.5,0.535,28.0,0.0,4.3,,0,0.180,,,release 1.3's netlist (synthesized at 1.0 GHz) placed and routed with the 909 ps clock by commit 173e10b's flow at eight threads; flow figures; 21 endpoints failed at the first global placement (lane 17 and demapper 4; -56.4 ps)
+release-1.4,sign-off,4,28649,5549,4632.0,0.534,31.0,0.0,3.6,0,0,0.147,60.4,1.24,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 8f61167 beside the locked limits; func at 909 ps (1.1 GHz); SIGNOFF PASS with the release bars and release 1.4 goals (period 0.909 ns; cell area 4632.0 <= 4800 um2; standard cells 17.7 <= 18.4 mW); 557 hold cells <= 2000; every project script; views check; abstract routed; LEF equal to release 1.3 byte for byte; release 1.3 rebuilt with 16 files equal; 55.1 min; power and IR are estimates
