@@ -1,13 +1,15 @@
 # Tomintoul-MD
 
 Tomintoul-MD is the interference-canceling four-layer MIMO detector of a 5G
-handset modem, built as one flat ASAP7 hard macro at 1.0 GHz. In a multi-TRP
+handset modem, built as one flat ASAP7 hard macro at 1.1 GHz, which also
+serves a 1.0 GHz part. In a multi-TRP
 downlink two transmission points each send two layers on the same resource
 elements. For every subcarrier the block filters the four-antenna vector with
 the strong point's MMSE rows, slices those two layers, cancels them from the
 received vector, filters the residual with the weak point's rows and demaps all
 four layers to 6-bit LLRs for the LDPC decoder. It takes one subcarrier every
-6 cycles (167 million a second), against 92 million for a 100 MHz carrier.
+6 cycles (183 million a second at 1.1 GHz, 167 million at 1.0 GHz), against
+92 million for a 100 MHz carrier.
 
 ![Routed block](doc/layout_routed.png)
 
@@ -18,53 +20,58 @@ on the south edge, clock, reset and scan are on the west edge.
 
 ## Status
 
-Release 1.3 is commit 83188be. It is a new layout of release 1.2's
-function on release 1.2's outline and pins, with the standard cells' area and
-power recovered. ECO 1 is now in the sources (commit 0cd5fe2), and release
-1.2 still rebuilds from its own commit (`make release-1.2`, run record
-Release 1.2 rebuilt from main). The changes were made at the causes that the
-record of release 1.2's hold cells and power found (run record Causes of
-release 1.2's hold cells and standard-cell power):
+Release 1.4 is commit 8f61167. It is the 1.1 GHz speed grade of release
+1.3: the same RTL on release 1.3's outline and pins, with func clocked at 909
+ps at SS and the same port budgets, so that one layout serves a 1.0 GHz and a
+1.1 GHz part. The changes were chosen from the setup paths of release 1.3's
+netlist placed and routed at 909 ps (run record Release 1.4 paths) and from
+the cause of the SRAM pins' hold cells (run record Release 1.4 SRAM hold):
 
-- The scan chains are stitched again after the clock tree, by clock leaf, so
-  that a link joins two flops of one leaf wherever it can (run record Release
-  1.3 flow). The eight chains keep their ports and lengths (693 to 694).
-- Hold repair uses the kit's delay cells HB1xp67 to HB4xp67 (LVT), freed for
-  hold repair alone, pads only the ends that miss its margin, and keeps 4 ps
-  of margin, set from the layout tool's FF hold slack against sign-off's.
-- 21 more clock gates on nine register groups that hold their value in most
-  cycles of the workload (58 gates, 3,033 of 5,549 flops gated), and the
-  coefficient skid buffer's head loads only when a beat enters it (run record
-  Release 1.3: clock gates on holding registers).
+- Synthesis maps for 909 ps. Release 1.3's netlist, mapped for 1,000 ps, had
+  21 failing endpoints at the first global placement, in the lanes'
+  multipliers and the demapper's gain scaling; the new netlist has one, by
+  0.3 ps (run record Release 1.4 flow).
+- The SRAM clock pins hang higher up the clock tree, at least 20 ps at FF
+  ahead of the registers that launch into them, so no hold cell stands ahead
+  of an SRAM pin (587 before). SRAM inputs keep 23 ps of hold beyond sign-off
+  at SS and 0 ps at FF, derived in the specification (section Timing
+  budgets) and checked by `make sram-margin`.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 83188be,
-beside the specification's locked limits, gave SIGNOFF PASS with the release
-bars, and every project script, the views check, the routing check of the
-abstract and the comparison of the abstract with release 1.2's passed (run
-record Release 1.3). The figures below are from that run.
+The GATE.S.1 markers of release 1.3's DRC draws come from the kit's own
+OA332x1 cell, and a block of kit cells shows them too (run record GATE.S.1
+at the OA332x1 in the bottom row). Release 1.3 rebuilds from its own commit
+with `make release-1.3` and signs off there (run record Release 1.3 rebuilt
+from its commit).
+
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 8f61167, beside
+the specification's locked limits, gave SIGNOFF PASS with the release bars,
+and every project script, the views check, the routing check of the abstract
+and the comparison of the abstract with release 1.3's passed (run record
+Release 1.4). The figures below are from that run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.0 GHz | +42.4 ps (release 1.2: +38.5 ps) | release-1.3 | 83188be |
-| Setup at SS, shift | 5.0 ns | +1,602 ps | release-1.3 | 83188be |
-| Hold at SS and FF | no violation | +2.5 ps (FF, at an SRAM data pin, estimate), +15.6 ps (SS) | release-1.3 | 83188be |
-| Hold-repair cells (release 1.3) | at most 2,000 | 1,133 (release 1.2: 3,981) | release-1.3 | 83188be |
-| Cell area (release 1.3) | at most 4,690 um2 | 4,628.8 um2 (release 1.2: 4,933.9) | release-1.3 | 83188be |
-| Standard-cell power at TT (release 1.3) | at most 17.3 mW | 15.9 mW, estimate (release 1.2: 19.2) | release-1.3 | 83188be |
-| Port registers against the mean clock arrival | within 50 ps | 10.8 ps | release-1.3 | 83188be |
-| SRAM paths, setup at SS | 65 ps beyond sign-off | +376.1 ps into an SRAM, +574.7 ps out of one; hold +45.5 ps (SS), +2.5 ps (FF); estimates | release-1.3 | 83188be |
-| Static IR drop | 3% per rail | 1.18% (8.3 mV), estimate | release-1.3 | 83188be |
-| Power, workload at TT | | 56.7 mW (SRAMs 40.8, standard cells 15.9), estimate | release-1.3 | 83188be |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.3 | 83188be |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.3 | 83188be |
-| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | release-1.3 | 83188be |
-| SLVT share | 35% of cells at most | 12.0% (3,447 of 28,822) | release-1.3 | 83188be |
-| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.3% at first placement; outline and pins as release 1.2 (`make lef-compare`) | release-1.3 | 83188be |
-| Register file | no multicycle or false path | 479.7 um2; read slack +648.7 ps (SS), +806.5 ps (FF); no exception | release-1.3 | 83188be |
-| Spare cells | 26 groups of the same mix | 312 cells in 26 groups, all tied | release-1.3 | 83188be |
-| Equivalence of the final netlist with the RTL | | proved with scan_en held at 0 (`make equivalence-final`) | release-1.3 | 83188be |
-| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 24,885 at synthesis, 28,822 routed (312 of them spare cells) | release-1.3 | 83188be |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.3 | 83188be |
+| Setup at SS, func, routed | no violation at 1.1 GHz (909 ps) | +31.0 ps (release 1.3: +42.4 ps at 1.0 GHz) | release-1.4 | 8f61167 |
+| Setup at SS, shift | 5.0 ns | +1,628 ps | release-1.4 | 8f61167 |
+| Hold at SS and FF | no violation | +3.6 ps (FF, at a soft-bit SRAM data pin, estimate), +13.9 ps (SS) | release-1.4 | 8f61167 |
+| Hold-repair cells | at most 2,000 | 557 (release 1.3: 1,133) | release-1.4 | 8f61167 |
+| Cell area | at most 4,800 um2 | 4,632.0 um2 (release 1.3: 4,628.8) | release-1.4 | 8f61167 |
+| Standard-cell power at TT, 1.1 GHz | at most 18.4 mW | 17.7 mW, estimate (release 1.3: 15.9 at 1.0 GHz) | release-1.4 | 8f61167 |
+| Port registers against the mean clock arrival | within 45 ps | 11.8 ps | release-1.4 | 8f61167 |
+| SRAM paths | setup 65 ps beyond sign-off at SS; hold 23 ps beyond sign-off at SS, 0 ps at FF | setup +290.2 ps into an SRAM, +555.1 ps out of one; hold +54.6 ps (SS), +3.7 ps (FF); estimates | release-1.4 | 8f61167 |
+| Static IR drop | 3% per rail, with each SRAM at 3.3 mW | 1.24% (8.7 mV), with each SRAM drawn at 6.1 mW, estimate | release-1.4 | 8f61167 |
+| Power, workload at TT, 1.1 GHz | | 60.4 mW (SRAMs 42.7, standard cells 17.7), estimate | release-1.4 | 8f61167 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.4 | 8f61167 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.4 | 8f61167 |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | release-1.4 | 8f61167 |
+| SLVT share | 35% of cells at most | 14.7% (4,205 of 28,649) | release-1.4 | 8f61167 |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement; outline and pins as release 1.3 (`make lef-compare`) | release-1.4 | 8f61167 |
+| Register file | no multicycle or false path | 479.7 um2; read slack +562.3 ps (SS), +721.8 ps (FF); no exception | release-1.4 | 8f61167 |
+| Spare cells | 26 groups of the same mix | 312 cells in 26 groups, all tied | release-1.4 | 8f61167 |
+| Scan chains | 8 on the same ports, within one flop | 8 chains of 693 to 694 flops, every flop but the spares | release-1.4 | 8f61167 |
+| Equivalence of the final netlist with the RTL | | proved with scan_en held at 0 (`make equivalence-final`) | release-1.4 | 8f61167 |
+| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,557 at synthesis, 28,649 routed (312 of them spare cells) | release-1.4 | 8f61167 |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.4 | 8f61167 |
 | Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
 
 ### Releases
@@ -75,6 +82,7 @@ record Release 1.3). The figures below are from that run.
 | 1.1 | 82c201f | hand-off only, layout unchanged: timing views on sign-off's own extraction in place of a ±10% RC spread, Liberty views of func and shift at SS and FF, SDCs that name no library for the driver, abstract cut back by the wide-metal spacing; the views check compares arcs with the block's own timing, reads every SDC at every corner and checks the GDS; two instances of the abstract routed from a top die; the capture cycle accounted for in the specification |
 | 1.2 | 684c037 | ECO 1, metal only: a header's K may be less than its table's whole bundles, and K = 0 is bad; 19 spare cells and 45 rerouted nets on release 1.1's routed database; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
 | 1.3 | 83188be | new layout of release 1.2's function on its outline and pins: ECO 1 in the sources, 21 more clock gates, scan chains stitched by clock leaf after the clock tree, hold repair with delay cells; 1,133 hold cells, 4,628.8 um2 of cells and 15.9 mW of standard cells; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
+| 1.4 | 8f61167 | 1.1 GHz speed grade of release 1.3 on its outline and pins: synthesis at 909 ps, SRAM clocks ahead of their launching registers, SRAM hold margins; setup +31.0 ps at 909 ps, 557 hold cells, 4,632.0 um2 of cells and 17.7 mW of standard cells at 1.1 GHz; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
 
 Figures from the layout come from the runs recorded in `runs/` (table
 `runs/runs.csv`, notes in `runs/*.rst`, sign-off figures in
@@ -86,34 +94,42 @@ the testbench with coverage and mutants and ECO 1's two deliberate faults,
 the constraints by mode, the layout to GDS with spare cells, the whole
 sign-off against the locked limits, the hand-off views of both modes on
 sign-off's extraction with their check against the block's own timing, the
-routing check of the abstract, the integration notes, release 1.2 rebuilt and
-signed off from its own commit, and the three recovery targets of release
-1.3. Still open or not fully shown:
+routing check of the abstract, the integration notes, releases 1.2 and 1.3
+rebuilt and signed off from their own commits, the recovery targets of
+release 1.3, and the 1.1 GHz speed grade of release 1.4 with every bar met.
+Still open or not fully shown:
 
 - The SRAM has a typical-only timing model and no layout in the kit, so SRAM
   path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
   only as its LEF pins.
-- Hold at FF is +2.5 ps at sign-off, at an SRAM data pin (release 1.2: +8.6
-  ps at a scan input). The hold margin of repair is now 4 ps, and the SRAM
-  pins rest on the typical-only model with a 10% derate, so this figure is an
-  estimate and should be renewed with the real macro's FF model.
+- Hold at FF is +3.6 ps at sign-off, at a data pin of a soft-bit SRAM
+  (release 1.3: +2.5 ps at a coefficient SRAM). The SRAM inputs keep the
+  specification's hold margins (23 ps at SS, 0 ps at FF), but the pins rest on
+  the typical-only model with a 10% derate, so these figures are estimates and
+  should be renewed with the real macro's SS and FF models.
+- Setup at 909 ps has +31.0 ps at SS, and the worst paths are the lanes'
+  multipliers and the demapper's gain scaling, 20 to 30 cells deep and mostly
+  SLVT (run record Release 1.4 paths). A faster grade would need changes to
+  the multipliers, not to the floorplan.
 - The equivalence of the final netlist with the RTL: the project's own
   equivalence step proves it with scan_en held at 0; sign-off's rtl check
   rests on random cycles for 795 of 17,905 compare points (bits of the lanes'
   multipliers).
 - Mutants that survive: 19 in the default draw, and 24 and 91 in the draw with
   seed 2, for the reasons given under Tests.
-- Fifteen draws of the DRC deck on release 1.3's layout (sign-off's default
-  draw and seeds 1 to 14) covered 190 of the die's 300 windows (63%), past
-  release 1.1's 171 but short of four fifths; the windows never drawn lie over
-  the SRAMs (run record Release 1.3, section DRC draws). Every draw passed,
-  but six of them marked GATE.S.1 at two lines of 11 points in the bottom row
-  of cells, at an edge of an OA332x1 cell (x = 76.609 and 28.387 um). The
-  kit's OA332x1 and AO332x1 draw their first gate 1.5 nm short of the row's
-  edge, which the deck marks where no row lies beyond that edge, and a block
-  of kit cells placed the same way gives the same markers. Release 1.1's
-  layout has three such places too, in a window that its draws never reached
-  (run record GATE.S.1 at the OA332x1 in the bottom row).
+- Seventeen draws of the DRC deck on release 1.4's layout (sign-off's
+  default draw and seeds 1 to 16) covered 193 of the die's 300 windows (64%),
+  past release 1.3's 190 but short of four fifths; the windows never drawn
+  lie over the SRAMs (run record Release 1.4, section DRC draws).
+- GATE.S.1 is marked at every OA332x1 in the bottom row: the kit's OA332x1
+  and AO332x1 draw their first gate 1.5 nm short of the row's edge, which the
+  deck marks where no row lies beyond that edge, and a block of kit cells
+  placed the same way gives the same markers (run record GATE.S.1 at the
+  OA332x1 in the bottom row). Sign-off counts the rule among those that stock
+  blocks break and does not judge it. Release 1.4's layout has two such
+  places (x = 26.875 and 52.309 um). Keeping these two cells out of the outer
+  rows, or sizing them to OA332x2 there, would remove the markers; neither
+  was done.
 - Two paths of a capture cycle in test mode (test_mode high, scan_en low) are
   timed by neither mode: rst_n through the reset bypass, which shift bounds to
   2,500 ps without a hold check, and the switching of scan_en, which both modes
@@ -121,7 +137,7 @@ signed off from its own commit, and the three recovery targets of release
   the capture edge to the next shift edge, scan_en switched well away from
   the clock edges), given in the specification, section Clocks and test. Every
   other path of a capture cycle is timed by func or shift at a bound at least
-  as tight, for a capture period of 1.0 ns or more.
+  as tight, for a capture period of 0.909 ns or more.
 - The mode SDCs of the hand-off drive the inputs with `BUFx2_ASAP7_75t_R`, so
   a top that reads them must load the kit's RVT buffer library of its corner
   or replace the driver.
@@ -140,7 +156,7 @@ signed off from its own commit, and the three recovery targets of release
 ## Hand-off
 
 Chip integration places two instances of the block, one per carrier group.
-`make views` builds release 1.3's views into `build/flow/views/`, and `make
+`make views` builds release 1.4's views into `build/flow/views/`, and `make
 signoff` builds and checks them:
 
 | View | File |
@@ -152,14 +168,15 @@ signoff` builds and checks them:
 | Parasitics | `tomintoul.spef`, the extraction that sign-off timed at every corner |
 | Constraints | `tomintoul_func.sdc`, `tomintoul_shift.sdc` |
 
-To take release 1.3 over release 1.2, an integrator replaces the GDS, the
+To take release 1.4 over release 1.3, an integrator replaces the GDS, the
 four Liberty views, both netlists, the SPEF and the two SDCs, and keeps the
-LEF, which is release 1.2's byte for byte. The outline, the pins, the port
-budgets, the chain ports and lengths and the supply pins stay. The clock insertion delay to the registers grew by 5.2 ps at SS
-and 3.6 ps at FF, the scan chains visit the flops in a new order, so test
-patterns must be generated again from the new netlist, and the block draws
-56.7 mW in place of 60.0 mW (estimates; Tomintoul-MD integration notes,
-section Release 1.3).
+LEF, which is release 1.3's byte for byte. The outline, the pins, the port
+budgets, the chain ports and lengths and the supply pins stay. The func SDC
+and views carry the 909 ps clock. The clock insertion delay to the registers
+grew by 3.3 ps at SS and 2.2 ps at FF, the scan chains visit the flops in a
+new order, so test patterns must be generated again from the new netlist, and
+the block draws 60.4 mW at 1.1 GHz (estimates; Tomintoul-MD integration
+notes, section Release 1.4). The same block and views serve a 1.0 GHz part.
 
 `make views-check` compares the views with each other, with the final DEF,
 with sign-off's extraction and with the block's own timing of 25 arcs in each
@@ -295,10 +312,10 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make views` | the hand-off views in `build/flow/views/` (see Hand-off below); `make views-check` checks them against each other, the final DEF, sign-off's extraction and the block's own timing, and `make views-check-bad` shows the check failing on seven broken views |
 | `make abstract-route` | two instances of the abstract routed from a top die; `make abstract-route-bad` shows it failing on a pin moved under its obstruction |
 | `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length, clock insertion delay, spare cells; `make scripts-signoff-bad` shows each failing on a broken input |
-| `make hold-cells` | the hold-repair cells of the final netlist by class, against release 1.3's bar of 2,000; `make hold-cells-bad` fails release 1.2's netlist |
+| `make hold-cells` | the hold-repair cells of the final netlist by class, against the bar of 2,000; `make hold-cells-bad` fails release 1.2's netlist |
 | `make setup-paths` | the worst 200 setup paths at SS of one stage (`PATHS_STAGE`, `final` by default, or `5_place` and any other; `PATHS_FLOW`, `build/flow` by default) by class: units, start and end registers, logic depth, cell and wire delay, thresholds and drives, wires over the SRAMs and the register file's read ports, with the failing endpoints and TNS of the whole design, in `build/paths/`; `make setup-paths-bad` shows it failing on an unplaced layout, parasitics of the clock net alone and a table without rows |
 | `make equivalence-final` | the final netlist against the RTL, with scan_en held at 0 |
-| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 14), and the windows and markers by rule that the draws cover, against release 1.1's 171 windows; `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
+| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 16), and the windows and markers by rule that the draws cover, against release 1.3's 190 windows; `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
 | `make gate-s1-block`, `make gate-s1-sites` | a block of kit cells through the kit's DRC deck, which shows GATE.S.1 at the short first gate of OA332x1 and AO332x1 in the bottom and top rows, and every GATE.S.1 site of a layout (`GATE_S1_GDS`) with the cells there; `make gate-s1-block-bad` shows the check failing |
 | `make release-1.2`, `make release-1.2-signoff` | release 1.2 rebuilt from its commit in `build/r12/tree` with that commit's own make, compared file by file with the released files (`runs/release-1.2-files.sha256`), then signed off there (release 1.1 as frozen and ECO 1); `make release-1.2-bad` shows the comparison failing |
 | `make release-1.3`, `make release-1.3-signoff` | release 1.3 rebuilt from its commit in `build/r13/tree` with that commit's own make (layout and views), compared file by file with the released files (`runs/release-1.3-files.sha256`, written by `make release-1.3-manifest` from the release run's build), then signed off there with the commit's own `make signoff`, which holds the abstract to release 1.2's as `make release-1.2` rebuilds it; `make release-1.3-bad` shows the comparison failing |
@@ -319,8 +336,9 @@ uses, with their versions, are listed in `tools/README.rst`. The sign-off
 command `signoff` must be installed; the project's sign-off configuration is
 `signoff/tomintoul.toml`, which includes the specification's limits in
 `signoff/tomintoul.limits.toml` and the common settings in
-`signoff/tomintoul.common.toml`, and adds release 1.3's goals (cell area and
-standard-cell power) and ECO 1's deliberate faults.
+`signoff/tomintoul.common.toml`, and adds release 1.4's goals (a period of
+at most 0.909 ns, cell area and standard-cell power) and ECO 1's deliberate
+faults.
 
 ## Layout of the repository
 
