@@ -127,7 +127,8 @@ Setup, func, FF                            +261.0 ps              +225.5 ps
 Setup, shift, SS                           +1,602 ps              +1,628 ps
 Setup, shift, FF                           +2,002 ps              +2,009 ps
 Hold, SS (both modes)                      +15.6 ps               +13.9 ps
-Hold, FF (both modes)                      +2.5 ps (SRAM pin)     +3.6 ps (SRAM pin)
+Hold, FF (both modes)                      +2.5 ps (SRAM pin)     +3.6 ps (scan input;
+                                                                  SRAM pins +3.7 ps)
 Failing endpoints at first placement       none (worst +22.1);    1, lane to combiner
                                            at 909 ps 21: lane     (-0.3 ps)
                                            17, demapper 4

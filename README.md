@@ -53,7 +53,7 @@ Release 1.4). The figures below are from that run.
 |---|---|---|---|---|
 | Setup at SS, func, routed | no violation at 1.1 GHz (909 ps) | +31.0 ps (release 1.3: +42.4 ps at 1.0 GHz) | release-1.4 | 8f61167 |
 | Setup at SS, shift | 5.0 ns | +1,628 ps | release-1.4 | 8f61167 |
-| Hold at SS and FF | no violation | +3.6 ps (FF, at a soft-bit SRAM data pin, estimate), +13.9 ps (SS) | release-1.4 | 8f61167 |
+| Hold at SS and FF | no violation | +3.6 ps (FF, at a scan input; SRAM inputs +3.7 ps, estimate), +13.9 ps (SS) | release-1.4 | 8f61167 |
 | Hold-repair cells | at most 2,000 | 557 (release 1.3: 1,133) | release-1.4 | 8f61167 |
 | Cell area | at most 4,800 um2 | 4,632.0 um2 (release 1.3: 4,628.8) | release-1.4 | 8f61167 |
 | Standard-cell power at TT, 1.1 GHz | at most 18.4 mW | 17.7 mW, estimate (release 1.3: 15.9 at 1.0 GHz) | release-1.4 | 8f61167 |
@@ -102,11 +102,12 @@ Still open or not fully shown:
 - The SRAM has a typical-only timing model and no layout in the kit, so SRAM
   path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
   only as its LEF pins.
-- Hold at FF is +3.6 ps at sign-off, at a data pin of a soft-bit SRAM
-  (release 1.3: +2.5 ps at a coefficient SRAM). The SRAM inputs keep the
-  specification's hold margins (23 ps at SS, 0 ps at FF), but the pins rest on
-  the typical-only model with a 10% derate, so these figures are estimates and
-  should be renewed with the real macro's SS and FF models.
+- Hold at FF is +3.6 ps at sign-off, at a scan input (a link from a lane's
+  h_q into the coefficient read register), and +3.7 ps at a data pin of a
+  soft-bit SRAM (release 1.3: +2.5 ps at a coefficient SRAM). The SRAM inputs
+  keep the specification's hold margins (23 ps at SS, 0 ps at FF), but the
+  pins rest on the typical-only model with a 10% derate, so their figures are
+  estimates and should be renewed with the real macro's SS and FF models.
 - Setup at 909 ps has +31.0 ps at SS, and the worst paths are the lanes'
   multipliers and the demapper's gain scaling, 20 to 30 cells deep and mostly
   SLVT (run record Release 1.4 paths). A faster grade would need changes to
@@ -121,9 +122,9 @@ Still open or not fully shown:
   default draw and seeds 1 to 16) covered 193 of the die's 300 windows (64%),
   past release 1.3's 190 but short of four fifths; the windows never drawn
   lie over the SRAMs (run record Release 1.4, section DRC draws).
-- GATE.S.1 is marked at every OA332x1 in the bottom row: the kit's OA332x1
-  and AO332x1 draw their first gate 1.5 nm short of the row's edge, which the
-  deck marks where no row lies beyond that edge, and a block of kit cells
+- GATE.S.1 is marked where an OA332x1 in the bottom row has its short first
+  gate at the row's outer edge: the kit's OA332x1 and AO332x1 draw that gate
+  1.5 nm short, which the deck marks where no row lies beyond the edge, and a block of kit cells
   placed the same way gives the same markers (run record GATE.S.1 at the
   OA332x1 in the bottom row). Sign-off counts the rule among those that stock
   blocks break and does not judge it. Release 1.4's layout has two such
