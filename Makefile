@@ -260,6 +260,7 @@ include scripts/docs.mk
 include eco/eco.mk
 include scripts/release12.mk
 include scripts/release13.mk
+include scripts/release14.mk
 include scripts/causes.mk
 include scripts/paths.mk
 
