@@ -1,4 +1,5 @@
-# Modes, ports, scan and crossings of the block, shared by the release and its ECOs
+# Modes, ports, scan, crossings and deliberate faults of the block, shared by both outlines (the
+# 3:1 block and its 2:1 derivative). Each outline's configuration carries its own core goals.
 
 [[macro]]
 name = "fakeram_256x128"
@@ -53,13 +54,11 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer of tmd_reset_sync"
 
-# Outline fixed at RTL freeze from the first placed netlist
-[[goal]]
-figure = "core_width_um"
-min = 285.11
-max = 285.13
+# Deliberate faults in the unpacker's count comparison from ECO 1, each caught by the testbench
+[[fault]]
+patch = "tests/faults/eco1_less_than.patch"
+fails = "bench"
 
-[[goal]]
-figure = "core_height_um"
-min = 95.03
-max = 95.05
+[[fault]]
+patch = "tests/faults/eco1_k_zero.patch"
+fails = "bench"

@@ -20,11 +20,13 @@ figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 18.4
 
-# Deliberate faults in the unpacker's count comparison from ECO 1, each caught by the testbench
-[[fault]]
-patch = "tests/faults/eco1_less_than.patch"
-fails = "bench"
+# Outline fixed at RTL freeze from the first placed netlist
+[[goal]]
+figure = "core_width_um"
+min = 285.11
+max = 285.13
 
-[[fault]]
-patch = "tests/faults/eco1_k_zero.patch"
-fails = "bench"
+[[goal]]
+figure = "core_height_um"
+min = 95.03
+max = 95.05
