@@ -7,11 +7,11 @@ VIEWER := openroad -exit -no_init -no_splash
 PICTURE := magick
 STREAM := klayout -zz
 SIGNOFF := signoff
-EARLY := build/signoff-early
+EARLY := $(LEVEL_BUILD)/signoff-early
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-SETUP := flow/setup.tcl flow/settings.tcl flow/config.mk
+SETUP := flow/setup.tcl flow/settings.tcl $(OUTLINE_SETTINGS) flow/config.mk
 STAGE_DEPS = $(SETUP) flow/$(1).tcl
 
 # A layout stage runs its script in one session and keeps the log
@@ -144,7 +144,7 @@ check-layout-bad: $(BUILD)/final.odb
 		grep "^FAIL" $(LOGS)/check_layout_bad.log; echo "check_floorplan failed the bad layout, as it should"; \
 	fi
 
-layout: gds route-reports check-layout doc/layout_routed.png
+layout: gds route-reports check-layout doc/layout_routed$(LEVEL_SUFFIX).png
 
 # Pictures
 # The viewer leaves out cells smaller than a pixel, so the layout is drawn at three times the
@@ -160,10 +160,25 @@ $(BUILD)/images/%.png: $(BUILD)/%.def flow/image.tcl
 	@$(PICTURE) $(@D)/$*_cells.png \( $(@D)/$*_grid.png -evaluate multiply 0.5 \) \
 		-compose lighten -composite -strip $@
 
-doc/layout_placed.png: $(BUILD)/images/5_place.png
+# Congestion map of a placed stage, judged before the tree: make congestion CONGESTION_STAGE=5_place
+# routes it globally and draws the guides' use of the tracks, tile by tile
+CONGESTION_STAGE ?= 5_place
+CONGESTION_OUT = $(BUILD)/congestion/$(CONGESTION_STAGE)
+
+.PHONY: congestion
+congestion: $(BUILD)/$(CONGESTION_STAGE).odb flow/congestion.tcl scripts/congestion_map.py
+	@mkdir -p $(LOGS) $(CONGESTION_OUT)
+	@echo "congestion $(CONGESTION_STAGE)"
+	@CONGESTION_STAGE=$(CONGESTION_STAGE) CONGESTION_OUT=$(CONGESTION_OUT) $(LAYOUT_RUN) flow/congestion.tcl \
+		> $(LOGS)/congestion_$(CONGESTION_STAGE).log 2>&1 || (tail -30 $(LOGS)/congestion_$(CONGESTION_STAGE).log; exit 1)
+	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/congestion_$(CONGESTION_STAGE).log
+	@python3 scripts/congestion_map.py --guides $(CONGESTION_OUT)/route.guide --def $(BUILD)/$(CONGESTION_STAGE).def \
+		--lef $(TECH_LEF) --out $(CONGESTION_OUT)/congestion
+
+doc/layout_placed$(LEVEL_SUFFIX).png: $(BUILD)/images/5_place.png
 	@$(PICTURE) $< -filter box -resize 900x -colors 128 -strip $@
 
-doc/layout_routed.png: $(BUILD)/images/final.png
+doc/layout_routed$(LEVEL_SUFFIX).png: $(BUILD)/images/final.png
 	@$(PICTURE) $< -filter box -resize 900x -colors 128 -strip $@
 
 # Equivalence of the placed netlist
@@ -191,7 +206,7 @@ $(BUILD)/equivalence_final/pass: $(BUILD)/final.odb $(RTL_FILES) $(EQUIVALENCE_S
 early: $(BUILD)/5_place.odb
 	@mkdir -p $(LOGS)
 	@echo "sign-off early checks"
-	@$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/5_place.def --out $(EARLY) -j $(THREADS) \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(EARLY) -j $(THREADS) \
 		> $(LOGS)/early.log 2>&1; status=$$?; tail -12 $(LOGS)/early.log; exit $$status
 
 # Floorplan and scan targets on the placed layout; the bad case must fail
@@ -271,14 +286,31 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: verify ci-flow fold-verify lockstep
+ci: verify ci-flow ci-flow-2x1 fold-verify lockstep
 
-# Whole sign-off of the block: its layout and hand-off views, the sign-off command, then the
-# project's own scripts, the count of hold cells, the equivalence of the final netlist with the
-# RTL, the check of the views, the routing check of the abstract and the abstract against
-# release 1.3's.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# Whole sign-off of the level (LEVEL, the 3:1 block by default): its layout and hand-off views,
+# the sign-off command, then the project's own scripts, the count of hold cells, the equivalence
+# of the final netlist with the RTL, the check of the views, the routing check of the abstract
+# and the checks of the level alone: for the 3:1 block its abstract against release 1.3's, for
+# the derivative its abstract's pins against release 1.4's and no GATE.S.1 site in its layout.
+# SIGNOFF_FLAGS=--release applies the release bars. make signoff-2x1 signs off the derivative.
 SIGNOFF_FLAGS ?=
+ifeq ($(LEVEL),tomintoul)
+LEVEL_CHECKS := lef-compare
+else
+LEVEL_CHECKS := lef-pins gate-s1-sites
+endif
+
+.PHONY: signoff-2x1 ci-flow-2x1
+
+signoff-2x1:
+	@$(MAKE) --no-print-directory signoff LEVEL=tomintoul_2x1 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# The derivative's quick checks: its first placement, floorplan checks with their bad case, the
+# outline and utilization, equivalence of the placed netlist, and sign-off's early checks
+ci-flow-2x1:
+	@$(MAKE) --no-print-directory LEVEL=tomintoul_2x1 place equivalence check-floorplan check-floorplan-bad \
+		utilization-outline utilization-outline-bad early
 
 signoff: layout views
 	@status=0; \
@@ -289,6 +321,6 @@ signoff: layout views
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory abstract-route || status=1; \
-	$(MAKE) --no-print-directory lef-compare || status=1; \
+	for check in $(LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -50,7 +50,7 @@ foreach station $stations {
     set net [[[lindex $trunk end] findITerm Y] getNet]
     set net [$net getName]
 }
-detailed_placement
+place_detailed
 foreach inst $trunk {
     $inst setPlacementStatus FIRM
 }
@@ -150,7 +150,7 @@ source flow/sram_hold.tcl
 restitch_scan_chains $::settings(scan_chains)
 
 global_connect
-detailed_placement
+place_detailed
 check_placement -verbose
 
 # Constraints again, now with the propagated clock and the port budgets from its mean arrival

@@ -3,7 +3,25 @@
 DESIGN := tomintoul
 THREADS ?= 8
 LANES ?=
-BUILD ?= build/flow
+
+# The level laid out: the 3:1 block (tomintoul) or its 2:1 derivative (tomintoul_2x1). Both are
+# the RTL top tomintoul with the same constraints; each has its own outline settings, sign-off
+# configuration and build folders, so that no check of one reads the other's files.
+LEVEL ?= tomintoul
+ifeq ($(LEVEL),tomintoul)
+LEVEL_BUILD := build
+LEVEL_SUFFIX :=
+else ifeq ($(LEVEL),tomintoul_2x1)
+LEVEL_BUILD := build/2x1
+LEVEL_SUFFIX := _2x1
+else
+$(error LEVEL is $(LEVEL): give tomintoul or tomintoul_2x1)
+endif
+BUILD ?= $(LEVEL_BUILD)/flow
+OUTLINE_SETTINGS := flow/outline/$(LEVEL).tcl
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+# Sign-off's own folder of a whole run of the level
+SIGNOFF_RUN := build/signoff/$(LEVEL)
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.v))
 SDC_FUNC := constraints/tomintoul_func.sdc
@@ -41,6 +59,6 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*
 # and pass DRC like the other cells. Only the LVT ones, because SLVT leaks ten times as much.
 HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
-export DESIGN THREADS LANES BUILD RTL_FILES SDC_FUNC SDC_SHIFT PLATFORM_DIR
+export DESIGN LEVEL THREADS LANES BUILD RTL_FILES SDC_FUNC SDC_SHIFT PLATFORM_DIR
 export LIB_SS_CELLS LIB_FF_CELLS LIB_SS_DRIVER LIB_FF_DRIVER LIB_SRAM SRAM_VERILOG
 export TECH_LEF CELL_LEFS SRAM_LEF DONT_USE HOLD_CELLS

@@ -26,7 +26,7 @@ if {$setup < 0 || $hold < $::settings(hold_margin) || $limit_misses} {
         repair_timing -setup -setup_margin $::settings(setup_margin)
     }
     repair_hold
-    detailed_placement
+    place_detailed
     check_placement -verbose
     global_route -end_incremental
     detailed_route -bottom_routing_layer $::settings(min_signal_layer) -top_routing_layer $::settings(max_signal_layer) \

@@ -24,7 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::settings(setup_margin)
 repair_hold
-detailed_placement
+place_detailed
 check_placement -verbose
 global_route -end_incremental
 check_overflow

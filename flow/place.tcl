@@ -31,7 +31,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 repair_design
 repair_timing -setup -setup_margin 0
-detailed_placement
+place_detailed
 check_placement -verbose
 check_scan_enable $::settings(scan_enable_fanout) $::settings(scan_enable_depth)
 check_macros

@@ -21,7 +21,7 @@ if {$mode eq "func"} {
 }
 # Both corners are loaded, so hold is repaired at FF while setup is watched at SS.
 repair_hold
-detailed_placement
+place_detailed
 check_placement -verbose
 
 estimate_parasitics -placement

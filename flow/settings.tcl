@@ -1,11 +1,12 @@
-# Layout settings of tomintoul, by stage; lengths in um
+# Layout settings of tomintoul shared by both outlines, by stage; lengths in um
+
+# Outline of the level laid out, from its own file (flow/outline/LEVEL.tcl)
+if {![info exists ::env(LEVEL)] || ![file exists flow/outline/$::env(LEVEL).tcl]} {
+    error "no outline settings for level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : {(LEVEL unset)}}]"
+}
+source flow/outline/$::env(LEVEL).tcl
 
 # Floorplan
-set ::settings(utilization) 0.52
-set ::settings(aspect_ratio) 3.0
-# Fixed at RTL freeze from the first placed netlist with scan flops, 52% at 3:1
-set ::settings(core_width) 285.12
-set ::settings(core_height) 95.04
 set ::settings(core_margin) 2.16
 set ::settings(sram_master) fakeram_256x128
 set ::settings(sram_channel) 7.0

@@ -399,3 +399,65 @@ proc check_overflow {} {
     }
     puts "check_overflow: no gcell edge over capacity"
 }
+
+# Detailed placement, then the cells of ::settings(edge_row_swaps) (a list of master and wider
+# twin) whose first gate lies at a row's open edge are made the twin and placed again. The kit's
+# OA332x1 and AO332x1 draw that gate 1.5 nm short, and where no row of cells lies beyond it the
+# deck's GATE.S.1 marks it (runs/release-1.4-gate-s1.rst). Each outline says whether it swaps.
+proc place_detailed {} {
+    detailed_placement
+    if {![info exists ::settings(edge_row_swaps)] || ![llength $::settings(edge_row_swaps)]} {
+        return
+    }
+    set db [ord::get_db]
+    for {set round 1} {1} {incr round} {
+        set exposed [edge_row_cells [dict keys $::settings(edge_row_swaps)]]
+        if {![llength $exposed]} {
+            puts "place_detailed: no [join [dict keys $::settings(edge_row_swaps)] { or }] at a row's open edge"
+            return
+        }
+        if {$round > 3} {
+            error "place_detailed: [llength $exposed] cells still at a row's open edge after 3 rounds:\
+                [join [lmap inst [lrange $exposed 0 9] { $inst getName }] {, }]"
+        }
+        foreach inst $exposed {
+            set twin [$db findMaster [dict get $::settings(edge_row_swaps) [[$inst getMaster] getName]]]
+            if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
+                error "place_detailed: [$inst getName] cannot be made [dict get $::settings(edge_row_swaps) [[$inst getMaster] getName]]"
+            }
+        }
+        puts "place_detailed: round $round made [llength $exposed] cells at a row's open edge their wider twin"
+        detailed_placement
+    }
+}
+
+# Instances of the masters whose first gate (the site at the west edge as drawn, the east edge
+# once mirrored) has no row of cells above or below it
+proc edge_row_cells {masters} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set site [expr {[[lindex [$block getRows] 0] getSpacing]}]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {[$inst getOrient] in {R0 MX}} {
+            set gate [expr {[$box xMin] + $site / 2}]
+        } else {
+            set gate [expr {[$box xMax] - $site / 2}]
+        }
+        foreach y [list [expr {[$box yMin] - $height}] [$box yMax]] {
+            set covered 0
+            foreach span [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+                if {[lindex $span 0] <= $gate && $gate < [lindex $span 1]} { set covered 1; break }
+            }
+            if {!$covered} { lappend found $inst; break }
+        }
+    }
+    return $found
+}

@@ -11,8 +11,8 @@ VIEWS_CHECK := $(VIEWS_LAYOUT)/views-check
 VIEWS_BAD := $(VIEWS_LAYOUT)/views-check-bad
 VIEW := $(VIEWS)/$(DESIGN)
 
-# The last whole sign-off run, whose extraction the hand-off parasitics must equal
-SIGNOFF_RUN := build/signoff/$(DESIGN)
+# The last whole sign-off run of the level (SIGNOFF_RUN), whose extraction the hand-off parasitics
+# must equal
 
 VIEW_MODES := func shift
 VIEW_CORNERS := ss ff

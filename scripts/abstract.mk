@@ -1,7 +1,7 @@
 # Routing check of the abstract LEF from a top with two instances
 
-ABSTRACT_ROUTE := build/abstract-route
-ABSTRACT_BAD := build/abstract-route-bad
+ABSTRACT_ROUTE := $(LEVEL_BUILD)/abstract-route
+ABSTRACT_BAD := $(LEVEL_BUILD)/abstract-route-bad
 ABSTRACT_CHANNEL ?= 2.16
 
 .PHONY: abstract-route abstract-route-bad

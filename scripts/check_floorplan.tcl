@@ -70,8 +70,8 @@ foreach {line name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $s
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$area / $core_area}]
-verdict [expr {$counted > 0 && abs($utilization - $::settings(utilization)) <= 0.03}] utilization \
-    [format "%.3f of the core at first placement (%d instances), wanted %.2f within 0.03" \
+verdict [expr {$counted > 0 && abs($utilization - $::settings(utilization)) <= 0.02}] utilization \
+    [format "%.3f of the core at first placement (%d instances), wanted %.2f within 0.02" \
         $utilization $counted $::settings(utilization)]
 
 # SRAM columns, orientations and keep-outs

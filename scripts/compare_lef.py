@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Outline and pins of an abstract LEF against those of a released one."""
+"""Outline and pins of an abstract LEF against those of a released one.
+
+With --pins-only, the abstract of another outline is compared: the same pin names, each with the
+same direction, use, layer and edge of the block, and the outline is not compared."""
 
 import argparse
 import re
@@ -58,6 +61,52 @@ def read_abstract(path, top):
             "foreign": foreign.groups() if foreign else None, "pins": pins}
 
 
+def edges(abstract, shapes):
+    """The edges of the block that a pin's shapes touch."""
+    width, height = (round(value * 1000) for value in abstract["size"])
+    found = set()
+    for _, (left, bottom, right, top) in shapes:
+        for edge, touches in (("west", left <= 0), ("south", bottom <= 0), ("east", right >= width),
+                              ("north", top >= height)):
+            if touches:
+                found.add(edge)
+    return "+".join(sorted(found)) or "inside"
+
+
+def compare_pins(released, current, released_path):
+    misses = []
+    for name in sorted(set(released["pins"]) - set(current["pins"])):
+        misses.append(f"pin {name} of the release is missing")
+    for name in sorted(set(current["pins"]) - set(released["pins"])):
+        misses.append(f"pin {name} is not in the release")
+    same = 0
+    for name in sorted(set(released["pins"]) & set(current["pins"])):
+        before, after = released["pins"][name], current["pins"][name]
+        seen = [(before[0], before[1], sorted({layer for layer, _ in before[2]}), edges(released, before[2])),
+                (after[0], after[1], sorted({layer for layer, _ in after[2]}), edges(current, after[2]))]
+        if seen[0] == seen[1]:
+            same += 1
+            continue
+        misses.append(f"pin {name} is {seen[1][0]} {seen[1][1]} on {' '.join(seen[1][2])} at the {seen[1][3]} edge "
+                      f"against {seen[0][0]} {seen[0][1]} on {' '.join(seen[0][2])} at the {seen[0][3]} edge "
+                      "in the release")
+    by_edge = {}
+    for pin in current["pins"].values():
+        edge = edges(current, pin[2])
+        by_edge[edge] = by_edge.get(edge, 0) + 1
+    print(f"FIGURE lef_size_um {current['size'][0]:g} x {current['size'][1]:g}")
+    print(f"FIGURE lef_pins {len(current['pins'])}")
+    print("FIGURE lef_pins_by_edge " + ", ".join(f"{edge} {count}" for edge, count in sorted(by_edge.items())))
+    print(f"FIGURE lef_pins_as_released {same} of {len(released['pins'])} (name, direction, use, layer, edge)")
+    for miss in misses[:SHOWN]:
+        print(f"FAIL {CHECK}: {miss}")
+    if len(misses) > SHOWN:
+        print(f"FAIL {CHECK}: {len(misses) - SHOWN} more differences")
+    if misses:
+        sys.exit(1)
+    print(f"{CHECK}: {len(current['pins'])} pins by name, direction, use, layer and edge as in {released_path}")
+
+
 def shape_text(shapes):
     return "; ".join(f"{layer} {' '.join(f'{value / 1000:g}' for value in rect)}" for layer, rect in shapes)
 
@@ -67,6 +116,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--released", required=True, help="the released abstract")
     parser.add_argument("--lef", required=True, help="the abstract to compare")
+    parser.add_argument("--pins-only", action="store_true",
+                        help="another outline: pin names, direction, use, layer and edge alone")
     arguments = parser.parse_args()
 
     try:
@@ -75,6 +126,10 @@ def main():
     except Unreadable as error:
         print(f"FAIL {CHECK}: {error}")
         sys.exit(1)
+
+    if arguments.pins_only:
+        compare_pins(released, current, arguments.released)
+        return
 
     misses = []
     for item in ("size", "origin"):

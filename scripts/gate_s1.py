@@ -238,9 +238,11 @@ def main():
     sites.add_argument("report")
     sites.add_argument("gds")
     sites.add_argument("--block", metavar="DEF", help="the block's DEF: check each case")
+    sites.add_argument("--max-sites", type=int, help="fail on more sites than this")
     cells = commands.add_parser("exposed", help="OA332x1 and AO332x1 of a DEF with an open first gate")
     cells.add_argument("def_file")
     cells.add_argument("lefs", nargs="+")
+    cells.add_argument("--max-cells", type=int, help="fail on more such cells than this")
     arguments = parser.parse_args()
 
     if arguments.command == "block":
@@ -251,6 +253,9 @@ def main():
         for line in found:
             print("exposed " + line)
         print(f"gate-s1: {len(found)} of {total} OA332x1 and AO332x1 have a first gate open at a row's edge")
+        if arguments.max_cells is not None and len(found) > arguments.max_cells:
+            fail(f"{len(found)} OA332x1 and AO332x1 have a first gate open at a row's edge, "
+                 f"more than {arguments.max_cells}")
         return
 
     found, rules = read_sites(arguments.report, arguments.gds)
@@ -265,6 +270,9 @@ def main():
         print(f"FAIL gate-s1: GATE.S.1 at x {box.left:.3f} to {box.right:.3f}, y {box.bottom:.3f}, "
               "not across the short gate of an OA332x1 or AO332x1")
     status = 1 if others else 0
+    if arguments.max_sites is not None and len(found) > arguments.max_sites:
+        print(f"FAIL gate-s1: {len(found)} GATE.S.1 sites, more than {arguments.max_sites}")
+        status = 1
 
     if arguments.block:
         spans = case_spans(arguments.block)

@@ -5,7 +5,7 @@ GATING_THREADS ?= 4
 GATING_MODELS := tb/models/ICGx1_ASAP7_75t_L.v
 
 # Per-instance power of a sign-off run, by default the last one in this worktree
-POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_INSTANCES ?= $(SIGNOFF_RUN)/power/instances.tsv
 GROUPS_RTL ?= rtl
 
 # Release 1.2's function: the commit that folded ECO 1 into the sources

@@ -1,14 +1,14 @@
 # Worst setup paths at the slow corner by class, on any stage of a layout run:
 #   make setup-paths PATHS_STAGE=final       (the default; its SPEF when the stage has one)
 #   make setup-paths PATHS_STAGE=5_place     (placement estimates, ideal clock)
-#   make setup-paths PATHS_FLOW=<folder>     (another build's stage files, build/flow by default)
+#   make setup-paths PATHS_FLOW=<folder>     (another build's stage files, the level's by default)
 # and make setup-paths-bad, in which the scripts must fail on broken inputs. Needs scripts/signoff.mk.
 
 PATHS_FLOW ?= $(BUILD)
 PATHS_STAGE ?= final
 PATHS_DEF ?= $(PATHS_FLOW)/$(PATHS_STAGE).def
 PATHS_SPEF ?= $(wildcard $(PATHS_FLOW)/$(PATHS_STAGE).spef)
-PATHS_OUT ?= build/paths/$(notdir $(abspath $(PATHS_FLOW)))/$(PATHS_STAGE)
+PATHS_OUT ?= $(LEVEL_BUILD)/paths/$(notdir $(abspath $(PATHS_FLOW)))/$(PATHS_STAGE)
 PATHS_BAD := $(SCRIPTS_BAD)/setup-paths
 PATHS_COUNT ?= 200
 PATHS_THREADS ?= $(SCRIPTS_THREADS)

@@ -68,3 +68,30 @@ release-1.4-head-bad:
 		grep -m2 '^FAIL' $(R14_BAD)/head_check.log; echo "release-1.4-head-bad: failed, as it should"; \
 	fi
 
+# The derivative's abstract against release 1.4's: the same pin names, each with the same direction,
+# use, layer and edge, on its own outline. Release 1.4's LEF is the one its rebuild writes.
+R14_LEF := $(R14_TREE)/build/flow/views/$(DESIGN).lef
+COMPARE_PINS = python3 scripts/compare_lef.py --top $(DESIGN) --released $(R14_LEF) --pins-only
+
+.PHONY: lef-pins lef-pins-bad
+
+$(R14_LEF):
+	@$(MAKE) --no-print-directory release-1.4
+
+lef-pins: $(R14_LEF)
+	@$(MAKE) -s --no-print-directory views
+	@$(COMPARE_PINS) --lef $(BUILD)/views/$(DESIGN).lef
+
+# One copy has smp_valid renamed, the other llr_valid moved from the south edge onto the west one
+lef-pins-bad: $(R14_LEF)
+	@$(MAKE) -s --no-print-directory views
+	@mkdir -p $(SCRIPTS_BAD)
+	@sed -e 's/^\( *\)PIN smp_valid$$/\1PIN smp_valid_n/' -e 's/^\( *\)END smp_valid$$/\1END smp_valid_n/' \
+		$(BUILD)/views/$(DESIGN).lef > $(SCRIPTS_BAD)/renamed_pin.lef
+	$(call expect_script_failure,lef-pins-renamed,$(COMPARE_PINS) --lef $(SCRIPTS_BAD)/renamed_pin.lef,\
+		pin smp_valid of the release is missing)
+	@awk '$$1 == "PIN" && $$2 == "llr_valid" { pin = 1 } \
+		pin && $$1 == "RECT" { $$0 = "        RECT 0 1 0.1 1.1 ;"; pin = 0; moved = 1 } \
+		{ print } END { exit !moved }' $(BUILD)/views/$(DESIGN).lef > $(SCRIPTS_BAD)/edge_pin.lef
+	$(call expect_script_failure,lef-pins-edge,$(COMPARE_PINS) --lef $(SCRIPTS_BAD)/edge_pin.lef,\
+		pin llr_valid is .* at the west edge against .* at the south edge)

@@ -3,8 +3,8 @@
 
 include tools/sim.mk
 
-SCRIPTS_BUILD := build/scripts
-SCRIPTS_BAD := build/scripts-bad
+SCRIPTS_BUILD := $(LEVEL_BUILD)/scripts
+SCRIPTS_BAD := $(LEVEL_BUILD)/scripts-bad
 SCRIPTS_THREADS ?= 3
 TIMER := openroad -exit -no_init -no_splash
 
@@ -87,14 +87,14 @@ slvt-share-bad:
 
 # Utilization at first placement and the outline
 utilization-outline:
-	@python3 scripts/utilization_outline.py --def $(FIRST_PLACEMENT_DEF) --settings flow/settings.tcl --lef $(LAYOUT_LEFS)
+	@python3 scripts/utilization_outline.py --def $(FIRST_PLACEMENT_DEF) --settings $(OUTLINE_SETTINGS) --lef $(LAYOUT_LEFS)
 
 # The die is made 10% taller
 utilization-outline-bad:
 	@mkdir -p $(SCRIPTS_BAD)
 	@awk '$$1 == "DIEAREA" { $$8 = int($$8 * 1.1) } { print }' $(FIRST_PLACEMENT_DEF) > $(SCRIPTS_BAD)/outline.def
 	$(call expect_script_failure,utilization-outline,python3 scripts/utilization_outline.py \
-		--def $(SCRIPTS_BAD)/outline.def --settings flow/settings.tcl --lef $(LAYOUT_LEFS),die ratio)
+		--def $(SCRIPTS_BAD)/outline.def --settings $(OUTLINE_SETTINGS) --lef $(LAYOUT_LEFS),die ratio)
 
 # Register file area, read-path slack and exceptions
 REGFILE_REPORT = REGFILE_MODULE=$(REGFILE_MODULE) REGFILE_DEF=$(SIGNOFF_DEF) REGFILE_SPEF=$(SIGNOFF_SPEF) \
@@ -116,7 +116,7 @@ regfile-report-bad:
 		exception on the read paths)
 
 # SRAM path slack against the margin, on the sign-off run's own extraction, one timer session a corner
-SRAM_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+SRAM_PARASITICS ?= $(SIGNOFF_RUN)/parasitics
 SRAM_MARGIN = SRAM_DEF=$(SIGNOFF_DEF) SRAM_SPEF_SS=$(SRAM_PARASITICS)/SS.spef SRAM_SPEF_FF=$(SRAM_PARASITICS)/FF.spef \
 	THREADS=$(SCRIPTS_THREADS) $(TIMER) scripts/sram_margin.tcl
 
@@ -217,9 +217,9 @@ spare-cells-bad:
 
 # Further draws of the sign-off DRC over other windows of the die, and the windows they cover
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
-DRC_DRAWS := build/drc-draws
+DRC_DRAWS := $(LEVEL_BUILD)/drc-draws
 DRC_CONFIG := $(SIGNOFF_CONFIG)
-DRC_RUN := build/signoff/$(DESIGN)
+DRC_RUN := $(SIGNOFF_RUN)
 # Release 1.4's bar is the 190 windows that release 1.3's draws reached. The four fifths of the
 # die that the DRC plan asks for are not reached (README, open items), so the share is printed
 # and not checked.
@@ -307,9 +307,30 @@ gate-s1-block-bad: $(GATE_S1)/deck.drc
 # Every GATE.S.1 site of a layout, about 6 minutes for the whole die, after the OA332x1 and
 # AO332x1 whose first gate lies at the edge of the rows
 GATE_S1_DEF ?= $(GATE_S1_GDS:.gds=.def)
+# The derivative swaps those cells at a row's open edge and must have no site at all; release 1.4's
+# 3:1 layout keeps its two sites, so there the sites are listed and judged for their cause alone.
+ifeq ($(LEVEL),tomintoul_2x1)
+GATE_S1_EXPOSED_LIMIT := --max-cells 0
+GATE_S1_SITES_LIMIT := --max-sites 0
+endif
 
 gate-s1-sites: $(GATE_S1)/rule.drc
-	@$(KLAYOUT_PYTHON) scripts/gate_s1.py exposed $(GATE_S1_DEF) $(LAYOUT_LEFS)
+	@$(KLAYOUT_PYTHON) scripts/gate_s1.py exposed $(GATE_S1_DEF) $(LAYOUT_LEFS) $(GATE_S1_EXPOSED_LIMIT)
 	@$(GATE_S1_DECK) $(GATE_S1)/rule.drc -rd in_gds=$(abspath $(GATE_S1_GDS)) -rd report_file=$(abspath $(GATE_S1))/sites.lyrdb \
 		-rd threads=$(SCRIPTS_THREADS) > $(GATE_S1)/sites.log 2>&1 || { tail -20 $(GATE_S1)/sites.log; exit 1; }
-	@$(KLAYOUT_PYTHON) scripts/gate_s1.py sites $(GATE_S1)/sites.lyrdb $(GATE_S1_GDS)
+	@$(KLAYOUT_PYTHON) scripts/gate_s1.py sites $(GATE_S1)/sites.lyrdb $(GATE_S1_GDS) $(GATE_S1_SITES_LIMIT)
+
+# The derivative's limits on the block of kit cells, whose cases have sites, and on a copy of the
+# final DEF with one OA332x1 moved into the bottom row at the core's west edge
+.PHONY: gate-s1-sites-bad
+gate-s1-sites-bad: $(GATE_S1)/deck.drc
+	@mkdir -p $(SCRIPTS_BAD)
+	@test -f $(GATE_S1)/block.lyrdb || $(MAKE) --no-print-directory gate-s1-block
+	$(call expect_script_failure,gate-s1-sites,$(KLAYOUT_PYTHON) scripts/gate_s1.py sites $(GATE_S1)/block.lyrdb \
+		$(GATE_S1)/block.gds --max-sites 0,sites, more than 0)
+	@awk '/^ROW / && !row { row = 1; x = $$4; y = $$5 } \
+		/^COMPONENTS/ { c = 1 } c && !moved && / (OA332x1|AO332x1)_ASAP7_75t_[LS]+ / { \
+			sub(/\( -?[0-9]+ -?[0-9]+ \) [NSF]+/, "( " x " " y " ) N"); moved = 1 } { print } END { exit !moved }' \
+		$(GATE_S1_DEF) > $(SCRIPTS_BAD)/gate_s1_edge.def
+	$(call expect_script_failure,gate-s1-exposed,$(KLAYOUT_PYTHON) scripts/gate_s1.py exposed $(SCRIPTS_BAD)/gate_s1_edge.def \
+		$(LAYOUT_LEFS) --max-cells 0,have a first gate open at a row.s edge)

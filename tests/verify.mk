@@ -1,6 +1,5 @@
 # Verification targets: model, generated cases, cancellation loop, testbench, coverage and mutants
 
-SIGNOFF_CONFIG := signoff/tomintoul.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: model-test cases cases-check bench mutants early-signoff verify

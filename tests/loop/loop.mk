@@ -1,6 +1,6 @@
 # Cancellation loop test: make loop, and make loop-bad, which must see the loop test fail
 
-LOOP_BUILD := build/loop
+LOOP_BUILD := $(LEVEL_BUILD)/loop
 LOOP_SOURCES := tests/loop/loop_tb.sv rtl/tmd_sequencer.sv rtl/tmd_regfile.sv rtl/tmd_lane.sv \
 	rtl/tmd_combine.sv rtl/tmd_demapper.sv rtl/tmd_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v
 LOOP_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
