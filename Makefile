@@ -173,7 +173,7 @@ congestion: $(BUILD)/$(CONGESTION_STAGE).odb flow/congestion.tcl scripts/congest
 		> $(LOGS)/congestion_$(CONGESTION_STAGE).log 2>&1 || (tail -30 $(LOGS)/congestion_$(CONGESTION_STAGE).log; exit 1)
 	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/congestion_$(CONGESTION_STAGE).log
 	@python3 scripts/congestion_map.py --guides $(CONGESTION_OUT)/route.guide --def $(BUILD)/$(CONGESTION_STAGE).def \
-		--lef $(TECH_LEF) --out $(CONGESTION_OUT)/congestion
+		--lef $(TECH_LEF) $(SRAM_LEF) --out $(CONGESTION_OUT)/congestion
 
 doc/layout_placed$(LEVEL_SUFFIX).png: $(BUILD)/images/5_place.png
 	@$(PICTURE) $< -filter box -resize 900x -colors 128 -strip $@
@@ -278,6 +278,7 @@ include scripts/release13.mk
 include scripts/release14.mk
 include scripts/causes.mk
 include scripts/paths.mk
+include scripts/congestion.mk
 
 .PHONY: ci tools-check signoff
 

@@ -17,7 +17,11 @@ LEVEL_SUFFIX := _2x1
 else
 $(error LEVEL is $(LEVEL): give tomintoul or tomintoul_2x1)
 endif
-BUILD ?= $(LEVEL_BUILD)/flow
+# The level's own folder, even where a make of another level exported its BUILD; only the
+# command line can name another
+ifneq ($(origin BUILD),command line)
+BUILD := $(LEVEL_BUILD)/flow
+endif
 OUTLINE_SETTINGS := flow/outline/$(LEVEL).tcl
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # Sign-off's own folder of a whole run of the level

@@ -1,4 +1,4 @@
-# Congestion map of the placed layout from the router's guides
+# Congestion map of the placed layout from the router's guides, which make congestion writes
 
 CONGESTION_GUIDES ?= $(BUILD)/congestion/5_place/route.guide
 CONGESTION_DEF ?= $(BUILD)/5_place.def

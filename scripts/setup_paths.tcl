@@ -559,7 +559,8 @@ proc describe {path} {
             # A wire arc, from a driver to a load
             set wire [expr {$wire + $delay}]
             set net [get_nets -quiet -of_objects $pin]
-            if {[llength $net]} {
+            # A pin of no net gives NULL in place of an empty list
+            if {[llength $net] && $net ne "NULL"} {
                 set wire_cap [expr {$wire_cap + [$net wire_capacitance $::scene max]}]
                 set load_cap [expr {$load_cap + [$net wire_capacitance $::scene max] + [$net pin_capacitance $::scene max]}]
             }
@@ -698,7 +699,7 @@ dict for {structure paths} $structures {
     }
     foreach path [lsort -real -index 0 $paths] {
         if {[catch {describe $path} row]} {
-            fail "cannot read a path of $structure: $row"
+            fail "cannot read a path of $structure: $row ([join [lrange [split $::errorInfo \n] 0 6] { / }])"
         }
         lappend structure_rows [concat [list $structure] $row]
     }
