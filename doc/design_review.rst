@@ -319,6 +319,62 @@ budgets, bars and the way the release is run.
        the clean release run.
      - ``runs/signoff.csv`` renewed from the final layout, and the check
        ``record`` of run release-1.4
+   * - R30
+     - The flow's margins (2.16 um at top and bottom, twice that at the sides
+       for 2:1) around a 233.28 x 116.64 um core give a die of 29,262.6 um2,
+       below the locked 29,320 um2. Margins of 2.52 um would reach it but put
+       the rows and the SRAMs' M4 pins half a track off.
+     - serious
+     - The core is 234.576 x 116.64 um with the flow's margins, for a die of
+       243.216 x 120.96 um (29,419 um2, 2.011:1), with both margins on the
+       row and grid steps (specification, section Derivative in a 2:1
+       outline).
+     - the locked ``die_area_um2`` goal and the derivative's core goals in
+       its sign-off configuration, ``make utilization-outline`` and ``make
+       check-floorplan`` for the level, run release-1.5
+   * - R31
+     - The shared configuration file carried the 3:1 core width and height
+       as goals, and included goals add up, so the derivative would fail
+       both. Leaving the file out would drop shift timing and the reset
+       synchronizer's crossing entry.
+     - serious
+     - The 3:1 core goals moved into the 3:1 block's configuration, and each
+       outline carries its own. Both include the shared file with modes,
+       ports, scan, crossings and the deliberate faults.
+     - ``signoff/tomintoul.toml`` and ``signoff/tomintoul_2x1.toml``, the
+       goals checked in runs release-1.5 and release-1.4
+   * - R32
+     - Make keyed the sign-off folder, the views' extraction, the SRAM-margin
+       parasitics and the early check on the RTL top's name, so the
+       derivative's checks would read the 3:1 block's extraction.
+     - serious
+     - A LEVEL variable (tomintoul or tomintoul_2x1) keys the outline
+       settings, configuration, build folder, sign-off folder and script
+       folders, while the RTL top and the constraint files stay tomintoul.
+       A make of one level keeps its own build folder when it starts a make
+       of the other.
+     - ``make signoff-2x1`` in run release-1.5, whose checks read
+       ``build/2x1/`` and ``build/signoff/tomintoul_2x1/`` alone, and the 3:1
+       build at the same commit against release 1.4's digests
+   * - R33
+     - Every landing fails the lock check once the derivative's limits are
+       locked and not yet copied.
+     - minor
+     - The locked limits were copied by command in the same commit as the
+       derivative's configuration.
+     - ``signoff lock``, and the check ``lock`` of run release-1.5
+   * - R34
+     - No digest list of release 1.4's files existed, and the outline
+       settings touch the set-up that every stage reads, so the 3:1 flow
+       would rerun with nothing to compare against.
+     - serious
+     - The digest list of release 1.4's 16 built files, from a rebuild of
+       8f61167 with its own make, came first, with a target that rebuilds
+       the commit and compares. Every later 3:1 build at the head is compared
+       with the same list.
+     - ``runs/release-1.4-files.sha256``, ``make release-1.4``,
+       ``release-1.4-bad``, ``release-1.4-head`` and ``release-1.4-head-bad``,
+       run release-1.5
 
 Runs named ``test=`` are runs of the top-level testbench
 (``tb/tomintoul_tb.sv``), which the sign-off command's bench check runs.

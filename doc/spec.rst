@@ -601,6 +601,60 @@ cut pitch that keeps V6 spacing, that join M6 to M8, and M8 horizontal and M9 ve
 block's supply pins. Signals route up to M7. Static IR drop is at most 3% on
 each rail, with each SRAM drawing 3 mW.
 
+Derivative in a 2:1 outline
+---------------------------
+
+Release 1.5 lays the same block out a second time, for a slot of the same
+area with a 2:1 shape, long side east-west. It is level ``tomintoul_2x1``
+with its own sign-off configuration and build folder (``build/2x1/``), while
+the RTL top and the constraints stay ``tomintoul``. RTL, testbench, SRAMs,
+clock, modes, ports and every budget below are the 3:1 block's, and so are
+the supply grid's layers and pitches, the eight scan chains and the 26 spare
+groups.
+
+A 2:1 core of the 3:1 core's area (285.12 x 95.04 = 27,098 um2) is
+sqrt(27,098 / 2) = 116.4 um tall, which the 2.16 um step makes 116.64 um
+(432 cell rows). With a width of 2 x 116.64 = 233.28 um and the flow's margins (2.16 um
+at top and bottom, twice that at the sides so that the die keeps the core's
+shape) the die is 241.92 x 120.96 = 29,262.6 um2, below the locked 29,320 um2.
+Six more grid steps give the outline that is built:
+
+==================  ====================  =====================
+Item                2:1 derivative        3:1 block
+==================  ====================  =====================
+Core                234.576 x 116.64 um   285.12 x 95.04 um
+                    (27,361 um2)          (27,098 um2)
+Die                 243.216 x 120.96 um   298.08 x 99.36 um
+                    (29,419 um2, 2.011:1) (29,617 um2, 3:1)
+Side margin         4.32 um               6.48 um
+Cell rows           432                   352
+==================  ====================  =====================
+
+Both core sides are multiples of 0.216 um and 2.16 um, so rows, sites and
+the SRAMs' M4 pins stay on their tracks. The frozen netlist filled 53.4% of
+the 3:1 core at first placement (run release-1.4), so the same cells fill
+53.4 x 27,098 / 27,361 = 52.9% of the derivative's core, within the 52% plus
+or minus 2% that holds for both outlines.
+
+The SRAMs keep their orientations, because a quarter turn would lay their M4
+pins across the M4 tracks. The five coefficient SRAMs stand at the west end,
+flush with the south core edge, each with its 7 um channel (5 x 23.76 =
+118.8 um). The two soft-bit SRAMs stand at the east end, flush with the north
+edge (47.5 um). That leaves a centre column of about 66 um by the full core
+height for the lanes, the register file, the combiner, the demapper and the
+unpacker. The strips above the coefficient SRAMs and below the soft-bit SRAMs
+are 31.6 um tall. The ``coef_`` pins spread over the west end, the ``smp_``
+pins over the centre, the ``llr_`` pins from the east end along the south
+edge at 0.384 um, and clk, rst_n, test_mode, scan_en, scan_in and scan_out on
+the west edge above the coefficient SRAMs. The coefficient fan-out reaches
+about 150 um, against 260 um in the 3:1 block.
+
+The kit's OA332x1 and AO332x1 draw their first gate 1.5 nm short, and the
+kit's deck marks GATE.S.1 where no row of cells lies beyond it. In the
+derivative the flow makes each of them that stands at a row's open edge (the
+core's top and bottom rows and the rows along an SRAM) its x2 twin after every
+detailed placement, so that its layout has no GATE.S.1 site.
+
 Timing budgets
 ==============
 

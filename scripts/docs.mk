@@ -7,7 +7,7 @@ PIN_TABLE_BAD := $(BUILD)/bad/pin-table
 
 # Pin and supply tables of the integration notes, from the final layout
 pin-table:
-	@$(PIN_TABLE) --def $(BUILD)/final.def --out doc/integration_pins.rst
+	@$(PIN_TABLE) --def $(BUILD)/final.def --out doc/integration_pins$(LEVEL_SUFFIX).rst
 
 # The bad case passes only when the script fails with a FAIL line that names the fault
 define expect_pin_table_failure
