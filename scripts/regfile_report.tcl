@@ -246,7 +246,8 @@ proc read_paths {delay corner} {
     foreach path [find_timing_paths -from $::starts -path_delay $delay -corner $corner \
         -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set endpoint [get_full_name [get_property $path endpoint]]
-        if {[string match "$::prefix*" $endpoint] || [string match */SI $endpoint]} continue
+        # Scan links leave the file through a scan input or, at a chain's tail, a scan_out port
+        if {[string match "$::prefix*" $endpoint] || [string match */SI $endpoint] || [string match scan_out* $endpoint]} continue
         lappend paths $path
     }
     if {![llength $paths]} {
@@ -274,7 +275,10 @@ foreach {delay corner} {max ss max ff min ss min ff} {
             set pin [get_property $point pin]
             dict set touched [get_full_name $pin] 1
             foreach cell [get_cells -quiet -of_objects $pin] { dict set touched [get_full_name $cell] 1 }
-            foreach net [get_nets -quiet -of_objects $pin] { dict set touched [get_full_name $net] 1 }
+            # A port gives NULL in place of its net
+            foreach net [get_nets -quiet -of_objects $pin] {
+                if {$net ne "NULL"} { dict set touched [get_full_name $net] 1 }
+            }
         }
     }
 }
