@@ -168,7 +168,13 @@ set origin_y [expr {round($margin * $micron)}]
 set origins [dict create u_west [expr {round($margin * $micron)}] \
     u_east [expr {round(($margin + $channel) * $micron) + $width}]]
 set die_width [expr {[dict get $origins u_east] + $width + round($margin * $micron)}]
-set die_height [expr {$origin_y + $height + round($north_margin * $micron)}]
+set west_pins_low [tcl::mathfunc::min {*}[lmap {name pin} $pins { expr {[lindex $pin 0] eq "west" ? [lindex $pin 3] : $height} }]]
+set west_pins_high [tcl::mathfunc::max {*}[lmap {name pin} $pins { expr {[lindex $pin 0] eq "west" ? [lindex $pin 5] : 0} }]]
+set track [[$tech findLayer M4] getPitch]
+set raise [expr {int(ceil(double($height - $west_pins_low + round(2.16 * $micron)) / $track)) * $track}]
+# The raised pins of an outline whose west pins stand high need more than the north margin.
+set die_height [expr {max($origin_y + $height + round($north_margin * $micron),
+    $origin_y + $west_pins_high + $raise + round($margin * $micron))}]
 $block setDieArea [odb::new_Rect 0 0 $die_width $die_height]
 $block setCoreArea [odb::new_Rect 0 0 $die_width $die_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -181,9 +187,6 @@ foreach inst $instances {
 # Top pins
 # Each top pin is the block pin's shape moved onto the die edge. The east instance's west pins are
 # raised clear of the west instance, on the M4 track pitch.
-set west_pins_low [tcl::mathfunc::min {*}[lmap {name pin} $pins { expr {[lindex $pin 0] eq "west" ? [lindex $pin 3] : $height} }]]
-set track [[$tech findLayer M4] getPitch]
-set raise [expr {int(ceil(double($height - $west_pins_low + round(2.16 * $micron)) / $track)) * $track}]
 proc top_pin {name layer xMin yMin xMax yMax} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
