@@ -14,3 +14,18 @@ tomintoul,standard_cell_power_mw,17.7065
 tomintoul,synth_cells,25557
 tomintoul,timed_endpoints,24471
 tomintoul,wire_length_um,211754
+tomintoul_2x1,bench_subcarrier_cycles,6
+tomintoul_2x1,cell_area_um2,4623.1
+tomintoul_2x1,core_area_um2,27360.9
+tomintoul_2x1,die_area_um2,29419.4
+tomintoul_2x1,excepted_endpoints,220
+tomintoul_2x1,exceptions,8
+tomintoul_2x1,hold_slack_ns,0.003387
+tomintoul_2x1,max_delays_ns,3
+tomintoul_2x1,period_ns,0.909
+tomintoul_2x1,power_mw,60.4467
+tomintoul_2x1,setup_slack_ns,0.030221
+tomintoul_2x1,standard_cell_power_mw,17.7325
+tomintoul_2x1,synth_cells,25557
+tomintoul_2x1,timed_endpoints,24471
+tomintoul_2x1,wire_length_um,217455
