@@ -321,16 +321,16 @@ gate-s1-sites: $(GATE_S1)/rule.drc
 	@$(KLAYOUT_PYTHON) scripts/gate_s1.py sites $(GATE_S1)/sites.lyrdb $(GATE_S1_GDS) $(GATE_S1_SITES_LIMIT)
 
 # The derivative's limits on the block of kit cells, whose cases have sites, and on a copy of the
-# final DEF with one OA332x1 moved into the bottom row at the core's west edge
+# final DEF with its first OA332x1 or AO332x1 moved to the start of the lowest row
 .PHONY: gate-s1-sites-bad
 gate-s1-sites-bad: $(GATE_S1)/deck.drc
 	@mkdir -p $(SCRIPTS_BAD)
 	@test -f $(GATE_S1)/block.lyrdb || $(MAKE) --no-print-directory gate-s1-block
 	$(call expect_script_failure,gate-s1-sites,$(KLAYOUT_PYTHON) scripts/gate_s1.py sites $(GATE_S1)/block.lyrdb \
 		$(GATE_S1)/block.gds --max-sites 0,sites, more than 0)
-	@awk '/^ROW / && !row { row = 1; x = $$4; y = $$5 } \
+	@awk 'FNR == NR { if ($$1 == "ROW" && (y == "" || $$5 + 0 < y + 0)) { x = $$4; y = $$5 } next } \
 		/^COMPONENTS/ { c = 1 } c && !moved && / (OA332x1|AO332x1)_ASAP7_75t_[LS]+ / { \
-			sub(/\( -?[0-9]+ -?[0-9]+ \) [NSF]+/, "( " x " " y " ) N"); moved = 1 } { print } END { exit !moved }' \
-		$(GATE_S1_DEF) > $(SCRIPTS_BAD)/gate_s1_edge.def
+			moved = sub(/\( -?[0-9]+ -?[0-9]+ \) [NSF]+/, "( " x " " y " ) N") } { print } END { exit !moved }' \
+		$(GATE_S1_DEF) $(GATE_S1_DEF) > $(SCRIPTS_BAD)/gate_s1_edge.def
 	$(call expect_script_failure,gate-s1-exposed,$(KLAYOUT_PYTHON) scripts/gate_s1.py exposed $(SCRIPTS_BAD)/gate_s1_edge.def \
 		$(LAYOUT_LEFS) --max-cells 0,have a first gate open at a row.s edge)
