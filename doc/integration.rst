@@ -474,3 +474,67 @@ block at 1,000 ps, so every register path gains 91 ps over the figures
 above, and the port arcs of the Liberty views do not depend on the period.
 The block was signed off at 909 ps only. Setup only gains from a longer
 period and hold does not depend on it, so that sign-off covers 1,000 ps.
+
+Release 1.5: the 2:1 outline
+============================
+
+Release 1.5 adds a second layout of release 1.4's block, for a slot of the
+same area with a 2:1 shape. It is the same RTL, function, clock, modes, port
+budgets, chain ports and supply nets, laid out in its own outline, and its
+views carry the same cell and pin names (``tomintoul``). A chip takes the
+3:1 block or the derivative, not both, since the two abstracts share a name.
+``make signoff-2x1`` builds the derivative into ``build/2x1/flow/`` and its
+views into ``build/2x1/flow/views/``, and signs it off as level
+``tomintoul_2x1``.
+
+The figures below are from the derivative's final layout in run
+release-1.5-record (the working tree's whole sign-off that wrote its rows of
+``runs/signoff.csv``), against release 1.4's run:
+
+=====================================  ===========================  ===========================
+Item                                   3:1 block (release 1.4)      2:1 derivative (release 1.5)
+=====================================  ===========================  ===========================
+Die (outline), lower left at 0, 0      298.08 x 99.36 um            243.216 x 120.96 um
+Core, lower left                       285.12 x 95.04 um at         234.576 x 116.64 um at
+                                       6.48, 2.16                   4.32, 2.16
+West pins (M4), y                      88.524 to 96.972 um          89.100 to 118.044 um
+North pins (M5), x                     coef\_ 6.924 to 125.868,     coef\_ 4.764 to 123.708,
+                                       smp\_ 126.924 to 242.316 um  smp\_ 124.476 to 189.852 um
+South pins (M5), x                     llr\_ 215.772 to 291.420 um  llr\_ 163.068 to 238.716 um
+M9 supply straps                       9 VDD and 9 VSS, VSS at      7 VDD and 7 VSS, VSS at
+                                       14.48 + 32.4 k um            12.32 + 32.4 k um
+Clock insertion, registers, mean       328.4 ps SS, 197.4 FF        295.9 ps SS, 178.2 FF
+Clock insertion, SRAMs, mean           273.1 ps SS, 166.1 FF        245.9 ps SS, 149.7 FF
+Port registers from the mean           11.8 ps                      8.1 ps
+func setup at SS, 909 ps               +31.0 ps                     +30.2 ps
+Power at TT, workload (estimate)       60.4 mW                      60.4 mW
+Standard cells' power (estimate)       17.7 mW                      17.7 mW
+IR drop (estimate)                     1.24% (8.7 mV)               1.32% (9.2 mV)
+=====================================  ===========================  ===========================
+
+The derivative's pins keep the edges, layers, widths and track grid of the
+3:1 block (west pins on M4 at y = 0.012 + 0.048 k um, north and south pins
+on M5 at x = 0.012 + 0.048 k um), so the same rules for the top's origin
+hold, and ``make lef-pins`` holds every pin's name, direction, layer and edge
+to release 1.4's abstract. The positions along each edge are new, and the
+table Pins of the 2:1 outline below gives them. The supply straps keep
+their width, pitch and 8.0 um offset from the core's lower left, which now
+lies at x = 4.32 um. The orientation rules above hold unchanged, so both
+instances are placed in N.
+
+The port budgets are the same numbers, counted from the mean clock arrival,
+which is about 32 ps earlier at SS than in the 3:1 block, because the
+tree of the more compact outline is shorter. The top balances its clock to
+the insertion delays above. The eight scan chains have the same ports and
+693 to 694 flops each, in an order of their own, so test patterns are
+generated from the derivative's netlist. Power and IR drop rest on the
+typical-only SRAM model, as for the 3:1 block, and the drop was computed with
+each SRAM at 6.1 mW.
+
+Pins of the 2:1 outline
+-----------------------
+
+The tables come from the derivative's final DEF and are rebuilt by ``make
+LEVEL=tomintoul_2x1 pin-table``.
+
+.. include:: integration_pins_2x1.rst

@@ -473,3 +473,47 @@ Routing check of two instances           896 of 896 nets, no marker
 The same views serve a 1.0 GHz part. Its top times the block with its own
 1,000 ps clock, and the port arcs and the clock-to-output arcs of the views
 do not depend on the period.
+
+Release 1.5
+===========
+
+Release 1.5 adds the views of the 2:1 derivative, level ``tomintoul_2x1``.
+``make signoff-2x1`` builds them into ``build/2x1/flow/views/`` with the same
+steps and file names as the 3:1 block's, on the derivative's own sign-off
+extraction, and checks them with the same views check and routing check of
+the abstract. ``make lef-pins`` takes the place of ``make lef-compare``: the
+outline is new, and every pin keeps its name, direction, use, layer and edge
+from release 1.4's abstract. Against release 1.4's views (run
+release-1.5-record):
+
+====================  =================================================
+View                  2:1 derivative against release 1.4
+====================  =================================================
+GDS                   its own layout, 243.216 x 120.96 um
+LEF                   the same 450 pins by name, direction, layer and
+                      edge, at new places; 7 VDD and 7 VSS straps
+Liberty, four views   the same 1,664 tables a mode, its own values;
+                      func at 909 ps
+Netlists              its own netlist (28,450 cells, its own scan order)
+SPEF                  32,186 nets and 30.406 pF of wire capacitance
+Mode SDCs             the same budgets; the ``-reference_pin`` register
+                      is the one nearest its own mean clock arrival
+====================  =================================================
+
+The checks gave:
+
+=======================================  ==========================
+Figure                                   2:1 derivative's views
+=======================================  ==========================
+Arcs against the block's own timing      100, worst +0.47 ps
+                                         (635.99 against 635.52)
+SDC reads without a message              4 of 4
+LEF against release 1.4                  450 of 450 pins by name,
+                                         direction, use, layer and
+                                         edge
+Routing check of two instances           896 of 896 nets, no marker
+=======================================  ==========================
+
+The routing check's top die was made taller for this outline, because the
+derivative's west pins stand 89 to 118 um up its 121 um edge and the east
+instance's west pins are raised above the west instance.
