@@ -161,6 +161,7 @@ def main():
     parser.add_argument("--windows", type=int, default=0, help="number of windows to be covered")
     parser.add_argument("--def", dest="layout", help="DEF whose listed nets must lie in drawn windows")
     parser.add_argument("--nets", help="listing of those nets, one a line")
+    parser.add_argument("--map", action="store_true", help="print the drawn windows, north row first")
     arguments = parser.parse_args()
 
     covered = set()
@@ -196,6 +197,9 @@ def main():
     print(f"FIGURE drc_windows_total {columns * lines}")
     print(f"FIGURE drc_windows_share {share:.3f}")
     missing = sorted(set((column, line) for column in range(columns) for line in range(lines)) - covered)
+    if arguments.map:
+        for line in reversed(range(lines)):
+            print("map " + "".join("#" if (column, line) in covered else "." for column in range(columns)))
     if len(covered) < arguments.windows:
         print(f"drc-windows: {len(missing)} windows never drawn")
         fail(f"the draws cover {len(covered)} windows, under {arguments.windows}")
