@@ -216,14 +216,22 @@ spare-cells-bad:
 	$(call expect_script_failure,spare-cells,$(SPARE_CELLS) --def $(SCRIPTS_BAD)/spare_missing.def,group 03 holds)
 
 # Further draws of the sign-off DRC over other windows of the die, and the windows they cover
+ifeq ($(LEVEL),tomintoul_2x1)
+DRC_SEEDS ?= $(shell seq 1 28)
+else
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+endif
 DRC_DRAWS := $(LEVEL_BUILD)/drc-draws
 DRC_CONFIG := $(SIGNOFF_CONFIG)
 DRC_RUN := $(SIGNOFF_RUN)
 # Release 1.4's bar is the 190 windows that release 1.3's draws reached. The four fifths of the
 # die that the DRC plan asks for are not reached (README, open items), so the share is printed
-# and not checked.
+# and not checked. The derivative's bar is release 1.4's share, 193 of 300, of its 325 windows.
+ifeq ($(LEVEL),tomintoul_2x1)
+DRC_WINDOWS_OPTIONS := --windows 210 --share 0
+else
 DRC_WINDOWS_OPTIONS := --windows 190 --share 0
+endif
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: drc-draws drc-windows drc-windows-bad drc-windows-count-bad
