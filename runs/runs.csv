@@ -21,3 +21,6 @@ release-1.3,sign-off,4,28822,5549,4628.8,0.533,42.4,0.0,2.5,0,0,0.120,56.7,1.18,
 release-1.3-rebuild,sign-off,4,28822,5549,4628.8,0.533,42.4,0.0,2.5,0,0,0.120,56.7,1.18,make release-1.3-signoff SIGNOFF_FLAGS=--release on r14: commit 83188be rebuilt in build/r13/tree with its own make; 16 files equal the release's; release 1.2 rebuilt with 32 files equal for the abstract; SIGNOFF PASS with the release bars and the lock check not applicable there; figures line equal to run release-1.3; every project script passed; 75.7 min; power and IR are estimates
 release-1.4-paths,routed,4,29386,5549,4677.5,0.535,28.0,0.0,4.3,,0,0.180,,,release 1.3's netlist (synthesized at 1.0 GHz) placed and routed with the 909 ps clock by commit 173e10b's flow at eight threads; flow figures; 21 endpoints failed at the first global placement (lane 17 and demapper 4; -56.4 ps)
 release-1.4,sign-off,4,28649,5549,4632.0,0.534,31.0,0.0,3.6,0,0,0.147,60.4,1.24,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 8f61167 beside the locked limits; func at 909 ps (1.1 GHz); SIGNOFF PASS with the release bars and release 1.4 goals (period 0.909 ns; cell area 4632.0 <= 4800 um2; standard cells 17.7 <= 18.4 mW); 557 hold cells <= 2000; every project script; views check; abstract routed; LEF equal to release 1.3 byte for byte; release 1.3 rebuilt with 16 files equal; 55.1 min; power and IR are estimates
+release-1.5-paths,placed,4,27723,5549,4508.2,0.530,-34.2,-107.3,,0,,0.135,,,2:1 derivative (level tomintoul_2x1) on its first floorplan before any change; setup WNS and TNS at the first global placement at SS with an ideal clock (10 failing endpoints: lanes 6 and lane to combiner 2 and demapper 2); cells and area and SLVT after placement repair (setup +18.7 ps); global route of the placed layout with no overflow
+release-1.5-record,sign-off,4,28450,5549,4623.1,0.530,30.2,0.0,3.4,0,0,0.130,60.4,1.32,make signoff-2x1 SIGNOFF_FLAGS=--record in the working tree with the flow of release 1.5; SIGNOFF PASS tomintoul_2x1 and runs/signoff.csv rows written; final DEF equal to run release-1.5's; of the project checks the register-file report stopped on a scan_out pin and the abstract routing check put pins outside its top die; both checks were mended before run release-1.5; the DRC draws were made on this layout
+release-1.5,sign-off,4,28450,5549,4623.1,0.530,30.2,0.0,3.4,0,0,0.130,60.4,1.32,make signoff-2x1 SIGNOFF_FLAGS=--release on a clean checkout of 5760d48 beside the locked limits; 2:1 derivative in a 243.216 x 120.96 um die at 909 ps; SIGNOFF PASS with the release bars and goals (cell area 4623.1 <= 4800 um2; standard cells 17.7 <= 18.4 mW); 322 hold cells <= 2000; every project script; views check; abstract routed; abstract pins as release 1.4's (450 of 450); no GATE.S.1 site; release 1.4 rebuilt with 16 files equal; 70.6 min; make release-1.4-head then gave the 3:1 block with 16 files equal to release 1.4's; power and IR are estimates

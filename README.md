@@ -2,7 +2,8 @@
 
 Tomintoul-MD is the interference-canceling four-layer MIMO detector of a 5G
 handset modem, built as one flat ASAP7 hard macro at 1.1 GHz, which also
-serves a 1.0 GHz part. In a multi-TRP
+serves a 1.0 GHz part. The block comes in a 3:1 outline and, from release
+1.5, in a 2:1 outline of the same area. In a multi-TRP
 downlink two transmission points each send two layers on the same resource
 elements. For every subcarrier the block filters the four-antenna vector with
 the strong point's MMSE rows, slices those two layers, cancels them from the
@@ -18,7 +19,69 @@ the two soft-bit SRAMs at the east end, the lanes, register file and demapper
 between them. Samples and coefficients enter on the north edge, soft bits leave
 on the south edge, clock, reset and scan are on the west edge.
 
+![Routed 2:1 derivative](doc/layout_routed_2x1.png)
+
+The 2:1 derivative, 243 by 121 um, with the same units in the same order and
+the pins on the same edges.
+
 ## Status
+
+### Release 1.5: the 2:1 derivative
+
+Release 1.5 is commit 5760d48. It lays release 1.4's block out a second time,
+in a 2:1 outline of the 3:1 block's area, long side east-west, as level
+`tomintoul_2x1` (configuration `signoff/tomintoul_2x1.toml`, `make
+signoff-2x1`, build folder `build/2x1/`). The RTL, testbench, SRAMs, clock,
+modes, ports, port budgets and the 909 ps func period are release 1.4's, and
+the RTL top and the constraints keep the name `tomintoul`. The outline is
+derived in the specification (section Derivative in a 2:1 outline): a core of
+234.576 by 116.64 um in a die of 243.216 by 120.96 um (29,419 um2, 2.011:1),
+with the coefficient SRAMs at the west end on the south edge, the soft-bit
+SRAMs at the east end on the north edge and the logic in a centre column.
+The first floorplan was kept. At the first global placement it had 10 failing
+endpoints (-34.2 ps, in the lanes' multipliers, 20 to 29 cells deep), which
+placement repair closed, and no overflow (run record Release 1.5 paths at the
+first placement). In the derivative the flow makes each OA332x1 and AO332x1
+at a row's open edge its x2 twin, so its layout has no GATE.S.1 site.
+
+The flow is keyed on `LEVEL`, and the 3:1 block built at the head equals
+release 1.4's digest list file for file (`make release-1.4-head`, 16 files of
+`runs/release-1.4-files.sha256`), so release 1.4 stands as released.
+
+`make signoff-2x1 SIGNOFF_FLAGS=--release` on a clean checkout of 5760d48,
+beside the specification's locked limits, gave SIGNOFF PASS for
+`tomintoul_2x1` with the release bars in 70.6 minutes, and every project
+check of the level passed, release 1.4 rebuilt from its commit with its 16
+files equal included (run record Release 1.5). `make release-1.4-head` in the
+same checkout built the 3:1 block with 16 files equal to release 1.4's. The
+figures below are from that run.
+
+| Target (2:1 derivative) | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS, func, routed | no violation at 1.1 GHz (909 ps) | +30.2 ps (FF +243.1 ps) | release-1.5 | 5760d48 |
+| Setup at SS, shift | 5.0 ns | +1,754 ps (FF +2,077 ps) | release-1.5 | 5760d48 |
+| Hold at SS and FF | no violation | +3.4 ps (FF), +13.3 ps (SS) | release-1.5 | 5760d48 |
+| Hold-repair cells | at most 2,000 | 322 | release-1.5 | 5760d48 |
+| Cell area | at most 4,800 um2 | 4,623.1 um2 | release-1.5 | 5760d48 |
+| Standard-cell power at TT, 1.1 GHz | at most 18.4 mW | 17.7 mW, estimate | release-1.5 | 5760d48 |
+| Port registers against the mean clock arrival | within 45 ps | 8.1 ps | release-1.5 | 5760d48 |
+| SRAM paths | setup 65 ps beyond sign-off at SS; hold 23 ps beyond sign-off at SS, 0 ps at FF | setup +305.9 ps into an SRAM, +545.4 ps out of one; hold +58.5 ps (SS), +4.8 ps (FF); estimates | release-1.5 | 5760d48 |
+| Static IR drop | 3% per rail, with each SRAM at its Liberty power plus 3 mW | 1.32% (9.2 mV), estimate | release-1.5 | 5760d48 |
+| Power, workload at TT, 1.1 GHz | | 60.4 mW (SRAMs 42.7, standard cells 17.7), estimate | release-1.5 | 5760d48 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.5 | 5760d48 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles | release-1.5 | 5760d48 |
+| Cancellation loop | 15 cycles at most | 14 cycles | release-1.5 | 5760d48 |
+| SLVT share | 35% of cells at most | 13.0% (3,711 of 28,450) | release-1.5 | 5760d48 |
+| Outline | 2:1 within 1%, die area 29,320 to 29,914 um2, 52% plus or minus 2% at first placement | die 243.216 x 120.96 um (29,419 um2, 2.011:1), core 234.576 x 116.64 um, 53.0% at first placement | release-1.5 | 5760d48 |
+| Register file | no multicycle or false path; area and read slack reported | 479.3 um2; read slack +588.9 ps (SS), +731.6 ps (FF); no exception | release-1.5 | 5760d48 |
+| Spare cells | 26 groups of the same mix | 312 cells in 26 groups, all tied | release-1.5 | 5760d48 |
+| Scan chains | 8 on the same ports, within one flop | 8 chains of 693 to 694 flops | release-1.5 | 5760d48 |
+| Equivalence of the final netlist with the RTL | | proved with scan_en held at 0 | release-1.5 | 5760d48 |
+| GATE.S.1 | no site | none (`make gate-s1-sites`: 0 of 1,377 OA332x1 and AO332x1 at a row's open edge, 0 sites) | release-1.5 | 5760d48 |
+| DRC windows drawn | at least release 1.4's share (193 of 300, 64.3%) | 220 of 325 (67.7%), in 18 draws (sign-off's default draw and seeds 1 to 14 and 21 to 23); every draw passed, no GATE.S.1 marker | release-1.5-record | 5760d48 |
+| Abstract | the same pin names on the new outline | 450 of 450 pins by name, direction, use, layer and edge as release 1.4's (`make lef-pins`) | release-1.5 | 5760d48 |
+
+### The 3:1 block: release 1.4
 
 Release 1.4 is commit 8f61167. It is the 1.1 GHz speed grade of release
 1.3: the same RTL on release 1.3's outline and pins, with func clocked at 909
@@ -83,6 +146,7 @@ Release 1.4). The figures below are from that run.
 | 1.2 | 684c037 | ECO 1, metal only: a header's K may be less than its table's whole bundles, and K = 0 is bad; 19 spare cells and 45 rerouted nets on release 1.1's routed database; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
 | 1.3 | 83188be | new layout of release 1.2's function on its outline and pins: ECO 1 in the sources, 21 more clock gates, scan chains stitched by clock leaf after the clock tree, hold repair with delay cells; 1,133 hold cells, 4,628.8 um2 of cells and 15.9 mW of standard cells; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
 | 1.4 | 8f61167 | 1.1 GHz speed grade of release 1.3 on its outline and pins: synthesis at 909 ps, SRAM clocks ahead of their launching registers, SRAM hold margins; setup +31.0 ps at 909 ps, 557 hold cells, 4,632.0 um2 of cells and 17.7 mW of standard cells at 1.1 GHz; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
+| 1.5 | 5760d48 | the 2:1 derivative (level tomintoul_2x1) beside release 1.4's 3:1 block, which is unchanged: release 1.4's netlist in a 243.216 x 120.96 um die, OA332x1 and AO332x1 at a row's open edge made x2; setup +30.2 ps at 909 ps, 322 hold cells, 4,623.1 um2 of cells and 17.7 mW of standard cells at 1.1 GHz; its own GDS, LEF, Liberty, netlists, SPEF and SDCs, with release 1.4's pin names |
 
 Figures from the layout come from the runs recorded in `runs/` (table
 `runs/runs.csv`, notes in `runs/*.rst`, sign-off figures in
@@ -96,8 +160,28 @@ sign-off against the locked limits, the hand-off views of both modes on
 sign-off's extraction with their check against the block's own timing, the
 routing check of the abstract, the integration notes, releases 1.2 and 1.3
 rebuilt and signed off from their own commits, the recovery targets of
-release 1.3, and the 1.1 GHz speed grade of release 1.4 with every bar met.
-Still open or not fully shown:
+release 1.3, the 1.1 GHz speed grade of release 1.4 with every bar met, and
+the 2:1 derivative of release 1.5 beside it. Still open or not fully shown:
+
+- The derivative's DRC draws reach 220 of its 325 windows (67.7%), past
+  release 1.4's share (193 of 300, 64.3%) but short of four fifths. The
+  windows never drawn lie over the SRAMs, as in the 3:1 block (run record
+  Release 1.5, section DRC draws). Draws of seeds 15 to 20 and 24 to 28 were
+  stopped unfinished once the bar was reached.
+- The derivative's DRC draws mark one GATE.ACTIVE.S.4 (gate to active
+  spacing), a rule that no draw of the 3:1 block marked, at x = 125.911 um,
+  y = 27.567 um, inside an LVT AO211x2 beside an SLVT filler. Sign-off counts
+  the rule among those that stock blocks break and does not judge it. Its
+  cause was not examined.
+- The 3:1 block keeps release 1.4's layout, with its two GATE.S.1 places
+  (below). The derivative's cure, OA332x1 and AO332x1 made x2 at a row's open
+  edge, is set for the derivative alone, because it would move the released
+  3:1 layout.
+- Both outlines' views name the cell `tomintoul`, so one chip can hold the
+  3:1 block or the derivative but not both.
+- The congestion map counts every track of a gcell as free, so it reads low
+  near the SRAMs' obstructions and the supply straps. The router's own
+  overflow, which the flow stops on, is the figure that counts.
 
 - The SRAM has a typical-only timing model and no layout in the kit, so SRAM
   path timing, power and IR drop are estimates, and DRC and LVS see the SRAM
@@ -188,6 +272,15 @@ the edge of a top die and the supply pins to a top grid. `make lef-compare`
 compares the abstract's outline and pins with release 1.3's, which `make
 release-1.3` rebuilds. That LEF is release 1.2's byte for byte.
 
+The 2:1 derivative has the same views under the same names in
+`build/2x1/flow/views/`, which `make signoff-2x1` builds and checks with the
+same views check and routing check of the abstract. Its abstract is new, and
+`make lef-pins` holds each of its pins to release 1.4's by name, direction,
+use, layer and edge. An integrator takes all of its views in place of the 3:1
+block's, since the outline and pin places differ, and the budgets, chain
+ports and supply nets stay (Tomintoul-MD integration notes, section Release
+1.5: the 2:1 outline).
+
 The Tomintoul-MD hand-off views document in doc/ says how each view is made,
 and the Tomintoul-MD integration notes give the outline,
 pins, supply connection, clock insertion delay, scan chains and what rests on
@@ -235,7 +328,9 @@ generator, measures the cancellation loop, runs the testbench with its
 coverage and mutants through the sign-off command, and runs the flow through placement with its
 checks: the equivalence of the placed netlist with the RTL, the floorplan and
 scan check (and its bad case), the flow's fault tests and the sign-off early
-checks on the placed DEF. It then checks the fold of ECO 1 (`make
+checks on the placed DEF. The same runs for the 2:1 derivative (`make
+ci-flow-2x1`): its placement, equivalence, floorplan check and bad case,
+utilization and outline with a bad case, and the early checks. It then checks the fold of ECO 1 (`make
 fold-verify`): that `eco/eco1.patch` comes out of the sources and goes back
 in exactly, its bad case, and ECO 1's two deliberate faults through the
 sign-off configuration, and last it runs the RTL in lockstep with release
@@ -304,6 +399,8 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 
 | Command | What it does |
 |---|---|
+| `LEVEL=tomintoul_2x1` | any target below for the 2:1 derivative: its outline settings (`flow/outline/tomintoul_2x1.tcl`), configuration, build folder `build/2x1/` and sign-off folder; the 3:1 block (`LEVEL=tomintoul`) is the default |
+| `make signoff-2x1` | `make signoff` for the derivative, whose own checks hold its abstract's pins to release 1.4's (`make lef-pins`, which rebuilds release 1.4 first) and find no GATE.S.1 site in its layout (`make gate-s1-sites`) |
 | `make synth` | synthesis of the flat netlist (`build/flow/1_synth.v`) |
 | `make unit-counts` | cell count per unit from a synthesis that keeps each unit |
 | `make floorplan` | floorplan, pins, taps and supply grid |
@@ -315,12 +412,15 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length, clock insertion delay, spare cells; `make scripts-signoff-bad` shows each failing on a broken input |
 | `make hold-cells` | the hold-repair cells of the final netlist by class, against the bar of 2,000; `make hold-cells-bad` fails release 1.2's netlist |
 | `make setup-paths` | the worst 200 setup paths at SS of one stage (`PATHS_STAGE`, `final` by default, or `5_place` and any other; `PATHS_FLOW`, `build/flow` by default) by class: units, start and end registers, logic depth, cell and wire delay, thresholds and drives, wires over the SRAMs and the register file's read ports, with the failing endpoints and TNS of the whole design, in `build/paths/`; `make setup-paths-bad` shows it failing on an unplaced layout, parasitics of the clock net alone and a table without rows |
+| `make congestion` | global route of a placed stage (`CONGESTION_STAGE`, `5_place` by default) with the flow's layers and adjustment, and a map of the router's track use drawn from its guides (`build/.../congestion/`); `make congestion-map-bad` shows the map failing on broken guides and a die cut short |
 | `make equivalence-final` | the final netlist against the RTL, with scan_en held at 0 |
 | `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 16), and the windows and markers by rule that the draws cover, against release 1.3's 190 windows; `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
-| `make gate-s1-block`, `make gate-s1-sites` | a block of kit cells through the kit's DRC deck, which shows GATE.S.1 at the short first gate of OA332x1 and AO332x1 in the bottom and top rows, and every GATE.S.1 site of a layout (`GATE_S1_GDS`) with the cells there; `make gate-s1-block-bad` shows the check failing |
+| `make gate-s1-block`, `make gate-s1-sites` | a block of kit cells through the kit's DRC deck, which shows GATE.S.1 at the short first gate of OA332x1 and AO332x1 in the bottom and top rows, and every GATE.S.1 site of a layout (`GATE_S1_GDS`) with the cells there, which for the derivative must be none; `make gate-s1-block-bad` and `make gate-s1-sites-bad` show the checks failing |
 | `make release-1.2`, `make release-1.2-signoff` | release 1.2 rebuilt from its commit in `build/r12/tree` with that commit's own make, compared file by file with the released files (`runs/release-1.2-files.sha256`), then signed off there (release 1.1 as frozen and ECO 1); `make release-1.2-bad` shows the comparison failing |
 | `make release-1.3`, `make release-1.3-signoff` | release 1.3 rebuilt from its commit in `build/r13/tree` with that commit's own make (layout and views), compared file by file with the released files (`runs/release-1.3-files.sha256`, written by `make release-1.3-manifest` from the release run's build), then signed off there with the commit's own `make signoff`, which holds the abstract to release 1.2's as `make release-1.2` rebuilds it; `make release-1.3-bad` shows the comparison failing |
+| `make release-1.4`, `make release-1.4-head` | release 1.4 rebuilt from its commit in `build/r14/tree` with that commit's own make (layout and views) and compared file by file with `runs/release-1.4-files.sha256`, and the 3:1 block built at the head against the same list; `make release-1.4-bad` and `make release-1.4-head-bad` show the comparison failing |
 | `make lef-compare` | the abstract against release 1.3's (release 1.2's byte for byte): outline and every pin; `make lef-compare-bad` fails a pin moved by one track |
+| `make lef-pins` | the derivative's abstract against release 1.4's: every pin's name, direction, use, layer and edge; `make lef-pins-bad` fails a renamed pin and a pin moved to another edge |
 | `make fold-check`, `make fold-verify` | ECO 1's patch reversed out of the sources and applied again with no fuzz, its bad case, and the two deliberate faults of ECO 1 through the sign-off configuration |
 | `make causes` | the figures of the record of release 1.2's hold cells and standard-cell power, from the rebuilt release 1.2 |
 | `make register-groups`, `make lockstep` | each register group's flops, power and load rate in the workload; the RTL in lockstep with release 1.2's function (`make lockstep-bad` shows it failing) |
@@ -334,12 +434,14 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 
 build/ holds every generated file and is never committed. The tools each step
 uses, with their versions, are listed in `tools/README.rst`. The sign-off
-command `signoff` must be installed; the project's sign-off configuration is
-`signoff/tomintoul.toml`, which includes the specification's limits in
-`signoff/tomintoul.limits.toml` and the common settings in
-`signoff/tomintoul.common.toml`, and adds release 1.4's goals (a period of
-at most 0.909 ns, cell area and standard-cell power) and ECO 1's deliberate
-faults.
+command `signoff` must be installed; the project's sign-off configurations
+are `signoff/tomintoul.toml` for the 3:1 block and `signoff/tomintoul_2x1.toml`
+for the derivative. Each includes its own copy of the specification's locked
+limits (`signoff/tomintoul.limits.toml`, `signoff/tomintoul_2x1.limits.toml`)
+and the common settings in `signoff/tomintoul.common.toml` (modes, ports,
+scan, crossings and ECO 1's deliberate faults), and adds release 1.4's goals
+(a period of at most 0.909 ns, cell area and standard-cell power) and its own
+core width and height.
 
 ## Layout of the repository
 
@@ -354,8 +456,8 @@ faults.
 | `tests/loop/` | the cancellation loop test |
 | `tb/` | the top-level testbench, and a clock-gate cell model for the project's own simulations |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | the layout scripts and settings, by stage |
-| `scripts/` | the floorplan and scan check, the cell count per unit, the project's sign-off scripts, the view check and its timing and SDC sessions, the routing check of the abstract, the pin table, the DRC window count and the GATE.S.1 sites |
+| `flow/` | the layout scripts and settings, by stage, and the outline settings of each level in `flow/outline/` |
+| `scripts/` | the floorplan and scan check, the cell count per unit, the project's sign-off scripts, the view check and its timing and SDC sessions, the routing check of the abstract, the pin table, the DRC window count, the GATE.S.1 sites, the congestion map and the comparison of abstracts |
 | `tools/` | the tool layer: make include, synthesis script, equivalence script, tool notes |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the run table and the records of decisive runs |
