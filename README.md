@@ -411,10 +411,10 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make abstract-route` | two instances of the abstract routed from a top die; `make abstract-route-bad` shows it failing on a pin moved under its obstruction |
 | `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length, clock insertion delay, spare cells; `make scripts-signoff-bad` shows each failing on a broken input |
 | `make hold-cells` | the hold-repair cells of the final netlist by class, against the bar of 2,000; `make hold-cells-bad` fails release 1.2's netlist |
-| `make setup-paths` | the worst 200 setup paths at SS of one stage (`PATHS_STAGE`, `final` by default, or `5_place` and any other; `PATHS_FLOW`, `build/flow` by default) by class: units, start and end registers, logic depth, cell and wire delay, thresholds and drives, wires over the SRAMs and the register file's read ports, with the failing endpoints and TNS of the whole design, in `build/paths/`; `make setup-paths-bad` shows it failing on an unplaced layout, parasitics of the clock net alone and a table without rows |
+| `make setup-paths` | the worst 200 setup paths at SS of one stage (`PATHS_STAGE`, `final` by default, or `5_place` and any other; `PATHS_FLOW`, the level's build folder by default) by class: units, start and end registers, logic depth, cell and wire delay, thresholds and drives, wires over the SRAMs and the register file's read ports, with the failing endpoints and TNS of the whole design, in `build/paths/`; `make setup-paths-bad` shows it failing on an unplaced layout, parasitics of the clock net alone and a table without rows |
 | `make congestion` | global route of a placed stage (`CONGESTION_STAGE`, `5_place` by default) with the flow's layers and adjustment, and a map of the router's track use drawn from its guides (`build/.../congestion/`); `make congestion-map-bad` shows the map failing on broken guides and a die cut short |
 | `make equivalence-final` | the final netlist against the RTL, with scan_en held at 0 |
-| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 16), and the windows and markers by rule that the draws cover, against release 1.3's 190 windows; `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
+| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 16; for the derivative seeds 1 to 14 and 21 to 23), and the windows and markers by rule that the draws cover, against release 1.3's 190 windows (the derivative: 210 of its 325, release 1.4's share); `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
 | `make gate-s1-block`, `make gate-s1-sites` | a block of kit cells through the kit's DRC deck, which shows GATE.S.1 at the short first gate of OA332x1 and AO332x1 in the bottom and top rows, and every GATE.S.1 site of a layout (`GATE_S1_GDS`) with the cells there, which for the derivative must be none; `make gate-s1-block-bad` and `make gate-s1-sites-bad` show the checks failing |
 | `make release-1.2`, `make release-1.2-signoff` | release 1.2 rebuilt from its commit in `build/r12/tree` with that commit's own make, compared file by file with the released files (`runs/release-1.2-files.sha256`), then signed off there (release 1.1 as frozen and ECO 1); `make release-1.2-bad` shows the comparison failing |
 | `make release-1.3`, `make release-1.3-signoff` | release 1.3 rebuilt from its commit in `build/r13/tree` with that commit's own make (layout and views), compared file by file with the released files (`runs/release-1.3-files.sha256`, written by `make release-1.3-manifest` from the release run's build), then signed off there with the commit's own `make signoff`, which holds the abstract to release 1.2's as `make release-1.2` rebuilds it; `make release-1.3-bad` shows the comparison failing |
