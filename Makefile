@@ -276,6 +276,7 @@ include eco/eco.mk
 include scripts/release12.mk
 include scripts/release13.mk
 include scripts/release14.mk
+include scripts/release15.mk
 include scripts/causes.mk
 include scripts/paths.mk
 include scripts/congestion.mk
