@@ -1,16 +1,5 @@
-# Modes, ports, scan, crossings and deliberate faults of the block, shared by both outlines (the
-# 3:1 block and its 2:1 derivative). Each outline's configuration carries its own core goals.
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tomintoul_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tomintoul_shift.sdc"]
+# Ports, scan, crossings and deliberate faults of the block, shared by every level. Each level's
+# configuration carries its own SRAM masters, modes with their constraints, and core goals.
 
 [[timing.port]]
 name = "scan_*"

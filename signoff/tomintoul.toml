@@ -6,6 +6,17 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tomintoul_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tomintoul_shift.sdc"]
+
 # Release 1.4, the 1.1 GHz speed grade on release 1.3's outline and pins
 [[goal]]
 figure = "period_ns"

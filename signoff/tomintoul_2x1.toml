@@ -7,6 +7,17 @@ synth = "build/2x1/flow/1_synth.v"
 def = "build/2x1/flow/final.def"
 gds = "build/2x1/flow/final.gds"
 
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tomintoul_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tomintoul_shift.sdc"]
+
 # The goals of release 1.4, the 1.1 GHz speed grade
 [[goal]]
 figure = "period_ns"
