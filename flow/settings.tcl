@@ -8,6 +8,10 @@ source flow/outline/$::env(LEVEL).tcl
 
 # Floorplan
 set ::settings(core_margin) 2.16
+# The outline's SRAM columns on the south edge are packed from the west end, pins east, each
+# followed by its channel. Those on the north edge are packed from the east end, pins west, each
+# with its channel on the west.
+set ::settings(sram_orient) {south MY north R0}
 set ::settings(sram_master) fakeram_256x128
 set ::settings(sram_channel) 7.0
 set ::settings(sram_halo) 1.08

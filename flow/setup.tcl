@@ -194,6 +194,42 @@ proc check_supply {} {
     check_power_grid -net VSS
 }
 
+# The outline's SRAM columns, west to east, each a dict: name (as in the settings), inst, master,
+# edge, channel, orient, and width and height in um from its own master. Every block instance of
+# the design must stand in exactly one column, with the master that the column names.
+proc sram_columns {} {
+    set block [ord::get_db_block]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set blocks [string map {\\ {}} [$inst getName]] $inst
+        }
+    }
+    set columns {}
+    foreach column $::settings(sram_columns) {
+        lassign $column name master edge channel
+        if {![dict exists $blocks $name]} {
+            error "SRAM column $name is no block instance of the design"
+        }
+        set inst [dict get $blocks $name]
+        dict unset blocks $name
+        set actual [$inst getMaster]
+        if {[$actual getName] ne $master} {
+            error "SRAM column $name is a [$actual getName], not a $master"
+        }
+        if {![dict exists $::settings(sram_orient) $edge]} {
+            error "SRAM column $name stands on edge $edge, not one of [dict keys $::settings(sram_orient)]"
+        }
+        lappend columns [dict create name $name inst $inst master $master edge $edge channel $channel \
+            orient [dict get $::settings(sram_orient) $edge] \
+            width [micron [$actual getWidth]] height [micron [$actual getHeight]]]
+    }
+    if {[dict size $blocks]} {
+        error "block instances in no SRAM column: [join [dict keys $blocks] {, }]"
+    }
+    return $columns
+}
+
 # SRAM instances of one master, grouped by the unit that holds them: {unit {inst ..} ..}
 proc find_macros {master} {
     set named {}

@@ -17,3 +17,14 @@ set ::settings(edge_row_swaps) {
     OA332x1_ASAP7_75t_SL OA332x2_ASAP7_75t_SL
     AO332x1_ASAP7_75t_SL AO332x2_ASAP7_75t_SL
 }
+
+# SRAM columns, west to east: instance, master, core edge and read-register channel (um)
+set ::settings(sram_columns) {
+    {u_coef_mem.g_sram[0].u_sram.u_macro fakeram_256x128 south 7.0}
+    {u_coef_mem.g_sram[1].u_sram.u_macro fakeram_256x128 south 7.0}
+    {u_coef_mem.g_sram[2].u_sram.u_macro fakeram_256x128 south 7.0}
+    {u_coef_mem.g_sram[3].u_sram.u_macro fakeram_256x128 south 7.0}
+    {u_coef_mem.g_sram[4].u_sram.u_macro fakeram_256x128 south 7.0}
+    {u_softbit_buf.u_high.u_macro fakeram_256x128 north 7.0}
+    {u_softbit_buf.u_low.u_macro fakeram_256x128 north 7.0}
+}
