@@ -56,45 +56,47 @@ set core_right [micron [$core xMax]]
 set core_top [micron [$core yMax]]
 
 # SRAM columns
-set groups [find_macros $::settings(sram_master)]
-set coefficient {}
-set softbit {}
-dict for {unit insts} $groups {
-    switch [llength $insts] \
-        $::settings(coefficient_srams) { set coefficient $insts } \
-        $::settings(softbit_srams) { set softbit $insts } \
-        default { error "unit $unit holds [llength $insts] SRAMs, which matches no column" }
+# The south edge's columns are packed from the west end, each followed by its channel, and the
+# north edge's from the east end, each with its channel on the west.
+set south {}
+set north {}
+foreach column [sram_columns] {
+    if {[dict get $column edge] eq "north"} {
+        lappend north $column
+    } elseif {[llength $north]} {
+        error "SRAM column [dict get $column name] on the south edge is listed east of one on the north edge"
+    } else {
+        lappend south $column
+    }
 }
-if {![llength $coefficient] || ![llength $softbit]} {
-    error "SRAM groups not found: [dict keys $groups]"
-}
-set master [$db findMaster $::settings(sram_master)]
-set sram_width [micron [$master getWidth]]
-set sram_height [micron [$master getHeight]]
 set halo $::settings(sram_halo)
-set step [expr {0.216 * ceil(($sram_width + $::settings(sram_channel)) / 0.216)}]
 
-# The coefficient SRAMs stand at the west end on the south edge, pins east, each followed by its channel
 set x [expr {$core_left + $halo}]
-foreach inst $coefficient {
-    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] \
-        -orientation $::settings(coefficient_orient)
-    set x [expr {$x + $step}]
+foreach column $south {
+    place_macro -macro_name [[dict get $column inst] getName] -location [list $x $core_bottom] \
+        -orientation [dict get $column orient]
+    set x [expr {$x + 0.216 * ceil(([dict get $column width] + [dict get $column channel]) / 0.216)}]
 }
 
-# The soft-bit SRAMs stand at the east end on the north edge, pins west, each with its channel on the west
-set x [expr {0.216 * floor(($core_right - $halo - $sram_width) / 0.216)}]
-foreach inst [lreverse $softbit] {
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $sram_height}]] \
-        -orientation $::settings(softbit_orient)
-    set x [expr {$x - $step}]
+set x [expr {$core_right - $halo}]
+set east {}
+foreach column [lreverse $north] {
+    set width [dict get $column width]
+    if {![llength $east]} {
+        set x [expr {0.216 * floor(($x - $width) / 0.216)}]
+    } else {
+        set x [expr {$x - 0.216 * ceil(($width + [dict get $east channel]) / 0.216)}]
+    }
+    place_macro -macro_name [[dict get $column inst] getName] \
+        -location [list $x [expr {$core_top - [dict get $column height]}]] -orientation [dict get $column orient]
+    set east $column
 }
 
 # Rows and keep-outs
 # Rows are cut around each SRAM by the halo, so no cell is placed against the macro edge.
 cut_rows -halo_width_x $halo -halo_width_y $halo
-foreach inst [concat $coefficient $softbit] {
-    set box [$inst getBBox]
+foreach column [concat $south $north] {
+    set box [[dict get $column inst] getBBox]
     odb::dbBlockage_create $block \
         [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
         [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
@@ -103,18 +105,28 @@ tapcell -distance $::settings(tap_distance) \
     -tapcell_master $::settings(tap_master) -endcap_master $::settings(tap_master)
 
 # Pins
-# Each group is spread evenly over its region in bus order. place_pins, run before any cell has
-# a location, packed every group into a short stretch of its region.
-lassign [macro_extent $coefficient] west_left west_bottom west_right west_top
-lassign [macro_extent $softbit] east_left
-set west_end [expr {$west_right + $::settings(sram_channel)}]
-set east_end [expr {$east_left - $::settings(sram_channel)}]
-spread_pins {coef_*} top $core_left $west_end
-spread_pins {smp_*} top $west_end $east_end
-# The llr_ pins reach into the centre only as far as their pitch needs.
-set llr_start [expr {$core_right - [llength [get_ports {llr_*}]] * $::settings(south_pin_pitch)}]
-spread_pins {llr_*} bottom [expr {min($east_end, $llr_start)}] $core_right
-spread_pins [lmap name $::settings(west_pins) { string cat $name * }] left [expr {$west_top + 2 * $halo}] $core_top
+# Each group is spread evenly over its span in bus order. place_pins, run before any cell has
+# a location, packed every group into a short stretch of its region. An outline that keeps another
+# outline's pins gives their spans as numbers; otherwise they follow the SRAM columns.
+if {[info exists ::settings(pin_spans)]} {
+    set spans $::settings(pin_spans)
+} else {
+    lassign [macro_extent [lmap column $south { dict get $column inst }]] west_left west_bottom west_right west_top
+    lassign [macro_extent [lmap column $north { dict get $column inst }]] east_left
+    set west_end [expr {$west_right + [dict get [lindex $south end] channel]}]
+    set east_end [expr {$east_left - [dict get [lindex $north 0] channel]}]
+    # The llr_ pins reach into the centre only as far as their pitch needs.
+    set llr_start [expr {$core_right - [llength [get_ports {llr_*}]] * $::settings(south_pin_pitch)}]
+    set spans [dict create \
+        coef [list $core_left $west_end] \
+        smp [list $west_end $east_end] \
+        llr [list [expr {min($east_end, $llr_start)}] $core_right] \
+        west [list [expr {$west_top + 2 * $halo}] $core_top]]
+}
+spread_pins {coef_*} top {*}[dict get $spans coef]
+spread_pins {smp_*} top {*}[dict get $spans smp]
+spread_pins {llr_*} bottom {*}[dict get $spans llr]
+spread_pins [lmap name $::settings(west_pins) { string cat $name * }] left {*}[dict get $spans west]
 
 check_macros
 save_stage 2_floorplan

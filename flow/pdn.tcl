@@ -27,34 +27,44 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grid
-# M5 straps run over each SRAM to reach its horizontal M4 supply pins. The pairs are centred
-# on the span of those pins, because a strap that hangs over the SRAM edge gets no via.
-set master [[ord::get_db] findMaster $::settings(sram_master)]
-set pin_left {}
-set pin_right {}
-foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} continue
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            lappend pin_left [micron [$box xMin]]
-            lappend pin_right [micron [$box xMax]]
-        }
-    }
-}
-set pin_span [expr {[tcl::mathfunc::max {*}$pin_right] - [tcl::mathfunc::min {*}$pin_left]}]
+# SRAM grids
+# M5 straps run over each SRAM to reach its horizontal M4 supply pins, in a grid for each master.
+# The pairs are centred on the span of the master's own pins, because a strap that hangs over the
+# SRAM edge gets no via.
 set strap_width 0.12
 set strap_spacing 0.072
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set pairs [expr {int(($pin_span - $pair_width) / $::settings(m5_pitch)) + 1}]
-set margin [expr {($pin_span - $pair_width - ($pairs - 1) * $::settings(m5_pitch)) / 2}]
-set sram_offset [expr {0.001 * round(1000 * ([tcl::mathfunc::min {*}$pin_left] + $margin + $strap_width / 2))}]
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::settings(sram_master) \
-    -halo [lrepeat 4 $::settings(sram_halo)]
-add_pdn_stripe -grid sram -layer M5 -width $strap_width -spacing $strap_spacing \
-    -pitch $::settings(m5_pitch) -offset $sram_offset
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+set masters {}
+foreach column [sram_columns] {
+    if {[dict get $column master] ni $masters} {
+        lappend masters [dict get $column master]
+    }
+}
+foreach name $masters {
+    set master [[ord::get_db] findMaster $name]
+    set pin_left {}
+    set pin_right {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend pin_left [micron [$box xMin]]
+                lappend pin_right [micron [$box xMax]]
+            }
+        }
+    }
+    set pin_span [expr {[tcl::mathfunc::max {*}$pin_right] - [tcl::mathfunc::min {*}$pin_left]}]
+    set pairs [expr {int(($pin_span - $pair_width) / $::settings(m5_pitch)) + 1}]
+    set margin [expr {($pin_span - $pair_width - ($pairs - 1) * $::settings(m5_pitch)) / 2}]
+    set sram_offset [expr {0.001 * round(1000 * ([tcl::mathfunc::min {*}$pin_left] + $margin + $strap_width / 2))}]
+    set grid sram_$name
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $name \
+        -halo [lrepeat 4 $::settings(sram_halo)]
+    add_pdn_stripe -grid $grid -layer M5 -width $strap_width -spacing $strap_spacing \
+        -pitch $::settings(m5_pitch) -offset $sram_offset
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 

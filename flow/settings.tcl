@@ -1,4 +1,4 @@
-# Layout settings of tomintoul shared by both outlines, by stage; lengths in um
+# Layout settings of tomintoul shared by every outline, by stage; lengths in um
 
 # Outline of the level laid out, from its own file (flow/outline/LEVEL.tcl)
 if {![info exists ::env(LEVEL)] || ![file exists flow/outline/$::env(LEVEL).tcl]} {
@@ -12,16 +12,17 @@ set ::settings(core_margin) 2.16
 # followed by its channel. Those on the north edge are packed from the east end, pins west, each
 # with its channel on the west.
 set ::settings(sram_orient) {south MY north R0}
-set ::settings(sram_master) fakeram_256x128
-set ::settings(sram_channel) 7.0
 set ::settings(sram_halo) 1.08
+set ::settings(tap_master) TAPCELL_ASAP7_75t_L
+set ::settings(tap_distance) 25
+set ::settings(site) asap7sc7p5t
+
+# The released levels' SRAMs as the check scripts still read them; the flow takes the columns
+set ::settings(sram_master) fakeram_256x128
 set ::settings(coefficient_srams) 5
 set ::settings(softbit_srams) 2
 set ::settings(coefficient_orient) MY
 set ::settings(softbit_orient) R0
-set ::settings(tap_master) TAPCELL_ASAP7_75t_L
-set ::settings(tap_distance) 25
-set ::settings(site) asap7sc7p5t
 
 # Pins
 set ::settings(pin_layer_horizontal) M4

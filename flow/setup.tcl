@@ -11,7 +11,9 @@ proc read_physical {} {
     foreach lef $::env(CELL_LEFS) {
         read_lef $lef
     }
-    read_lef $::env(SRAM_LEF)
+    foreach lef $::env(SRAM_LEF) {
+        read_lef $lef
+    }
 }
 
 # Both corners are loaded so that repairs see slow setup and fast hold together
