@@ -11,12 +11,10 @@ set block [ord::get_db_block]
 # The tree builder would give the SRAMs a tree of their own, clocked well before the registers, so
 # their clock pins stay off the net until the register tree stands.
 set sram_clocks {}
-dict for {unit insts} [find_macros $::settings(sram_master)] {
-    foreach inst $insts {
-        set iterm [$inst findITerm $::settings(sram_clock_pin)]
-        $iterm disconnect
-        lappend sram_clocks $iterm
-    }
+foreach column [sram_columns] {
+    set iterm [[dict get $column inst] findITerm $::settings(sram_clock_pin)]
+    $iterm disconnect
+    lappend sram_clocks $iterm
 }
 
 # Trunk

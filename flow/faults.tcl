@@ -4,22 +4,23 @@ source flow/setup.tcl
 set fault $::env(FAULT)
 load_stage $::env(FAULT_STAGE)
 set block [ord::get_db_block]
-dict for {unit insts} [find_macros $::settings(sram_master)] {
-    if {[llength $insts] == $::settings(coefficient_srams)} { set coefficient $insts }
+set south {}
+foreach column [sram_columns] {
+    if {[dict get $column edge] eq "south"} { lappend south [dict get $column inst] }
 }
 
 switch $fault {
     macro {
-        # The second coefficient SRAM moves west onto the first
-        set inst [lindex $coefficient 1]
+        # The second SRAM on the south edge moves west onto the first
+        set inst [lindex $south 1]
         lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
         $inst setPlacementStatus FIRM
     }
     supply {
-        # Every via from the M4 supply rails of the third coefficient SRAM up to M5 is removed
-        set box [[lindex $coefficient 2] getBBox]
+        # Every via from the M4 supply rails of the third SRAM on the south edge up to M5 is removed
+        set box [[lindex $south 2] getBBox]
         set removed 0
         foreach net [list [$block findNet VDD] [$block findNet VSS]] {
             foreach swire [$net getSWires] {

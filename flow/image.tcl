@@ -4,7 +4,9 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
-read_lef $::env(SRAM_LEF)
+foreach lef $::env(SRAM_LEF) {
+    read_lef $lef
+}
 read_def $::env(IMAGE_DEF)
 
 # Cells, SRAMs and pins

@@ -49,7 +49,7 @@ proc worst_setup {args} {
 }
 
 # Figures
-set srams [get_cells -filter "ref_name == $::settings(sram_master)" *]
+set srams [get_cells [lmap column [sram_columns] { [dict get $column inst] getName }]]
 set ports_in [worst_setup -from [all_inputs]]
 set ports_out [worst_setup -to [all_outputs]]
 set srams_in [worst_setup -to $srams]

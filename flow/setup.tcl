@@ -379,16 +379,13 @@ proc report_port_arrivals {file} {
 }
 
 # Use of one routing layer over the SRAMs, from the global router's guides: the guide length that
-# lies over each SRAM against the track length the layer offers there
+# lies over each SRAM column against the track length the layer offers there
 proc report_layer_over_macros {layer_name file} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
     set pitch [micron [$layer getPitch]]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
-    }
+    set macros [lmap column [sram_columns] { dict get $column inst }]
     set used [dict create]
     set nets [dict create]
     foreach net [$block getNets] {
@@ -407,7 +404,7 @@ proc report_layer_over_macros {layer_name file} {
         }
     }
     set channel [open $file w]
-    puts $channel [format "%-40s %10s %10s %7s %5s" macro used_um tracks_um share nets]
+    puts $channel [format "%-40s %-18s %10s %10s %7s %5s" macro master used_um tracks_um share nets]
     set total_used 0.0
     set total_capacity 0.0
     foreach inst $macros {
@@ -419,10 +416,10 @@ proc report_layer_over_macros {layer_name file} {
         set count [expr {[dict exists $nets [$inst getName]] ? [dict size [dict get $nets [$inst getName]]] : 0}]
         set total_used [expr {$total_used + $length}]
         set total_capacity [expr {$total_capacity + $capacity}]
-        puts $channel [format "%-40s %10.1f %10.1f %6.1f%% %5d" [$inst getName] $length $capacity \
-            [expr {100 * $length / $capacity}] $count]
+        puts $channel [format "%-40s %-18s %10.1f %10.1f %6.1f%% %5d" [$inst getName] [[$inst getMaster] getName] \
+            $length $capacity [expr {100 * $length / $capacity}] $count]
     }
-    puts $channel [format "%-40s %10.1f %10.1f %6.1f%%" total $total_used $total_capacity \
+    puts $channel [format "%-40s %-18s %10.1f %10.1f %6.1f%%" total "" $total_used $total_capacity \
         [expr {100 * $total_used / $total_capacity}]]
     close $channel
     puts [format "report_layer_over_macros: %s over the SRAMs %.1f of %.1f um of tracks (%.1f%%), see %s" \
