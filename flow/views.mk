@@ -58,11 +58,24 @@ $(VIEW).spef: $(VIEWS_LAYOUT)/final.def $(VIEWS_CONFIG)
 	@cp $(VIEWS_PARASITICS)/parasitics/SS.spef $@
 
 # The timing views are written without a driving cell on any input, clk included, so that no
-# driver delay is folded into their arcs.
-$(VIEWS_WORK)/%_no_driver.sdc: constraints/$(DESIGN)_%.sdc
+# driver delay is folded into their arcs. A level's constraints that source others beside them
+# have those read in first, since the copy stands in another folder.
+define no_driver_sdc
 	@mkdir -p $(@D)
-	@sed '/set_driving_cell/d' $< > $@
-	@if grep -q 'driving_cell' $@; then echo "$@ still sets a driving cell"; rm -f $@; exit 1; fi
+	@awk '/^source \[file join \[file dirname \[info script\]\] [^ ]+\]$$/ { \
+			file = $$NF; sub(/\]$$/, "", file); file = "$(<D)/" file; \
+			while ((status = (getline line < file)) > 0) print line; \
+			if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
+			close(file); next } { print }' $< > $@.full
+	@sed '/set_driving_cell/d' $@.full > $@ && rm -f $@.full
+	@if grep -q 'driving_cell\|^source \[file' $@; then echo "$@ still sets a driving cell or sources a file"; rm -f $@; exit 1; fi
+endef
+
+$(VIEWS_WORK)/func_no_driver.sdc: $(SDC_FUNC)
+	$(no_driver_sdc)
+
+$(VIEWS_WORK)/shift_no_driver.sdc: $(SDC_SHIFT)
+	$(no_driver_sdc)
 
 $(VIEW)_func_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEW).spef $(VIEWS_WORK)/func_no_driver.sdc flow/views.tcl $(SETUP)
 	$(call views_step,timing,timing_func_$*,MODE=func CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/func_no_driver.sdc)
