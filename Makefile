@@ -294,24 +294,35 @@ ci: verify ci-flow ci-flow-2x1 fold-verify lockstep
 # the sign-off command, then the project's own scripts, the count of hold cells, the equivalence
 # of the final netlist with the RTL, the check of the views, the routing check of the abstract
 # and the checks of the level alone: for the 3:1 block its abstract against release 1.3's, for
-# the derivative its abstract's pins against release 1.4's and no GATE.S.1 site in its layout.
-# SIGNOFF_FLAGS=--release applies the release bars. make signoff-2x1 signs off the derivative.
+# the 2:1 derivative its abstract's pins against release 1.4's and no GATE.S.1 site in its layout,
+# and for the wide-SRAM level no GATE.S.1 site and its abstract's outline and pins against release
+# 1.4's. SIGNOFF_FLAGS=--release applies the release bars. make signoff-2x1 and make signoff-w256
+# sign off the derivatives.
 SIGNOFF_FLAGS ?=
 ifeq ($(LEVEL),tomintoul)
 LEVEL_CHECKS := lef-compare
-else
+else ifeq ($(LEVEL),tomintoul_2x1)
 LEVEL_CHECKS := lef-pins gate-s1-sites
+else
+LEVEL_CHECKS := gate-s1-sites lef-release-pins
 endif
 
-.PHONY: signoff-2x1 ci-flow-2x1
+.PHONY: signoff-2x1 ci-flow-2x1 signoff-w256 ci-flow-w256
 
 signoff-2x1:
 	@$(MAKE) --no-print-directory signoff LEVEL=tomintoul_2x1 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
-# The derivative's quick checks: its first placement, floorplan checks with their bad case, the
+signoff-w256:
+	@$(MAKE) --no-print-directory signoff LEVEL=tomintoul_w256 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# A derivative's quick checks: its first placement, floorplan checks with their bad case, the
 # outline and utilization, equivalence of the placed netlist, and sign-off's early checks
 ci-flow-2x1:
 	@$(MAKE) --no-print-directory LEVEL=tomintoul_2x1 place equivalence check-floorplan check-floorplan-bad \
+		utilization-outline utilization-outline-bad early
+
+ci-flow-w256:
+	@$(MAKE) --no-print-directory LEVEL=tomintoul_w256 place equivalence check-floorplan check-floorplan-bad \
 		utilization-outline utilization-outline-bad early
 
 signoff: layout views
