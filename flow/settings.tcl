@@ -71,17 +71,20 @@ set ::settings(spare_cells) {
     buf4 BUFx4f_ASAP7_75t_L
 }
 set ::settings(spare_tie) TIELOx1_ASAP7_75t_L
-set ::settings(spare_groups) {
-    {g_lane\[0\].u_lane.*} 3
-    {g_lane\[1\].u_lane.*} 3
-    {g_lane\[2\].u_lane.*} 3
-    {g_lane\[3\].u_lane.*} 3
-    {u_regfile.*} 3
-    {u_demapper.*} 4
-    {u_combine.*} 1
-    {u_unpacker.*} 2
-    {u_coef_mem.g_word*.slice*} 2
-    {u_softbit_buf.llr_*} 2
+# An outline whose units hold other registers gives groups of its own
+if {![info exists ::settings(spare_groups)]} {
+    set ::settings(spare_groups) {
+        {g_lane\[0\].u_lane.*} 3
+        {g_lane\[1\].u_lane.*} 3
+        {g_lane\[2\].u_lane.*} 3
+        {g_lane\[3\].u_lane.*} 3
+        {u_regfile.*} 3
+        {u_demapper.*} 4
+        {u_combine.*} 1
+        {u_unpacker.*} 2
+        {u_coef_mem.g_word*.slice*} 2
+        {u_softbit_buf.llr_*} 2
+    }
 }
 
 # Clock tree

@@ -28,6 +28,9 @@ foreach {pattern count} $::settings(spare_groups) {
     foreach cell [get_cells $pattern] {
         lappend places [[$block findInst [get_full_name $cell]] getLocation]
     }
+    if {[llength $places] < $count} {
+        error "spare group $pattern: [llength $places] cells for $count slices"
+    }
     set xs [lmap place $places { lindex $place 0 }]
     set ys [lmap place $places { lindex $place 1 }]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]

@@ -32,3 +32,18 @@ set ::settings(pin_spans) {
     llr {215.568 291.6}
     west {88.32 97.2}
 }
+
+# Spare cells
+# The coefficient read register is each pair's slice and SRAM 4's gain word here.
+set ::settings(spare_groups) {
+    {g_lane\[0\].u_lane.*} 3
+    {g_lane\[1\].u_lane.*} 3
+    {g_lane\[2\].u_lane.*} 3
+    {g_lane\[3\].u_lane.*} 3
+    {u_regfile.*} 3
+    {u_demapper.*} 4
+    {u_combine.*} 1
+    {u_unpacker.*} 2
+    {u_coef_mem.g_pair*.slice* u_coef_mem.gain_word*} 2
+    {u_softbit_buf.llr_*} 2
+}
