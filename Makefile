@@ -224,7 +224,9 @@ check-floorplan-bad: $(BUILD)/5_place.odb
 		grep "^FAIL" $(LOGS)/check_floorplan_bad.log; echo "check_floorplan failed the bad layout, as it should"; \
 	fi
 
-# Negative tests of the flow: each run plants one fault in a copy and must stop on it
+# Negative tests of the flow: each run plants one fault in a copy and must stop on it. The faults in
+# the constraints are planted in a copy of every file of their folder, since a level's constraints
+# may source the released ones.
 FAULTS := $(BUILD)-bad
 
 define expect_failure
@@ -240,14 +242,16 @@ endef
 
 flow-faults: $(BUILD)/4_scan.odb $(BUILD)/5_place.odb
 	$(call expect_failure,unmatched,\
-		sed 's/get_ports smp_ready/get_ports smp_ready_n/' $(SDC_FUNC) > $(FAULTS)/unmatched/func.sdc && \
+		for sdc in $(dir $(SDC_FUNC))*.sdc; do \
+			sed 's/get_ports smp_ready/get_ports smp_ready_n/' $$sdc > $(FAULTS)/unmatched/$$(basename $$sdc); done && \
 		ln -s $(abspath $(BUILD))/5_place.odb $(FAULTS)/unmatched/ && \
-		BUILD=$(FAULTS)/unmatched SDC_FUNC=$(FAULTS)/unmatched/func.sdc MODE=func REPORT_STAGE=5_place \
+		BUILD=$(FAULTS)/unmatched SDC_FUNC=$(FAULTS)/unmatched/$(notdir $(SDC_FUNC)) MODE=func REPORT_STAGE=5_place \
 		$(LAYOUT_RUN) flow/report.tcl,matches nothing)
 	$(call expect_failure,unconstrained,\
-		sed '/llr_outputs$$/d' $(SDC_FUNC) > $(FAULTS)/unconstrained/func.sdc && \
+		for sdc in $(dir $(SDC_FUNC))*.sdc; do \
+			sed '/llr_outputs$$/d' $$sdc > $(FAULTS)/unconstrained/$$(basename $$sdc); done && \
 		ln -s $(abspath $(BUILD))/5_place.odb $(FAULTS)/unconstrained/ && \
-		BUILD=$(FAULTS)/unconstrained SDC_FUNC=$(FAULTS)/unconstrained/func.sdc MODE=func REPORT_STAGE=5_place \
+		BUILD=$(FAULTS)/unconstrained SDC_FUNC=$(FAULTS)/unconstrained/$(notdir $(SDC_FUNC)) MODE=func REPORT_STAGE=5_place \
 		$(LAYOUT_RUN) flow/report.tcl,unconstrained endpoints)
 	$(call expect_failure,macro,\
 		FAULT=macro FAULT_STAGE=4_scan FAULT_BUILD=$(FAULTS)/macro $(LAYOUT_RUN) flow/faults.tcl && \
