@@ -288,7 +288,7 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: verify ci-flow ci-flow-2x1 fold-verify lockstep
+ci: verify ci-flow ci-flow-2x1 fold-verify lockstep lockstep-w256
 
 # Whole sign-off of the level (LEVEL, the 3:1 block by default): its layout and hand-off views,
 # the sign-off command, then the project's own scripts, the count of hold cells, the equivalence

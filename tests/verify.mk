@@ -20,4 +20,4 @@ bench:
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
-verify: model-test cases-check loop loop-bad mutants
+verify: model-test cases-check loop loop-bad lockstep-w256-bad mutants
