@@ -8,9 +8,7 @@ source flow/outline/$::env(LEVEL).tcl
 
 # Floorplan
 set ::settings(core_margin) 2.16
-# The outline's SRAM columns on the south edge are packed from the west end, pins east, each
-# followed by its channel. Those on the north edge are packed from the east end, pins west, each
-# with its channel on the west.
+# SRAM orientation by core edge: pins east on the south edge, west on the north edge
 set ::settings(sram_orient) {south MY north R0}
 set ::settings(sram_halo) 1.08
 set ::settings(tap_master) TAPCELL_ASAP7_75t_L
