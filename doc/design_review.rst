@@ -376,5 +376,88 @@ budgets, bars and the way the release is run.
        ``release-1.4-bad``, ``release-1.4-head`` and ``release-1.4-head-bad``,
        run release-1.5
 
+The plan of the wide-SRAM derivative (release 1.6) was read in the same way
+and found R35 to R39. None changes the function or the ports. The fixes are
+in how the flow, the checks and the constraints take more than one SRAM
+master, and in how the released levels are held still while they change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - The flow's settings named one SRAM master and fixed counts (five
+       coefficient, two soft-bit) for every level, and make named one SRAM
+       Liberty, LEF and model. With two masters the floorplan stops or
+       leaves SRAM 4 unplaced, the M5 grid reaches one master's supply pins,
+       and the clock lead and the margin script see one master's clock pins.
+     - serious
+     - Each level's outline settings list its SRAM columns west to east,
+       each an instance with its master, core edge and channel. Floorplan,
+       supply grid, clock tree and lead, reports, the margin script, the
+       floorplan check and the congestion map work on every column by its own
+       master and size. The SRAM Liberty, LEF and model files are per-level
+       lists from the design file, holding only the 256x128 for the released
+       levels (specification, section Derivative with wide SRAMs).
+     - ``make check-floorplan`` and ``check-floorplan-columns-bad`` for each
+       level, ``make sram-margin`` for the level, the released builds against
+       their digest lists (R38), run release-1.6
+   * - R36
+     - Synthesis, equivalence and lockstep took every file in ``rtl/``, and
+       the top instantiates tmd_coef_mem and tmd_softbit_buf by name, so a
+       second module of either name in ``rtl/`` breaks the released levels'
+       synthesis, and one elsewhere is never read.
+     - serious
+     - The derivative's units, with the released module names, and its
+       256x256 wrapper are in ``rtl_w256/``. Each level's file list comes from
+       its design file, and synthesis, equivalence, lockstep, scan shift and
+       the reset simulation take that list.
+     - ``make lockstep-w256`` and ``lockstep-w256-bad``, ``make
+       reset-4state`` for the level, the released netlists equal to
+       ``flow/1_synth.v`` of both digest lists, run release-1.6
+   * - R37
+     - The constraints gave the 10% derate of a typical-only view to
+       fakeram_256x128 alone, so the 256x256 would be timed with the cells'
+       5%, and naming the new master in the shared constraints matches
+       nothing in the released levels. The modes sat in the shared
+       configuration.
+     - serious
+     - The derivative has its own func and shift constraints, which read the
+       released ones and add the derate on the 256x256. The mode entries
+       moved into each level's configuration. The margin script reads the
+       derate of every SRAM master and fails on one below 10%.
+     - ``make sram-margin`` and ``sram-margin-bad`` for the level, the
+       released levels' written constraints in their digest lists, run
+       release-1.6
+   * - R38
+     - No digest list of release 1.5's built files existed, and R35 to R37
+       change files that the 2:1 build reads, so a moved wire in the 2:1
+       layout would pass a new sign-off unseen.
+     - serious
+     - The digest list of release 1.5's 16 built files, from a rebuild of
+       5760d48 with its own make, came before the first shared change, with a
+       target that rebuilds the commit and compares. Every later change
+       leaves both released builds equal to their lists.
+     - ``runs/release-1.5-files.sha256``, ``make release-1.5``,
+       ``release-1.5-bad``, ``release-1.5-head`` and ``release-1.5-head-bad``,
+       with ``make release-1.4-head``, run release-1.6
+   * - R39
+     - A pair's channel of about 7 um leaves about 5 um of rows between the
+       halos for 256 read flops and about 780 nets on one 84 um edge, twice a
+       256x128 channel's load, and the congestion map counted only the
+       256x128.
+     - serious
+     - The channel width was chosen from the router's own figures on the
+       placed floorplan, global-route overflow and a trial detailed route
+       with the markers along each pair edge counted, comparing 7 um with
+       14 um. The congestion map outlines every SRAM master.
+     - ``make trial-route`` and ``trial-markers-bad``, run record Release
+       1.6 paths at the first placement, ``make congestion-map-bad``
+
 Runs named ``test=`` are runs of the top-level testbench
 (``tb/tomintoul_tb.sv``), which the sign-off command's bench check runs.

@@ -655,6 +655,89 @@ derivative the flow makes each of them that stands at a row's open edge (the
 core's top and bottom rows and the rows along an SRAM) its x2 twin after every
 detailed placement, so that its layout has no GATE.S.1 site.
 
+Derivative with wide SRAMs
+--------------------------
+
+Release 1.6 gives the 1.1 GHz block the kit's 256x256 SRAM where the
+memories are written and read 256 bits at a time. It is level
+``tomintoul_w256`` with its own design file (``design_w256.json``), sign-off
+configuration, constraints and build folder (``build/w256/``), and it drops
+into the 3:1 block's slot. Its ports, port budgets, pins, supply straps,
+outline, clock, modes and every target of this specification are release
+1.4's, and its outputs equal the 3:1 block's in every cycle. The RTL top stays
+``tomintoul``. The coefficient memory and the soft-bit buffer are new units
+with the released module names in ``rtl_w256/``, and every other unit is the
+3:1 block's.
+
+The fakeram7_256x256 has the 256x128's timing, pin names and per-access
+energy in its Liberty, 256-bit data with no write mask, and its 523 signal
+pins on one long side on M4 at 0.144 um pitch. Four SRAMs replace seven:
+
+=====================  =================================  =================================
+Memory                 3:1 block                          Wide-SRAM derivative
+=====================  =================================  =================================
+Coefficient lanes      four 256x128, SRAM a holding       two 256x256 pairs, pair p holding
+                       lane a's bits [127:0]              lane 2p's bits at [127:0] and lane
+                                                          2p+1's at [255:128]
+Coefficient SRAM 4     one 256x128                        the same 256x128
+Soft-bit buffer        two 256x128, llr_data[127:0] in    one 256x256, llr_data[191:0] at
+                       the first, llr_data[191:128] and   [191:0], the slot number at
+                       the slot number in the second      [195:192], zeros above
+SRAM area              9,831.36 um2                       9,783.48 um2 (three 33.25 x 84 um,
+                                                          one 16.72 x 84 um)
+=====================  =================================  =================================
+
+Both tables keep their addresses (table A at 0 to 68, table B at 128 to 196),
+so bundle k of table B is word 128+k of both pairs and of SRAM 4. The write
+port still takes one 128-bit beat a cycle in the order of section
+Coefficient word. Beat 5k+2p of a table (lane 2p) waits in a 128-bit hold
+register, and beat 5k+2p+1 (lane 2p+1) writes pair p whole with the held
+beat at [127:0] and its own at [255:128]. Both pairs share the hold
+register, because beats 5k and 5k+2 never wait at the same time. A bundle
+read still takes the SRAMs for its cycle, and the beat at the skid buffer's
+head waits, with the hold register unchanged. Only the partner beat writes a
+pair, so a held beat whose table ends before its partner arrives (a bad
+table, coef_last inside a bundle, a reset in the middle of a table) is never
+written, and its table is dropped as a half-written table of the 3:1 block
+is. Each
+pair's 256-bit read register is gated like the 3:1 block's slices and feeds
+its two lanes, and SRAM 4's read register feeds all lanes and the demapper as
+before.
+
+The floorplan keeps the 3:1 block's regions. Pair 0, pair 1 and SRAM 4 stand
+from west to east at the west end, flush with the south core edge, pins east,
+each followed by a read-register channel of 7 um. The soft-bit SRAM stands at
+the east end, flush with the north edge, pins west. The SRAMs take the
+orientations of the 3:1 block's, which keep their M4 pins on the M4 tracks.
+
+======================  ================  ==========================
+West end                3:1 block         Wide-SRAM derivative
+======================  ================  ==========================
+Columns                 5 x 23.76 um      2 x 40.392 + 23.76 um
+SRAM edges (x, um)      7.56 to 119.32    7.56 to 105.064
+Centre (about)          117 um            138 um
+East end                47.5 um           40.4 um
+======================  ================  ==========================
+
+A pair channel carries twice the pins of a 256x128 channel on the same edge
+length. The router's own figures on the placed floorplan chose its width
+between 7 and 14 um (run record Release 1.6 paths at the first placement):
+neither width overflows in global routing, and after the first detailed
+iteration the strips along the two pair edges hold 10 markers with 7 um
+channels against 29 with 14 um channels. The pins are release 1.4's, given
+as numbers in the level's outline settings rather than derived from the SRAM
+columns, and so are the supply straps, whose M5 straps also run over each
+SRAM to reach its M4 supply pins.
+
+For IR drop and power each 256x128 draws 3 mW and each 256x256 6 mW beyond
+its Liberty power, because the wide SRAM moves twice the bits an access while
+its Liberty gives it the 256x128's energy. The SRAMs then add 21 mW in both
+the 3:1 block and the derivative. The derivative's power at TT on the
+workload must be at most 54.0 mW. Both masters have a typical-only view and
+take the 10% derate of section Timing budgets. As in the 2:1 derivative, the
+flow makes each OA332x1 and AO332x1 at a row's open edge its x2 twin, so the
+layout has no GATE.S.1 site.
+
 Timing budgets
 ==============
 

@@ -16,7 +16,10 @@ set ::settings(edge_row_swaps) {
     AO332x1_ASAP7_75t_SL AO332x2_ASAP7_75t_SL
 }
 
-# SRAM columns, west to east: instance, master, core edge and read-register channel (um)
+# SRAM columns, west to east: instance, master, core edge and read-register channel (um). The
+# pairs keep 7 um channels. Neither width overflowed in global routing, and after the trial route's
+# first iteration the pair edges held 10 markers at 7 um against 29 at 14 um (run record Release
+# 1.6 paths at the first placement).
 set ::settings(sram_columns) {
     {u_coef_mem.g_pair[0].u_sram.u_macro fakeram7_256x256 south 7.0}
     {u_coef_mem.g_pair[1].u_sram.u_macro fakeram7_256x256 south 7.0}
