@@ -4,6 +4,19 @@
 set -euo pipefail
 
 netlist=$1
+# The level's RTL and every SRAM master's view
+for list in RTL_FILES LIB_SRAM; do
+    if [ -z "${!list:-}" ]; then
+        echo "eqcheck.sh: $list is empty" >&2
+        exit 1
+    fi
+done
+for path in $netlist $RTL_FILES $LIB_SS_CELLS $LIB_SRAM; do
+    if [ ! -r "$path" ]; then
+        echo "eqcheck.sh: $path cannot be read" >&2
+        exit 1
+    fi
+done
 # eqcheck refuses paths through a symbolic link and inputs in its working folder
 work=$(realpath -m "$2")
 rm -rf "$work"

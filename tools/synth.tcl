@@ -6,10 +6,16 @@ file mkdir [file dirname $out]
 set_thread_count $::env(THREADS)
 
 # Libraries
-# The slow corner sets the time unit (ps), so it goes first and the SRAM view last.
+# The slow corner sets the time unit (ps), so it goes first and the SRAM views last, each
+# master's on its own in the level's order.
 read_liberty -dont_use $::env(DONT_USE) {*}$::env(LIB_SS_CELLS)
 read_liberty -dont_use *_ASAP7_75t_R $::env(LIB_SS_DRIVER)
-read_liberty $::env(LIB_SRAM)
+if {[llength $::env(LIB_SRAM)] == 0} {
+    error "LIB_SRAM names no SRAM view"
+}
+foreach lib $::env(LIB_SRAM) {
+    read_liberty $lib
+}
 
 # Registers as written
 # Sign-off pairs registers by name with the RTL, so none may be joined or dropped as constant.
