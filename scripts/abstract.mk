@@ -43,3 +43,33 @@ abstract-route-bad: $(ABSTRACT_INPUTS)
 	@grep -m3 -E '^FAIL .*$(ABSTRACT_FAULT)' $(ABSTRACT_BAD)/abstract_route.log
 	@grep '^FIGURE' $(ABSTRACT_BAD)/abstract_route.log
 	@echo "abstract-route-bad: failed the bad abstract, as it should"
+
+# The level's abstract against release 1.4's, for a level that keeps its outline, pins and supply
+# straps with other SRAMs inside: the outline, and every pin's direction, use and port rectangles
+# exactly, the M9 supply pins among them, but not the obstructions. Release 1.4's LEF is the one
+# its rebuild writes (R14_LEF).
+RELEASE_PINS_LEF ?= $(BUILD)/views/$(DESIGN).lef
+COMPARE_RELEASE_PINS = python3 scripts/compare_lef.py --top $(DESIGN) --released $(R14_LEF) --outline-pins \
+	--supply-layer M9
+
+.PHONY: lef-release-pins lef-release-pins-bad
+
+lef-release-pins:
+	@test -f $(R14_LEF) || $(MAKE) --no-print-directory release-1.4
+	@$(COMPARE_RELEASE_PINS) --lef $(RELEASE_PINS_LEF)
+
+# One copy has smp_valid moved one M5 track east along the north edge, the other the first strap
+# of VDD moved one M9 track east
+lef-release-pins-bad:
+	@test -f $(R14_LEF) || $(MAKE) --no-print-directory release-1.4
+	@mkdir -p $(SCRIPTS_BAD)
+	@awk '$$1 == "PIN" && $$2 == "smp_valid" { pin = 1 } \
+		pin && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; $$0 = "        " $$0; pin = 0; moved = 1 } \
+		{ print } END { exit !moved }' $(RELEASE_PINS_LEF) > $(SCRIPTS_BAD)/release_moved_pin.lef
+	$(call expect_script_failure,lef-release-pins-signal,$(COMPARE_RELEASE_PINS) --lef $(SCRIPTS_BAD)/release_moved_pin.lef,\
+		pin smp_valid is M5 .* against M5 .* in the release)
+	@awk '$$1 == "PIN" && $$2 == "VDD" { pin = 1 } \
+		pin && $$1 == "RECT" { $$2 += 0.08; $$4 += 0.08; $$0 = "        " $$0; pin = 0; moved = 1 } \
+		{ print } END { exit !moved }' $(RELEASE_PINS_LEF) > $(SCRIPTS_BAD)/release_moved_supply.lef
+	$(call expect_script_failure,lef-release-pins-supply,$(COMPARE_RELEASE_PINS) --lef $(SCRIPTS_BAD)/release_moved_supply.lef,\
+		supply pin VDD has 1 rectangles that the release lacks)
