@@ -3,15 +3,16 @@
 CONGESTION_GUIDES ?= $(BUILD)/congestion/5_place/route.guide
 CONGESTION_DEF ?= $(BUILD)/5_place.def
 CONGESTION_BAD := $(BUILD)/congestion/bad
-CONGESTION_MAP = python3 scripts/congestion_map.py --def $(CONGESTION_DEF) --lef $(TECH_LEF) $(SRAM_LEF)
+CONGESTION_MAP = python3 scripts/congestion_map.py --def $(CONGESTION_DEF) --lef $(TECH_LEF) $(SRAM_LEF) \
+	--macros $(SRAM_MASTERS)
 
 .PHONY: congestion-map congestion-map-bad
 
 congestion-map:
 	@$(CONGESTION_MAP) --guides $(CONGESTION_GUIDES) --out $(BUILD)/congestion/5_place/congestion
 
-# Guide files with a line cut short, a layer that has no tracks and no guides at all, and a DEF
-# whose die ends 10% below the top guides
+# Guide files with a line cut short, a layer that has no tracks and no guides at all, a DEF
+# whose die ends 10% below the top guides, and the level's last SRAM master without its LEF
 congestion-map-bad:
 	@mkdir -p $(CONGESTION_BAD) $(SCRIPTS_BAD)
 	@sed -e '0,/^\([0-9]* [0-9]* [0-9]*\) [0-9]* M[0-9]*$$/s//\1/' $(CONGESTION_GUIDES) > $(CONGESTION_BAD)/cut.guide
@@ -29,3 +30,6 @@ congestion-map-bad:
 	@awk '$$1 == "DIEAREA" { $$8 = int($$8 * 0.9) } { print }' $(CONGESTION_DEF) > $(CONGESTION_BAD)/short.def
 	$(call expect_script_failure,congestion-map-die,python3 scripts/congestion_map.py --def $(CONGESTION_BAD)/short.def \
 		--lef $(TECH_LEF) $(SRAM_LEF) --guides $(CONGESTION_GUIDES) --out $(CONGESTION_BAD)/die,outside the die)
+	$(call expect_script_failure,congestion-map-macro,python3 scripts/congestion_map.py --def $(CONGESTION_DEF) \
+		--lef $(TECH_LEF) $(filter-out $(lastword $(SRAM_LEF)),$(SRAM_LEF)) --macros $(SRAM_MASTERS) \
+		--guides $(CONGESTION_GUIDES) --out $(CONGESTION_BAD)/macro,no LEF given has the size of $(lastword $(SRAM_MASTERS)))

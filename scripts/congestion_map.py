@@ -10,7 +10,6 @@ import subprocess
 import sys
 
 SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
-SRAM_MASTER = "fakeram_256x128"
 IMAGE_WIDTH = 900
 LEGEND_HEIGHT = 58
 
@@ -31,10 +30,12 @@ def read_text(path):
         raise Unreadable(f"{path} cannot be read ({error.strerror})")
 
 
-# Routing directions as {layer: "H" or "V"} and macro sizes as {name: (width, height)} in um
+# Routing directions as {layer: "H" or "V"}, macro sizes as {name: (width, height)} in um, and the
+# names of the block macros
 def read_lef(paths):
     directions = {}
     sizes = {}
+    blocks = set()
     for path in paths:
         text = read_text(path)
         for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
@@ -47,13 +48,15 @@ def read_lef(paths):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
+                blocks.add(name)
     if not directions:
         raise Unreadable(f"no routing layer with a direction in {' '.join(paths)}")
-    return directions, sizes
+    return directions, sizes, blocks
 
 
 class Layout:
-    def __init__(self, path, sizes):
+    def __init__(self, path, sizes, masters):
         text = read_text(path)
         units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
         if not units:
@@ -80,22 +83,30 @@ class Layout:
                 tracks.setdefault((layer, axis), set()).update(start + step * index for index in range(count))
         self.tracks = {key: sorted(coordinates) for key, coordinates in tracks.items()}
 
-        # SRAM outlines in database units
+        # SRAM outlines in database units, each by its own master's size
         section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
         if not section:
             raise Unreadable(f"{path} has no COMPONENTS")
+        for master in masters:
+            if master not in sizes:
+                raise Unreadable(f"no LEF given has the size of {master}")
         self.srams = []
-        for entry in re.findall(r"^\s*-\s+\S+\s+" + re.escape(SRAM_MASTER) + r"\s[^;]*;", section.group(1), re.M):
+        self.counts = {master: 0 for master in masters}
+        for name, master, entry in re.findall(r"^\s*-\s+(\S+)\s+(\S+)(\s[^;]*);", section.group(1), re.M):
+            if master not in self.counts:
+                continue
             place = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry)
             if not place:
-                raise Unreadable(f"an {SRAM_MASTER} of {path} is not placed: {entry.split()[1]}")
-            if SRAM_MASTER not in sizes:
-                raise Unreadable(f"no LEF given has the size of {SRAM_MASTER}")
-            width, height = (round(side * self.scale) for side in sizes[SRAM_MASTER])
+                raise Unreadable(f"{name} ({master}) of {path} is not placed")
+            width, height = (round(side * self.scale) for side in sizes[master])
             if place.group(3) in ("E", "W", "FE", "FW"):
                 width, height = height, width
             x, y = int(place.group(1)), int(place.group(2))
             self.srams.append((x, y, x + width, y + height))
+            self.counts[master] += 1
+        for master, count in self.counts.items():
+            if not count:
+                raise Unreadable(f"{path} has no instance of {master}")
 
 
 # Guides as a list of nets, each a list of (layer, xlo, ylo, xhi, yhi)
@@ -190,7 +201,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--guides", required=True, help="guide file of global routing")
     parser.add_argument("--def", dest="layout", required=True)
-    parser.add_argument("--lef", required=True, nargs="+", help="technology LEF, and the SRAM's LEF for its size")
+    parser.add_argument("--lef", required=True, nargs="+", help="technology LEF, and each SRAM master's LEF for its size")
+    parser.add_argument("--macros", nargs="+", help="SRAM masters to outline; every block macro of the LEFs if not given")
     parser.add_argument("--out", required=True, help="prefix of the PNG and TSV written")
     arguments = parser.parse_args()
 
@@ -202,8 +214,11 @@ def main():
             os.remove(path)
 
     try:
-        directions, sizes = read_lef(arguments.lef)
-        layout = Layout(arguments.layout, sizes)
+        directions, sizes, blocks = read_lef(arguments.lef)
+        masters = arguments.macros or sorted(blocks)
+        if not masters:
+            raise Unreadable(f"no SRAM master named and no block macro in {' '.join(arguments.lef)}")
+        layout = Layout(arguments.layout, sizes, masters)
         nets = read_guides(arguments.guides)
     except Unreadable as error:
         fail(error)
@@ -423,7 +438,8 @@ def main():
     print(f"worst gcell: {highest[worst]:.1%} on {layer} ({demand[layer][worst]} runs, "
           f"{capacity[layer][row if directions[layer] == 'H' else column]} tracks) at "
           f"({left / scale:.3f}, {bottom / scale:.3f}) to ({right / scale:.3f}, {top / scale:.3f}) um")
-    print(f"congestion-map: {len(layout.srams)} SRAMs outlined, wrote {png_path} "
+    print(f"congestion-map: {len(layout.srams)} SRAMs outlined ("
+          + ", ".join(f"{count} {master}" for master, count in layout.counts.items()) + f"), wrote {png_path} "
           f"({IMAGE_WIDTH} x {height} px map) and {table_path}")
 
 
