@@ -159,7 +159,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, type=pathlib.Path)
     parser.add_argument("--liberty", required=True, nargs="+")
-    parser.add_argument("--sram-model", required=True, type=pathlib.Path)
+    parser.add_argument("--sram-model", required=True, nargs="+", type=pathlib.Path, help="each SRAM master's model")
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--top", default="tomintoul")
     parser.add_argument("--chains", type=int, default=8)
@@ -167,7 +167,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
-    for path in [arguments.netlist, arguments.sram_model] + [pathlib.Path(lib) for lib in arguments.liberty]:
+    for path in [arguments.netlist, *arguments.sram_model] + [pathlib.Path(lib) for lib in arguments.liberty]:
         if not path.is_file():
             fail(f"{path} cannot be read")
     work = arguments.work.resolve()
@@ -176,8 +176,13 @@ def main():
     instances, aliases = read_netlist(arguments.netlist, arguments.top)
     masters = {master for master, _ in instances.values()}
     models, directions, sequential = write_cell_models(arguments.liberty, masters, work)
-    sram = re.search(r"^module\s+(\w+)", arguments.sram_model.read_text(), re.M).group(1)
-    unknown = masters - set(directions) - {sram}
+    srams = set()
+    for model in arguments.sram_model:
+        module = re.search(r"^module\s+(\w+)", model.read_text(), re.M)
+        if not module:
+            fail(f"{model} holds no module")
+        srams.add(module.group(1))
+    unknown = masters - set(directions) - srams
     if unknown:
         fail(f"no model for {sorted(unknown)[:5]}")
 
@@ -216,7 +221,7 @@ def main():
     build = subprocess.run(
         ["verilator", "--binary", "--timing", "-j", str(arguments.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--timescale", "1ns/1ps", "--x-initial", "unique", "--top-module", "scan_tb", "-Mdir", str(work / "obj"),
-         str(models), str(arguments.sram_model), str(arguments.netlist.resolve()), str(work / "scan_tb.sv")],
+         str(models), *map(str, arguments.sram_model), str(arguments.netlist.resolve()), str(work / "scan_tb.sv")],
         capture_output=True, text=True)
     (work / "build.log").write_text(build.stdout + build.stderr)
     if build.returncode != 0:

@@ -56,23 +56,33 @@ scan-shift-bad:
 		--liberty $(LIB_SS_CELLS) --sram-model $(SRAM_VERILOG) --work $(SCRIPTS_BAD)/scan-shift-enable \
 		--threads $(SCRIPTS_THREADS),wrong bit)
 
-# Four-state reset of the RTL
-RESET_DESIGN := design.json
-RESET_RTL := rtl
-RESET_4STATE = python3 scripts/reset_4state.py --design $(RESET_DESIGN) --sram-model $(SRAM_VERILOG) \
+# Four-state reset of the level's RTL, the files of its design file
+RESET_4STATE = python3 scripts/reset_4state.py --design $(DESIGN_FILE) --sram-model $(SRAM_VERILOG) \
 	--models tb/models/ICGx1_ASAP7_75t_L.v --bench scripts/reset_4state_tb.sv --simulator $(SIM4_RUN)
 
 reset-4state:
 	@$(RESET_4STATE) --work $(SCRIPTS_BUILD)/reset-4state
 
-# The copy of the RTL never resets the output stage's valid flop
+# The copy of the level's RTL never resets the output stage's valid flop
 reset-4state-bad:
 	@rm -rf $(SCRIPTS_BAD)/reset-rtl && mkdir -p $(SCRIPTS_BAD)/reset-rtl
-	@cp $(RESET_RTL)/*.sv $(SCRIPTS_BAD)/reset-rtl/
+	@cp $(RTL_FILES) $(SCRIPTS_BAD)/reset-rtl/
 	@sed -i -e "s/if (reset_early || reset) begin/if (1'b0) begin/" $(SCRIPTS_BAD)/reset-rtl/tmd_softbit_buf.sv
 	@grep -q "if (1'b0) begin" $(SCRIPTS_BAD)/reset-rtl/tmd_softbit_buf.sv || (echo "reset-4state-bad: no reset to remove"; exit 1)
 	$(call expect_script_failure,reset-4state,$(RESET_4STATE) --rtl-dir $(SCRIPTS_BAD)/reset-rtl \
 		--work $(SCRIPTS_BAD)/reset-4state,llr_valid is x)
+
+# Cell counts by unit, from make unit-counts's netlist, with its first SRAM instance made an
+# unknown master that is neither a kit cell nor an SRAM master of the level
+UNITS_NETLIST ?= $(BUILD)/units/$(DESIGN).v
+
+unit-counts-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	@sed -e '0,/^\( *\)$(firstword $(SRAM_MASTERS)) /s//\1$(firstword $(SRAM_MASTERS))_other /' $(UNITS_NETLIST) \
+		> $(SCRIPTS_BAD)/units.v
+	@grep -q '^ *$(firstword $(SRAM_MASTERS))_other ' $(SCRIPTS_BAD)/units.v || (echo "unit-counts-bad: no SRAM to rename"; exit 1)
+	$(call expect_script_failure,unit-counts,python3 scripts/unit_counts.py $(SCRIPTS_BAD)/units.v $(DESIGN),\
+		neither a kit cell nor an SRAM master)
 
 # SLVT share of the final layout
 slvt-share:
