@@ -14,10 +14,11 @@ cases:
 cases-check:
 	python3 model/gen_cases.py --check
 
+# Each level's runs have folders of their own, since a run empties its folder
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(LEVEL_BUILD)/signoff-bench
 
 mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(LEVEL_BUILD)/signoff-mutants
 
 verify: model-test cases-check loop loop-bad mutants
