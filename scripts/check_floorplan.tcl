@@ -30,7 +30,9 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
-read_lef $::env(SRAM_LEF)
+foreach lef $::env(SRAM_LEF) {
+    read_lef $lef
+}
 read_def $::env(PLACED_DEF)
 
 set db [ord::get_db]
@@ -75,54 +77,65 @@ verdict [expr {$counted > 0 && abs($utilization - $::settings(utilization)) <= 0
         $utilization $counted $::settings(utilization)]
 
 # SRAM columns, orientations and keep-outs
-set groups {}
+# Every block instance must stand in one of the outline's columns, west to east, with the column's
+# master, turned and flush as its core edge wants.
+set blocks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::settings(sram_master)} continue
-    dict lappend groups [lindex [split [$inst getName] "./"] 0] $inst
+    if {[[$inst getMaster] isBlock]} {
+        dict set blocks [string map {\\ {}} [$inst getName]] $inst
+    }
 }
 set halo [expr {round($::settings(sram_halo) * $units)}]
 set blockages [$block getBlockages]
 set rows [$block getRows]
-dict for {unit insts} $groups {
-    set count [llength $insts]
-    if {$count == $::settings(coefficient_srams)} {
-        set orient $::settings(coefficient_orient)
-        set edge south
-    } elseif {$count == $::settings(softbit_srams)} {
-        set orient $::settings(softbit_orient)
-        set edge north
-    } else {
-        verdict 0 srams "unit $unit holds $count SRAMs, which matches no column"
+set placed 0
+set west ""
+foreach column $::settings(sram_columns) {
+    lassign $column name master edge
+    if {![dict exists $blocks $name]} {
+        verdict 0 srams "column $name is no block instance of the layout"
         continue
     }
-    foreach inst $insts {
-        set name [$inst getName]
-        set box [$inst getBBox]
-        verdict [expr {[$inst getOrient] eq $orient}] orientation "$name is [$inst getOrient], wanted $orient"
-        set flush [expr {$edge eq "south" ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
-        verdict $flush edge "$name flush with the $edge core edge"
-
-        set covered 0
-        foreach blockage $blockages {
-            set keepout [$blockage getBBox]
-            if {[$keepout xMin] <= [$box xMin] - $halo && [$keepout yMin] <= max([$box yMin] - $halo, [$core yMin])
-                && [$keepout xMax] >= [$box xMax] + $halo && [$keepout yMax] >= min([$box yMax] + $halo, [$core yMax])} {
-                set covered 1
-            }
-        }
-        set crossed 0
-        foreach row $rows {
-            set site [$row getBBox]
-            if {[$site xMin] < [$box xMax] + $halo && [$site xMax] > [$box xMin] - $halo
-                && [$site yMin] < [$box yMax] + $halo && [$site yMax] > [$box yMin] - $halo} {
-                incr crossed
-            }
-        }
-        verdict [expr {$covered && !$crossed}] keepout \
-            [format "%s has a placement blockage and no row within %.2f um (%d rows cross)" $name [um $halo] $crossed]
+    set inst [dict get $blocks $name]
+    dict unset blocks $name
+    incr placed
+    set box [$inst getBBox]
+    verdict [expr {[[$inst getMaster] getName] eq $master}] master "$name is a [[$inst getMaster] getName], wanted $master"
+    if {![dict exists $::settings(sram_orient) $edge]} {
+        verdict 0 edge "$name stands on edge $edge, which has no orientation"
+        continue
     }
+    set orient [dict get $::settings(sram_orient) $edge]
+    verdict [expr {[$inst getOrient] eq $orient}] orientation "$name is [$inst getOrient], wanted $orient"
+    set flush [expr {$edge eq "south" ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
+    verdict $flush edge "$name flush with the $edge core edge"
+    if {$west ne ""} {
+        verdict [expr {[$box xMin] > [lindex $west 1]}] order "$name east of [lindex $west 0]"
+    }
+    set west [list $name [$box xMin]]
+
+    set covered 0
+    foreach blockage $blockages {
+        set keepout [$blockage getBBox]
+        if {[$keepout xMin] <= [$box xMin] - $halo && [$keepout yMin] <= max([$box yMin] - $halo, [$core yMin])
+            && [$keepout xMax] >= [$box xMax] + $halo && [$keepout yMax] >= min([$box yMax] + $halo, [$core yMax])} {
+            set covered 1
+        }
+    }
+    set crossed 0
+    foreach row $rows {
+        set site [$row getBBox]
+        if {[$site xMin] < [$box xMax] + $halo && [$site xMax] > [$box xMin] - $halo
+            && [$site yMin] < [$box yMax] + $halo && [$site yMax] > [$box yMin] - $halo} {
+            incr crossed
+        }
+    }
+    verdict [expr {$covered && !$crossed}] keepout \
+        [format "%s has a placement blockage and no row within %.2f um (%d rows cross)" $name [um $halo] $crossed]
 }
-verdict [expr {[dict size $groups] == 2}] srams "[dict size $groups] SRAM columns found"
+verdict [expr {![dict size $blocks] && $placed == [llength $::settings(sram_columns)]}] srams [expr {[dict size $blocks]
+    ? "block instances in no column: [join [dict keys $blocks] {, }]"
+    : "$placed of [llength $::settings(sram_columns)] SRAM columns found"}]
 
 # Pins by prefix and edge
 set sides {}

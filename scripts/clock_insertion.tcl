@@ -54,7 +54,11 @@ if {[catch {
     fail $message
 }
 
-# Sinks by class, from the masters of the layout
+# Sinks by class: the registers by their masters, and the clock pin of every SRAM in the outline's
+# columns, whatever its master
+if {[catch {sram_columns} columns]} {
+    fail $columns
+}
 set sinks [dict create registers {} sram {}]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -62,9 +66,10 @@ foreach inst [$block getInsts] {
     if {[string match spare_* $name]} continue
     if {[string match DFF* $master] || [string match SDF* $master]} {
         dict lappend sinks registers "$name/CLK"
-    } elseif {[string match fakeram* $master]} {
-        dict lappend sinks sram "$name/clk"
     }
+}
+foreach column $columns {
+    dict lappend sinks sram "[[dict get $column inst] getName]/$::settings(sram_clock_pin)"
 }
 if {[llength [dict get $sinks registers]] == 0 || [llength [dict get $sinks sram]] == 0} {
     fail "no register or no SRAM clock pin found"

@@ -93,9 +93,12 @@ foreach inst [$block getInsts] {
 if {$unplaced} {
     fail "$unplaced instances of $layout are not placed, such as $first_unplaced"
 }
-set expected [expr {$::settings(coefficient_srams) + $::settings(softbit_srams)}]
-if {[llength $srams] != $expected} {
-    fail "[llength $srams] SRAM macros in $layout, $expected expected"
+# Every block instance stands in a column of the outline, with the column's master
+if {[catch {sram_columns} columns]} {
+    fail "$layout: $columns"
+}
+if {[llength $srams] != [llength $columns]} {
+    fail "[llength $srams] SRAM macros in $layout, [llength $columns] expected"
 }
 
 # The tree is built when the clock port no longer drives the registers itself
@@ -390,8 +393,10 @@ foreach inst $srams {
     set name [plain [$inst getName]]
     if {[regexp {g_sram\[(\d+)\]} $name -> index]} {
         set label coef$index
-    } elseif {[regexp {^u_softbit_buf\.u_(\w+)\.} $name -> part]} {
-        set label softbit_$part
+    } elseif {[regexp {g_pair\[(\d+)\]} $name -> index]} {
+        set label coef_pair$index
+    } elseif {[regexp {^u_(coef|softbit)_\w+\.u_(\w+)\.} $name -> unit part]} {
+        set label ${unit}_$part
     } else {
         set label $name
     }

@@ -20,7 +20,7 @@ LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
 .PHONY: scripts-signoff scripts-signoff-bad scan-shift scan-shift-bad reset-4state reset-4state-bad \
 	slvt-share slvt-share-bad utilization-outline utilization-outline-bad regfile-report regfile-report-bad \
-	sram-margin sram-margin-bad sram-margin-hold-bad
+	sram-margin sram-margin-bad sram-margin-hold-bad check-floorplan-columns-bad unit-counts-bad
 
 scripts-signoff: scan-shift reset-4state slvt-share utilization-outline regfile-report sram-margin loop \
 	clock-insertion spare-cells
@@ -105,6 +105,17 @@ utilization-outline-bad:
 	@awk '$$1 == "DIEAREA" { $$8 = int($$8 * 1.1) } { print }' $(FIRST_PLACEMENT_DEF) > $(SCRIPTS_BAD)/outline.def
 	$(call expect_script_failure,utilization-outline,python3 scripts/utilization_outline.py \
 		--def $(SCRIPTS_BAD)/outline.def --settings $(OUTLINE_SETTINGS) --lef $(LAYOUT_LEFS),die ratio)
+
+# The floorplan check on a copy of the placed layout in which the first two SRAMs have traded
+# places along the die, so that two columns stand out of their west-to-east order
+check-floorplan-columns-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	@awk -v masters="$(SRAM_MASTERS)" 'BEGIN { split(masters, list, " "); for (i in list) sram[list[i]] = 1 } \
+		FNR == NR { if ($$1 == "-" && ($$3 in sram) && count < 2) x[++count] = $$7; next } \
+		$$1 == "-" && ($$3 in sram) && swapped < 2 { $$7 = x[2 - swapped++]; $$0 = "    " $$0 } \
+		{ print } END { exit swapped != 2 }' $(BUILD)/5_place.def $(BUILD)/5_place.def > $(SCRIPTS_BAD)/columns.def
+	$(call expect_script_failure,check-floorplan-columns,FLOORPLAN_DEF=$(FIRST_PLACEMENT_DEF) \
+		PLACED_DEF=$(SCRIPTS_BAD)/columns.def $(TIMER) scripts/check_floorplan.tcl,order: .* east of)
 
 # Register file area, read-path slack and exceptions
 REGFILE_REPORT = REGFILE_MODULE=$(REGFILE_MODULE) REGFILE_DEF=$(SIGNOFF_DEF) REGFILE_SPEF=$(SIGNOFF_SPEF) \
