@@ -131,7 +131,7 @@ regfile-report:
 
 regfile-report-bad:
 	@mkdir -p $(SCRIPTS_BAD)
-	@cp $(SDC_FUNC) $(SCRIPTS_BAD)/regfile_func.sdc
+	@$(call bad_constraints,$(SCRIPTS_BAD)/regfile_func.sdc)
 	@echo 'set_multicycle_path 2 -setup -from [get_cells {u_regfile.*}]' >> $(SCRIPTS_BAD)/regfile_func.sdc
 	$(call expect_script_failure,regfile-report,REGFILE_SDC=$(SCRIPTS_BAD)/regfile_func.sdc $(REGFILE_REPORT),\
 		exception on the read paths)
@@ -153,15 +153,33 @@ sram-margin:
 		fi; \
 	done; exit $$status
 
-# The copy of the constraints puts 465 ps of setup uncertainty on the SRAM clock pins, in place of the
-# clock's 30 ps. That leaves the worst path into an SRAM short of the margin but not of sign-off.
+# A bad copy of the constraints reads the level's own by their full path, so that they find the
+# files they source, and adds lines. $(1) is the copy, and sram_clock_uncertainty adds $(2) (setup
+# or hold) uncertainty of $(3) ps on the clock pins of every SRAM master of the level.
+define bad_constraints
+	echo 'source $(abspath $(SDC_FUNC))' > $(1)
+endef
+
+define sram_clock_uncertainty
+	for master in $(SRAM_MASTERS); do \
+		echo "set_clock_uncertainty -$(2) $(3) [get_pins -of_objects [get_cells -filter \"ref_name == $$master\" *] -filter \"lib_pin_name == clk\"]"; \
+	done >> $(1)
+endef
+
+# One copy of the constraints puts 465 ps of setup uncertainty on the SRAM clock pins, in place of the
+# clock's 30 ps, which takes the paths into the SRAMs below the margin. In the other the level's last
+# SRAM master takes the cells' derate, not its own wider one.
 sram-margin-bad:
-	@mkdir -p $(SCRIPTS_BAD)/sram-margin
-	@cp $(SDC_FUNC) $(SCRIPTS_BAD)/sram_func.sdc
-	@echo 'set_clock_uncertainty -setup 465 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "lib_pin_name == clk"]' \
-		>> $(SCRIPTS_BAD)/sram_func.sdc
+	@mkdir -p $(SCRIPTS_BAD)/sram-margin $(SCRIPTS_BAD)/sram-margin-derate
+	@$(call bad_constraints,$(SCRIPTS_BAD)/sram_func.sdc); $(call sram_clock_uncertainty,$(SCRIPTS_BAD)/sram_func.sdc,setup,465)
 	$(call expect_script_failure,sram-margin,SRAM_CORNER=SS SRAM_SDC=$(SCRIPTS_BAD)/sram_func.sdc \
 		SRAM_REPORTS=$(SCRIPTS_BAD)/sram-margin $(SRAM_MARGIN),below the 65.0 ps margin)
+	@$(call bad_constraints,$(SCRIPTS_BAD)/sram_derate.sdc)
+	@for side in 'early 0.95' 'late 1.05'; do \
+		echo "set_timing_derate -$${side% *} $${side#* } -cell_delay [get_lib_cells */$(lastword $(SRAM_MASTERS))]"; \
+	done >> $(SCRIPTS_BAD)/sram_derate.sdc
+	$(call expect_script_failure,sram-margin-derate,SRAM_CORNER=SS SRAM_SDC=$(SCRIPTS_BAD)/sram_derate.sdc \
+		SRAM_REPORTS=$(SCRIPTS_BAD)/sram-margin-derate $(SRAM_MARGIN),derate of $(lastword $(SRAM_MASTERS)) is 0.95)
 	@for corner in SS FF; do $(MAKE) --no-print-directory sram-margin-hold-bad SRAM_BAD_CORNER=$$corner || exit 1; done
 
 # At each corner a copy of the constraints puts hold uncertainty on the SRAM clock pins in place of
@@ -187,9 +205,8 @@ sram-margin-hold-bad:
 		echo "sram-margin-hold-bad: no $(SRAM_BAD_CORNER) hold figures in $$log"; exit 1; fi; \
 	uncertainty=$$(awk "BEGIN { print $$worst + 8 - $$margin + 10 }"); \
 	echo "sram-margin-hold-bad: $(SRAM_BAD_CORNER) hold $$worst ps, margin $$margin ps, $$uncertainty ps of hold uncertainty on the SRAM clock pins"; \
-	cp $(SDC_FUNC) $(SRAM_BAD_HOLD)/sram_func.sdc; \
-	echo "set_clock_uncertainty -hold $$uncertainty [get_pins -of_objects [get_cells -filter \"ref_name == fakeram_256x128\" *] -filter \"lib_pin_name == clk\"]" \
-		>> $(SRAM_BAD_HOLD)/sram_func.sdc
+	$(call bad_constraints,$(SRAM_BAD_HOLD)/sram_func.sdc); \
+	$(call sram_clock_uncertainty,$(SRAM_BAD_HOLD)/sram_func.sdc,hold,$$uncertainty)
 	$(call expect_script_failure,sram-margin-hold-$(SRAM_BAD_KEY),SRAM_CORNER=$(SRAM_BAD_CORNER) \
 		SRAM_SDC=$(SRAM_BAD_HOLD)/sram_func.sdc SRAM_REPORTS=$(SRAM_BAD_HOLD) $(SRAM_MARGIN),below the [0-9.]+ ps hold margin)
 	@grep '^FIGURE sram_hold_in_$(SRAM_BAD_KEY)_min_ps' $(SCRIPTS_BAD)/sram-margin-hold-$(SRAM_BAD_KEY).log

@@ -35,6 +35,7 @@ set margin 65.0
 # that sign-off checks (specification, section Timing budgets).
 set hold_margins {SS 23.0 FF 0.0}
 set longest_period 1000.0
+# Every SRAM master has a typical view only and takes the wider derate.
 set widest_derates {cell 0.95 1.05 net 0.95 1.05 sram 0.90 1.10}
 
 # Layout and the one corner of this session
@@ -48,6 +49,12 @@ if {[catch {
     fail "reading the layout: $message"
 }
 set block [ord::get_db_block]
+
+# SRAM instances of the level, each in its outline's column with its own master
+if {[catch {sram_columns} columns]} {
+    fail $columns
+}
+set masters [lsort -unique [lmap column $columns { dict get $column master }]]
 
 set clock_pins [llength [[[$block findBTerm clk] getNet] getITerms]]
 if {$clock_pins >= 64} {
@@ -128,28 +135,43 @@ foreach line [split [read $channel] \n] {
         if {$option in $options} { set kinds $kind }
     }
     if {$cells ne ""} {
-        if {$cells ne "$::settings(sram_master)/$::settings(sram_master)"} continue
-        set kinds [expr {"cell" in $kinds ? "sram" : ""}]
+        # A lib cell derate must be an SRAM master's, which is held to the SRAM limits below
+        foreach lib_cell $cells {
+            set master [lindex [split $lib_cell /] end]
+            if {$master ni $masters} {
+                fail "a derate names $lib_cell, which is no SRAM master of the level ($masters)"
+            }
+            if {"cell" in $kinds} { dict set derates $master,$side $value }
+        }
+        continue
     }
     foreach kind $kinds { dict set derates $kind,$side $value }
 }
 close $channel
 foreach {kind early late} $widest_derates {
-    # Without its own lib cell derate the SRAM takes the cells' derate.
-    set source [expr {$kind eq "sram" && ![dict exists $derates sram,early] ? "cell" : $kind}]
-    foreach side {early late} limit [list $early $late] {
-        set value [expr {[dict exists $derates $source,$side] ? [dict get $derates $source,$side] : 1.0}]
-        if {($side eq "early" && $value > $limit) || ($side eq "late" && $value < $limit)} {
-            fail "the $side $kind delay derate is $value, narrower than $limit"
+    foreach key [expr {$kind eq "sram" ? $masters : [list $kind]}] {
+        foreach side {early late} limit [list $early $late] {
+            # Without a derate of its own on a side, an SRAM master takes the cells' derate there.
+            set source [expr {$kind eq "sram" && ![dict exists $derates $key,$side] ? "cell" : $key}]
+            set value [expr {[dict exists $derates $source,$side] ? [dict get $derates $source,$side] : 1.0}]
+            if {($side eq "early" && $value > $limit) || ($side eq "late" && $value < $limit)} {
+                fail "the $side [expr {$kind eq "sram" ? "cell delay derate of $key" : "$kind delay derate"}] is $value,\
+                    narrower than $limit"
+            }
+            dict set derates $key,$side $value
         }
-        dict set derates $kind,$side $value
     }
 }
 
 # SRAM instances and their pin groups
 set srams {}
 set cells {}
-dict for {unit insts} [find_macros $::settings(sram_master)] {
+set units {}
+foreach column [lsort -dictionary -index 1 [lmap column $columns { list [dict get $column inst] [dict get $column name] }]] {
+    lassign $column inst name
+    dict lappend units [lindex [split $name "./"] 0] $inst
+}
+dict for {unit insts} $units {
     # Each SRAM is named by its unit and the part of its name that tells it from the others in the unit.
     set names [lmap inst $insts { split [$inst getName] . }]
     set position 1
@@ -166,9 +188,8 @@ dict for {unit insts} [find_macros $::settings(sram_master)] {
         lappend srams $label [get_full_name $cell]
     }
 }
-set expected [expr {$::settings(coefficient_srams) + $::settings(softbit_srams)}]
-if {[dict size $srams] != $expected} {
-    fail "[dict size $srams] instances of $::settings(sram_master) in $::env(SRAM_DEF), $expected expected"
+if {[dict size $srams] != [llength $columns]} {
+    fail "[dict size $srams] SRAMs named in $::env(SRAM_DEF) for [llength $columns] columns"
 }
 
 set pin_groups {addr_in address ce_in enable we_in enable wd_in write_data rd_out read_data}
@@ -258,8 +279,9 @@ puts "FIGURE sram_corner $corner"
 puts "FIGURE sram_parasitics $spef"
 puts "FIGURE sram_instances [dict size $srams]"
 puts [format "FIGURE sram_clock_period_ps %.1f" $period]
-puts [format "FIGURE sram_derates cells %s/%s, nets %s/%s, SRAM %s/%s" \
-    {*}[lmap key {cell,early cell,late net,early net,late sram,early sram,late} { dict get $derates $key }]]
+puts [join [concat [list "FIGURE sram_derates cells [dict get $derates cell,early]/[dict get $derates cell,late]" \
+    "nets [dict get $derates net,early]/[dict get $derates net,late]"] \
+    [lmap master $masters { string cat "$master [dict get $derates $master,early]/[dict get $derates $master,late]" }]] ", "]
 
 # Setup into and out of every SRAM, at the slow corner
 if {$corner eq "SS"} {
