@@ -20,7 +20,7 @@ LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
 .PHONY: scripts-signoff scripts-signoff-bad scan-shift scan-shift-bad reset-4state reset-4state-bad \
 	slvt-share slvt-share-bad utilization-outline utilization-outline-bad regfile-report regfile-report-bad \
-	sram-margin sram-margin-bad sram-margin-hold-bad
+	sram-margin sram-margin-bad sram-margin-hold-bad check-floorplan-columns-bad unit-counts-bad
 
 scripts-signoff: scan-shift reset-4state slvt-share utilization-outline regfile-report sram-margin loop \
 	clock-insertion spare-cells
@@ -56,23 +56,33 @@ scan-shift-bad:
 		--liberty $(LIB_SS_CELLS) --sram-model $(SRAM_VERILOG) --work $(SCRIPTS_BAD)/scan-shift-enable \
 		--threads $(SCRIPTS_THREADS),wrong bit)
 
-# Four-state reset of the RTL
-RESET_DESIGN := design.json
-RESET_RTL := rtl
-RESET_4STATE = python3 scripts/reset_4state.py --design $(RESET_DESIGN) --sram-model $(SRAM_VERILOG) \
+# Four-state reset of the level's RTL, the files of its design file
+RESET_4STATE = python3 scripts/reset_4state.py --design $(DESIGN_FILE) --sram-model $(SRAM_VERILOG) \
 	--models tb/models/ICGx1_ASAP7_75t_L.v --bench scripts/reset_4state_tb.sv --simulator $(SIM4_RUN)
 
 reset-4state:
 	@$(RESET_4STATE) --work $(SCRIPTS_BUILD)/reset-4state
 
-# The copy of the RTL never resets the output stage's valid flop
+# The copy of the level's RTL never resets the output stage's valid flop
 reset-4state-bad:
 	@rm -rf $(SCRIPTS_BAD)/reset-rtl && mkdir -p $(SCRIPTS_BAD)/reset-rtl
-	@cp $(RESET_RTL)/*.sv $(SCRIPTS_BAD)/reset-rtl/
+	@cp $(RTL_FILES) $(SCRIPTS_BAD)/reset-rtl/
 	@sed -i -e "s/if (reset_early || reset) begin/if (1'b0) begin/" $(SCRIPTS_BAD)/reset-rtl/tmd_softbit_buf.sv
 	@grep -q "if (1'b0) begin" $(SCRIPTS_BAD)/reset-rtl/tmd_softbit_buf.sv || (echo "reset-4state-bad: no reset to remove"; exit 1)
 	$(call expect_script_failure,reset-4state,$(RESET_4STATE) --rtl-dir $(SCRIPTS_BAD)/reset-rtl \
 		--work $(SCRIPTS_BAD)/reset-4state,llr_valid is x)
+
+# Cell counts by unit, from make unit-counts's netlist, with its first SRAM instance made an
+# unknown master that is neither a kit cell nor an SRAM master of the level
+UNITS_NETLIST ?= $(BUILD)/units/$(DESIGN).v
+
+unit-counts-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	@sed -e '0,/^\( *\)$(firstword $(SRAM_MASTERS)) /s//\1$(firstword $(SRAM_MASTERS))_other /' $(UNITS_NETLIST) \
+		> $(SCRIPTS_BAD)/units.v
+	@grep -q '^ *$(firstword $(SRAM_MASTERS))_other ' $(SCRIPTS_BAD)/units.v || (echo "unit-counts-bad: no SRAM to rename"; exit 1)
+	$(call expect_script_failure,unit-counts,python3 scripts/unit_counts.py $(SCRIPTS_BAD)/units.v $(DESIGN),\
+		neither a kit cell nor an SRAM master)
 
 # SLVT share of the final layout
 slvt-share:
@@ -96,6 +106,17 @@ utilization-outline-bad:
 	$(call expect_script_failure,utilization-outline,python3 scripts/utilization_outline.py \
 		--def $(SCRIPTS_BAD)/outline.def --settings $(OUTLINE_SETTINGS) --lef $(LAYOUT_LEFS),die ratio)
 
+# The floorplan check on a copy of the placed layout in which the first two SRAMs have traded
+# places along the die, so that two columns stand out of their west-to-east order
+check-floorplan-columns-bad:
+	@mkdir -p $(SCRIPTS_BAD)
+	@awk -v masters="$(SRAM_MASTERS)" 'BEGIN { split(masters, list, " "); for (i in list) sram[list[i]] = 1 } \
+		FNR == NR { if ($$1 == "-" && ($$3 in sram) && count < 2) x[++count] = $$7; next } \
+		$$1 == "-" && ($$3 in sram) && swapped < 2 { $$7 = x[2 - swapped++]; $$0 = "    " $$0 } \
+		{ print } END { exit swapped != 2 }' $(BUILD)/5_place.def $(BUILD)/5_place.def > $(SCRIPTS_BAD)/columns.def
+	$(call expect_script_failure,check-floorplan-columns,FLOORPLAN_DEF=$(FIRST_PLACEMENT_DEF) \
+		PLACED_DEF=$(SCRIPTS_BAD)/columns.def $(TIMER) scripts/check_floorplan.tcl,order: .* east of)
+
 # Register file area, read-path slack and exceptions
 REGFILE_REPORT = REGFILE_MODULE=$(REGFILE_MODULE) REGFILE_DEF=$(SIGNOFF_DEF) REGFILE_SPEF=$(SIGNOFF_SPEF) \
 	THREADS=$(SCRIPTS_THREADS) $(TIMER) scripts/regfile_report.tcl
@@ -110,7 +131,7 @@ regfile-report:
 
 regfile-report-bad:
 	@mkdir -p $(SCRIPTS_BAD)
-	@cp $(SDC_FUNC) $(SCRIPTS_BAD)/regfile_func.sdc
+	@$(call bad_constraints,$(SCRIPTS_BAD)/regfile_func.sdc)
 	@echo 'set_multicycle_path 2 -setup -from [get_cells {u_regfile.*}]' >> $(SCRIPTS_BAD)/regfile_func.sdc
 	$(call expect_script_failure,regfile-report,REGFILE_SDC=$(SCRIPTS_BAD)/regfile_func.sdc $(REGFILE_REPORT),\
 		exception on the read paths)
@@ -132,15 +153,33 @@ sram-margin:
 		fi; \
 	done; exit $$status
 
-# The copy of the constraints puts 465 ps of setup uncertainty on the SRAM clock pins, in place of the
-# clock's 30 ps. That leaves the worst path into an SRAM short of the margin but not of sign-off.
+# A bad copy of the constraints reads the level's own by their full path, so that they find the
+# files they source, and adds lines. $(1) is the copy, and sram_clock_uncertainty adds $(2) (setup
+# or hold) uncertainty of $(3) ps on the clock pins of every SRAM master of the level.
+define bad_constraints
+	echo 'source $(abspath $(SDC_FUNC))' > $(1)
+endef
+
+define sram_clock_uncertainty
+	for master in $(SRAM_MASTERS); do \
+		echo "set_clock_uncertainty -$(2) $(3) [get_pins -of_objects [get_cells -filter \"ref_name == $$master\" *] -filter \"lib_pin_name == clk\"]"; \
+	done >> $(1)
+endef
+
+# One copy of the constraints puts 465 ps of setup uncertainty on the SRAM clock pins, in place of the
+# clock's 30 ps, which takes the paths into the SRAMs below the margin. In the other the level's last
+# SRAM master takes the cells' derate, not its own wider one.
 sram-margin-bad:
-	@mkdir -p $(SCRIPTS_BAD)/sram-margin
-	@cp $(SDC_FUNC) $(SCRIPTS_BAD)/sram_func.sdc
-	@echo 'set_clock_uncertainty -setup 465 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "lib_pin_name == clk"]' \
-		>> $(SCRIPTS_BAD)/sram_func.sdc
+	@mkdir -p $(SCRIPTS_BAD)/sram-margin $(SCRIPTS_BAD)/sram-margin-derate
+	@$(call bad_constraints,$(SCRIPTS_BAD)/sram_func.sdc); $(call sram_clock_uncertainty,$(SCRIPTS_BAD)/sram_func.sdc,setup,465)
 	$(call expect_script_failure,sram-margin,SRAM_CORNER=SS SRAM_SDC=$(SCRIPTS_BAD)/sram_func.sdc \
 		SRAM_REPORTS=$(SCRIPTS_BAD)/sram-margin $(SRAM_MARGIN),below the 65.0 ps margin)
+	@$(call bad_constraints,$(SCRIPTS_BAD)/sram_derate.sdc)
+	@for side in 'early 0.95' 'late 1.05'; do \
+		echo "set_timing_derate -$${side% *} $${side#* } -cell_delay [get_lib_cells */$(lastword $(SRAM_MASTERS))]"; \
+	done >> $(SCRIPTS_BAD)/sram_derate.sdc
+	$(call expect_script_failure,sram-margin-derate,SRAM_CORNER=SS SRAM_SDC=$(SCRIPTS_BAD)/sram_derate.sdc \
+		SRAM_REPORTS=$(SCRIPTS_BAD)/sram-margin-derate $(SRAM_MARGIN),derate of $(lastword $(SRAM_MASTERS)) is 0.95)
 	@for corner in SS FF; do $(MAKE) --no-print-directory sram-margin-hold-bad SRAM_BAD_CORNER=$$corner || exit 1; done
 
 # At each corner a copy of the constraints puts hold uncertainty on the SRAM clock pins in place of
@@ -166,9 +205,8 @@ sram-margin-hold-bad:
 		echo "sram-margin-hold-bad: no $(SRAM_BAD_CORNER) hold figures in $$log"; exit 1; fi; \
 	uncertainty=$$(awk "BEGIN { print $$worst + 8 - $$margin + 10 }"); \
 	echo "sram-margin-hold-bad: $(SRAM_BAD_CORNER) hold $$worst ps, margin $$margin ps, $$uncertainty ps of hold uncertainty on the SRAM clock pins"; \
-	cp $(SDC_FUNC) $(SRAM_BAD_HOLD)/sram_func.sdc; \
-	echo "set_clock_uncertainty -hold $$uncertainty [get_pins -of_objects [get_cells -filter \"ref_name == fakeram_256x128\" *] -filter \"lib_pin_name == clk\"]" \
-		>> $(SRAM_BAD_HOLD)/sram_func.sdc
+	$(call bad_constraints,$(SRAM_BAD_HOLD)/sram_func.sdc); \
+	$(call sram_clock_uncertainty,$(SRAM_BAD_HOLD)/sram_func.sdc,hold,$$uncertainty)
 	$(call expect_script_failure,sram-margin-hold-$(SRAM_BAD_KEY),SRAM_CORNER=$(SRAM_BAD_CORNER) \
 		SRAM_SDC=$(SRAM_BAD_HOLD)/sram_func.sdc SRAM_REPORTS=$(SRAM_BAD_HOLD) $(SRAM_MARGIN),below the [0-9.]+ ps hold margin)
 	@grep '^FIGURE sram_hold_in_$(SRAM_BAD_KEY)_min_ps' $(SCRIPTS_BAD)/sram-margin-hold-$(SRAM_BAD_KEY).log
