@@ -449,6 +449,9 @@ proc place_detailed {} {
         set exposed [edge_row_cells [dict keys $::settings(edge_row_swaps)]]
         if {![llength $exposed]} {
             puts "place_detailed: no [join [dict keys $::settings(edge_row_swaps)] { or }] at a row's open edge"
+            if {[info exists ::settings(edge_row_gaps)] && $::settings(edge_row_gaps)} {
+                close_edge_row_gaps
+            }
             return
         }
         if {$round > 3} {
@@ -463,6 +466,110 @@ proc place_detailed {} {
         }
         puts "place_detailed: round $round made [llength $exposed] cells at a row's open edge their wider twin"
         detailed_placement
+    }
+}
+
+# The kit's logic cells draw their gates 0.5 nm further past the row edge than its fillers and taps.
+# Where no row of cells lies beyond that edge, a one-site filler between two logic cells leaves
+# their gates 88 nm apart over that 0.5 nm, which GATE.S.1 marks. Such a gap is closed, or widened
+# to two sites, by moving one of its cells one site along the row into free sites.
+proc close_edge_row_gaps {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set site [[lindex [$block getRows] 0] getSpacing]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+    # Cells of each row piece, west to east
+    set pieces {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach span [dict get $rows [$box yMin]] {
+            lassign $span left right
+            if {[$box xMin] >= $left && [$box xMax] <= $right} {
+                dict lappend pieces [list [$box yMin] $left $right] $inst
+                break
+            }
+        }
+    }
+
+    set moved 0
+    set left_open 0
+    dict for {key insts} $pieces {
+        lassign $key y left right
+        set insts [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+        set count [llength $insts]
+        for {set index 0} {$index + 1 < $count} {incr index} {
+            set west [lindex $insts $index]
+            set east [lindex $insts [expr {$index + 1}]]
+            set gap_start [[$west getBBox] xMax]
+            if {[[$east getBBox] xMin] - $gap_start != $site} continue
+            if {[string match TAPCELL* [[$west getMaster] getName]] || [string match TAPCELL* [[$east getMaster] getName]]} continue
+            set gate [expr {$gap_start + $site / 2}]
+            set exposed 0
+            foreach beyond [list [expr {$y - $height}] [expr {$y + $height}]] {
+                set covered 0
+                foreach span [expr {[dict exists $rows $beyond] ? [dict get $rows $beyond] : {}}] {
+                    if {[lindex $span 0] <= $gate && $gate < [lindex $span 1]} { set covered 1; break }
+                }
+                if {!$covered} { set exposed 1 }
+            }
+            if {!$exposed} continue
+
+            # The packed run of cells east of the gap moves one site west, or else the run west of
+            # it one site east, into the next free sites, which stay at least two sites wide.
+            set run [packed_run $insts [expr {$index + 1}] 1 $right]
+            set step [expr {-$site}]
+            if {![llength $run]} {
+                set run [packed_run $insts $index -1 $left]
+                set step $site
+            }
+            if {![llength $run]} {
+                incr left_open
+                continue
+            }
+            foreach inst $run {
+                lassign [$inst getLocation] x location_y
+                $inst setLocation [expr {$x + $step}] $location_y
+            }
+            incr moved
+        }
+    }
+    puts "place_detailed: $moved one-site gaps at a row's open edge closed or widened, $left_open left"
+    if {$left_open} {
+        error "place_detailed: $left_open one-site gaps between logic cells at a row's open edge could not be moved"
+    }
+}
+
+# Cells from index on along a row piece (direction 1 east, -1 west) that abut each other, up to the
+# first free site; empty where the run meets a fixed cell or the piece's end (limit) first
+proc packed_run {insts index direction limit} {
+    set run {}
+    set count [llength $insts]
+    while {1} {
+        set inst [lindex $insts $index]
+        if {[$inst isFixed] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+            return {}
+        }
+        lappend run $inst
+        set box [$inst getBBox]
+        set next [expr {$index + $direction}]
+        if {$next < 0 || $next >= $count} {
+            set free [expr {$direction > 0 ? $limit - [$box xMax] : [$box xMin] - $limit}]
+            return [expr {$free > 0 ? $run : {}}]
+        }
+        set neighbour [[lindex $insts $next] getBBox]
+        set free [expr {$direction > 0 ? [$neighbour xMin] - [$box xMax] : [$box xMin] - [$neighbour xMax]}]
+        if {$free > 0} {
+            return $run
+        }
+        set index $next
     }
 }
 

@@ -16,6 +16,11 @@ set ::settings(edge_row_swaps) {
     AO332x1_ASAP7_75t_SL AO332x2_ASAP7_75t_SL
 }
 
+# A one-site filler between two logic cells at a row's open edge leaves an 88 nm gate gap that
+# GATE.S.1 marks (run record Release 1.6), so each such gap is closed or widened after every
+# detailed placement.
+set ::settings(edge_row_gaps) 1
+
 # SRAM columns, west to east: instance, master, core edge and read-register channel (um). The
 # pairs keep 7 um channels. Neither width overflowed in global routing, and after the trial route's
 # first iteration the pair edges held 10 markers at 7 um against 29 at 14 um (run record Release
