@@ -293,7 +293,7 @@ tools-check:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: verify ci-flow ci-flow-2x1 fold-verify lockstep lockstep-w256
+ci: verify ci-flow ci-flow-2x1 ci-flow-w256 fold-verify lockstep lockstep-w256
 
 # Whole sign-off of the level (LEVEL, the 3:1 block by default): its layout and hand-off views,
 # the sign-off command, then the project's own scripts, the count of hold cells, the equivalence
@@ -328,7 +328,7 @@ ci-flow-2x1:
 
 ci-flow-w256:
 	@$(MAKE) --no-print-directory LEVEL=tomintoul_w256 place equivalence check-floorplan check-floorplan-bad \
-		utilization-outline utilization-outline-bad early
+		check-floorplan-columns-bad utilization-outline utilization-outline-bad early
 
 signoff: layout views
 	@status=0; \

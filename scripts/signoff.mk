@@ -258,6 +258,8 @@ spare-cells-bad:
 # draws of seeds 15 to 20 and 24 to 28 were stopped unfinished.
 ifeq ($(LEVEL),tomintoul_2x1)
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 21 22 23
+else ifeq ($(LEVEL),tomintoul_w256)
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 else
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 endif
@@ -266,9 +268,12 @@ DRC_CONFIG := $(SIGNOFF_CONFIG)
 DRC_RUN := $(SIGNOFF_RUN)
 # Release 1.4's bar is the 190 windows that release 1.3's draws reached. The four fifths of the
 # die that the DRC plan asks for are not reached (README, open items), so the share is printed
-# and not checked. The derivative's bar is release 1.4's share, 193 of 300, of its 325 windows.
+# and not checked. The 2:1 derivative's bar is release 1.4's share, 193 of 300, of its 325 windows,
+# and the wide-SRAM level's, in release 1.4's outline, is release 1.4's 193.
 ifeq ($(LEVEL),tomintoul_2x1)
 DRC_WINDOWS_OPTIONS := --windows 210 --share 0
+else ifeq ($(LEVEL),tomintoul_w256)
+DRC_WINDOWS_OPTIONS := --windows 193 --share 0
 else
 DRC_WINDOWS_OPTIONS := --windows 190 --share 0
 endif
@@ -355,9 +360,9 @@ gate-s1-block-bad: $(GATE_S1)/deck.drc
 # Every GATE.S.1 site of a layout, about 6 minutes for the whole die, after the OA332x1 and
 # AO332x1 whose first gate lies at the edge of the rows
 GATE_S1_DEF ?= $(GATE_S1_GDS:.gds=.def)
-# The derivative swaps those cells at a row's open edge and must have no site at all; release 1.4's
+# The derivatives swap those cells at a row's open edge and must have no site at all; release 1.4's
 # 3:1 layout keeps its two sites, so there the sites are listed and judged for their cause alone.
-ifeq ($(LEVEL),tomintoul_2x1)
+ifneq ($(LEVEL),tomintoul)
 GATE_S1_EXPOSED_LIMIT := --max-cells 0
 GATE_S1_SITES_LIMIT := --max-sites 0
 endif
