@@ -29,3 +29,18 @@ tomintoul_2x1,standard_cell_power_mw,17.7325
 tomintoul_2x1,synth_cells,25557
 tomintoul_2x1,timed_endpoints,24471
 tomintoul_2x1,wire_length_um,217455
+tomintoul_w256,bench_subcarrier_cycles,6
+tomintoul_w256,cell_area_um2,4697.34
+tomintoul_w256,core_area_um2,27097.8
+tomintoul_w256,die_area_um2,29617.2
+tomintoul_w256,excepted_endpoints,220
+tomintoul_w256,exceptions,8
+tomintoul_w256,hold_slack_ns,0.004938
+tomintoul_w256,max_delays_ns,3
+tomintoul_w256,period_ns,0.909
+tomintoul_w256,power_mw,51.1708
+tomintoul_w256,setup_slack_ns,0.024417
+tomintoul_w256,standard_cell_power_mw,17.7536
+tomintoul_w256,synth_cells,25904
+tomintoul_w256,timed_endpoints,24919
+tomintoul_w256,wire_length_um,209469
