@@ -538,3 +538,62 @@ The tables come from the derivative's final DEF and are rebuilt by ``make
 LEVEL=tomintoul_2x1 pin-table``.
 
 .. include:: integration_pins_2x1.rst
+
+Release 1.6: the wide SRAMs
+===========================
+
+Release 1.6 adds a third layout of release 1.4's block, in which the
+coefficient memory and the soft-bit buffer use the kit's 256x256 SRAM (four
+SRAMs in place of seven). It is a drop-in part for the 3:1 slot. The
+function, every output beat's cycle, the clock, modes, port budgets, chain
+ports and supply nets are release 1.4's, and so is the abstract: the
+derivative's LEF equals release 1.4's byte for byte, and ``make
+lef-release-pins`` holds its outline, every pin and the M9 supply pins to
+release 1.4's. ``make signoff-w256`` builds it into ``build/w256/flow/`` and
+its views into ``build/w256/flow/views/``, and signs it off as level
+``tomintoul_w256``.
+
+To take the derivative in place of release 1.4, an integrator replaces the
+GDS, the four Liberty views, both netlists, the SPEF and the two SDCs, and
+keeps the LEF and the top's floorplan, pins, supply straps and port budgets.
+The GDS holds two SRAM masters as empty cells, fakeram7_256x256 (three) and
+fakeram_256x128 (one), which the integrator replaces with the real macros'
+layouts. The scan chains have the same ports and 709 to 710 flops each (the
+derivative has 128 more flops, the pairs' hold register), so test patterns
+are generated from the derivative's netlist.
+
+The figures below are from the derivative's final layout in run
+release-1.6-record (the working tree's whole sign-off that wrote its rows of
+``runs/signoff.csv``), against release 1.4's run. Power, current and IR drop
+rest on the typical-only SRAM models and are estimates.
+
+=====================================  ===========================  ===========================
+Item                                   Release 1.4                  Wide-SRAM derivative
+=====================================  ===========================  ===========================
+Die, core, pins, supply straps         298.08 x 99.36 um            the same, LEF byte for byte
+SRAMs                                  seven fakeram_256x128        three fakeram7_256x256, one
+                                                                    fakeram_256x128
+Clock insertion, registers, mean       328.4 ps SS, 197.4 FF        311.5 ps SS, 187.3 FF
+Clock insertion, SRAMs, mean           273.1 ps SS, 166.1 FF        256.1 ps SS, 155.7 FF
+Port registers from the mean           11.8 ps                      12.1 ps
+func setup at SS, 909 ps               +31.0 ps                     +24.4 ps
+Power at TT, workload, 1.1 GHz         60.4 mW (86 mA at 0.70 V)    51.2 mW (73 mA at 0.70 V)
+SRAMs                                  42.7 mW                      33.4 mW
+Standard cells                         17.7 mW                      17.8 mW
+Sequential, clock, combinational       6.22, 2.28, 9.20 mW          6.45, 2.38, 8.93 mW
+IR drop                                1.24% (8.7 mV)               0.85% (5.9 mV)
+=====================================  ===========================  ===========================
+
+The SRAMs' power is their Liberty power at 909 ps (12.4 mW, against 21.7 mW
+for seven 256x128) and the specification's addition of 3 mW for each 256x128
+and 6 mW for each 256x256 (21 mW in both blocks). A bundle read now enables
+three SRAMs in place of five, and a soft-bit access one in place of two,
+which gives the saving. The kit's Liberty gives the 256x256 the 256x128's
+energy an access, so the wide SRAM's own figure is likely low, and the
+addition of 6 mW stands for its twice-as-wide word. IR drop was computed with
+each SRAM at its Liberty power plus that addition.
+
+The port budgets are the same numbers, counted from the mean clock arrival,
+which is about 17 ps earlier at SS than in release 1.4. The top balances its
+clock to the insertion delays above, and its rules for the clk driver, the
+instance orientation and the supply straps are release 1.4's.

@@ -517,3 +517,48 @@ Routing check of two instances           896 of 896 nets, no marker
 The routing check's top die was made taller for this outline, because the
 derivative's west pins stand 89 to 118 um up its 121 um edge and the east
 instance's west pins are raised above the west instance.
+
+Release 1.6
+===========
+
+Release 1.6 adds the views of the wide-SRAM derivative, level
+``tomintoul_w256``. ``make signoff-w256`` builds them into
+``build/w256/flow/views/`` with the same steps and file names as the 3:1
+block's, on the derivative's own sign-off extraction, and checks them with
+the same views check and routing check of the abstract. Its timing views and
+mode SDCs are written from the level's own constraints, which read the
+released ones and add the typical-only derate on fakeram7_256x256, and its
+Liberty views are characterized with both SRAM masters' views.
+``make lef-release-pins`` takes the place of ``make lef-compare``: it holds
+the outline, every pin's direction, use, layers and shapes and the M9 supply
+pins to release 1.4's abstract and leaves the obstructions out. Against
+release 1.4's views (run release-1.6-record):
+
+====================  =================================================
+View                  Wide-SRAM derivative against release 1.4
+====================  =================================================
+GDS                   its own layout in the same outline, with
+                      fakeram7_256x256 and fakeram_256x128 as empty
+                      cells
+LEF                   equal to release 1.4's byte for byte
+Liberty, four views   the same 1,664 tables a mode, its own values;
+                      func at 909 ps
+Netlists              its own netlist (28,997 cells, its own scan order)
+SPEF                  32,727 nets and 30.244 pF of wire capacitance
+Mode SDCs             the same budgets; the ``-reference_pin`` register
+                      is the one nearest its own mean clock arrival
+====================  =================================================
+
+The checks gave:
+
+=======================================  ==========================
+Figure                                   Derivative's views
+=======================================  ==========================
+Arcs against the block's own timing      100, worst +0.57 ps
+                                         (646.48 against 645.91)
+SDC reads without a message              4 of 4
+LEF against release 1.4                  450 of 450 pins, VDD and
+                                         VSS 9 M9 rectangles each,
+                                         as released
+Routing check of two instances           896 of 896 nets, no marker
+=======================================  ==========================
