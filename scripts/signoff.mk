@@ -254,12 +254,14 @@ spare-cells-bad:
 	$(call expect_script_failure,spare-cells,$(SPARE_CELLS) --def $(SCRIPTS_BAD)/spare_missing.def,group 03 holds)
 
 # Further draws of the sign-off DRC over other windows of the die, and the windows they cover
-# The derivative's draws of release 1.5 were seeds 1 to 14 and 21 to 23, which reached its bar; the
-# draws of seeds 15 to 20 and 24 to 28 were stopped unfinished.
+# The 2:1 derivative's draws of release 1.5 were seeds 1 to 14 and 21 to 23, which reached its bar;
+# the draws of seeds 15 to 20 and 24 to 28 were stopped unfinished. The wide-SRAM level's seeds after
+# 1, 2, 9 and 10 were picked one by one, each adding the most windows not yet drawn, from the windows
+# that draws of seeds 3 to 8 and 11 to 92 cut before they were stopped (run record Release 1.6).
 ifeq ($(LEVEL),tomintoul_2x1)
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 21 22 23
 else ifeq ($(LEVEL),tomintoul_w256)
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+DRC_SEEDS ?= 1 2 6 9 10 11 12 20 21 22 28 43 66 76
 else
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 endif

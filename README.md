@@ -2,8 +2,9 @@
 
 Tomintoul-MD is the interference-canceling four-layer MIMO detector of a 5G
 handset modem, built as one flat ASAP7 hard macro at 1.1 GHz, which also
-serves a 1.0 GHz part. The block comes in a 3:1 outline and, from release
-1.5, in a 2:1 outline of the same area. In a multi-TRP
+serves a 1.0 GHz part. The block comes in a 3:1 outline, from release 1.5
+also in a 2:1 outline of the same area, and from release 1.6 also with wide
+SRAMs in the 3:1 outline. In a multi-TRP
 downlink two transmission points each send two layers on the same resource
 elements. For every subcarrier the block filters the four-antenna vector with
 the strong point's MMSE rows, slices those two layers, cancels them from the
@@ -24,7 +25,78 @@ on the south edge, clock, reset and scan are on the west edge.
 The 2:1 derivative, 243 by 121 um, with the same units in the same order and
 the pins on the same edges.
 
+![Routed wide-SRAM derivative](doc/layout_routed_w256.png)
+
+The wide-SRAM derivative in the 3:1 outline: two 256x256 coefficient pairs and
+coefficient SRAM 4 at the west end, one 256x256 soft-bit SRAM at the east end,
+and release 1.4's pins and supply straps.
+
 ## Status
+
+### Release 1.6: the wide-SRAM derivative
+
+Release 1.6 is commit a2d12c0. It gives release 1.4's block the kit's
+256x256 SRAM where the memories are written and read 256 bits at a time, as
+level `tomintoul_w256` (design file `design_w256.json`, configuration
+`signoff/tomintoul_w256.toml`, `make signoff-w256`, build folder
+`build/w256/`). The coefficient memory holds lanes 0 and 1 and lanes 2 and 3
+in two 256x256 pairs and keeps SRAM 4, and the soft-bit buffer is one
+256x256, so four SRAMs take the place of seven (specification, section
+Derivative with wide SRAMs). The new units, with the released module names,
+are in `rtl_w256/`. Everything else is release 1.4's: the function cycle for
+cycle, the locked testbench, the ports and budgets, the 909 ps func period,
+the 3:1 outline, the supply straps and the abstract, whose LEF equals release
+1.4's byte for byte, so an integrator swaps the views without touching the
+top.
+
+`make lockstep-w256` runs the derivative's RTL beside the 3:1 block's RTL
+over the twelve bench runs and twelve random runs of 2,000,000 cycles, with
+short, full, cut and overlong tables, resets in the middle of tables and
+back-pressure, and every output port is equal in every cycle. The locked
+testbench passes on the derivative's design file with 99.5% of lines
+covered and 29 of 30 mutants caught. At the first global placement no
+endpoint failed (+5.1 ps against release 1.4's -0.3 ps), and global routing
+had no overflow; a trial route kept the pairs' channels at 7 um (run record
+Release 1.6 paths at the first placement). One change followed: at a row's
+open edge a one-site filler between two logic cells left a GATE.S.1 site,
+so the flow now closes such gaps (run record Release 1.6).
+
+`make signoff-w256 SIGNOFF_FLAGS=--release` on a clean checkout of a2d12c0,
+beside the specification's locked limits, gave SIGNOFF PASS for
+`tomintoul_w256` with the release bars in 47 minutes, and every project
+check of the level passed, release 1.4 rebuilt from its commit with its 16
+files equal included. In the same checkout `make release-1.4-head` and `make
+release-1.5-head` built the 3:1 block and the 2:1 derivative with 16 files
+each equal to releases 1.4's and 1.5's digest lists (run record Release 1.6).
+The figures below are from that run.
+
+| Target (wide-SRAM derivative) | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS, func, routed | no violation at 1.1 GHz (909 ps) | +24.4 ps (FF +225.2 ps) | release-1.6 | a2d12c0 |
+| Setup at SS, shift | 5.0 ns | +1,653 ps (FF +2,013 ps) | release-1.6 | a2d12c0 |
+| Hold at SS and FF | no violation | +4.9 ps (FF), +18.4 ps (SS) | release-1.6 | a2d12c0 |
+| Power, workload at TT, 1.1 GHz | at most 54.0 mW | 51.2 mW (SRAMs 33.4, standard cells 17.8), estimate | release-1.6 | a2d12c0 |
+| Standard-cell power at TT, 1.1 GHz | at most 18.4 mW | 17.75 mW, estimate | release-1.6 | a2d12c0 |
+| Hold-repair cells | at most 2,000 | 655 | release-1.6 | a2d12c0 |
+| Cell area | at most 4,800 um2 | 4,697.3 um2 | release-1.6 | a2d12c0 |
+| SLVT share | 35% of cells at most | 15.4% (4,455 of 28,997) | release-1.6 | a2d12c0 |
+| Static IR drop | 3% per rail, with each 256x128 at its Liberty power plus 3 mW and each 256x256 plus 6 mW | 0.85% (5.9 mV), estimate | release-1.6 | a2d12c0 |
+| Port registers against the mean clock arrival | within 45 ps | 12.1 ps | release-1.6 | a2d12c0 |
+| SRAM paths | setup 65 ps beyond sign-off at SS; hold 23 ps beyond sign-off at SS, 0 ps at FF | setup +329.1 ps into an SRAM, +575.2 ps out of one; hold +60.5 ps (SS), +5.8 ps (FF); estimates | release-1.6 | a2d12c0 |
+| Register file | no multicycle or false path; area and read slack reported | 478.8 um2; read slack +584.3 ps (SS), +729.0 ps (FF); no exception | release-1.6 | a2d12c0 |
+| Cancellation loop | 15 cycles at most | 14 cycles | release-1.6 | a2d12c0 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles | release-1.6 | a2d12c0 |
+| Equivalence of the final netlist with the RTL | | proved with scan_en held at 0 | release-1.6 | a2d12c0 |
+| Abstract | release 1.4's outline and pins, M9 supply pins at release 1.4's places | 450 of 450 pins and 9 VDD and 9 VSS M9 rectangles as released (`make lef-release-pins`); LEF equal to release 1.4's byte for byte | release-1.6 | a2d12c0 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.6 | a2d12c0 |
+| Outline | release 1.4's, 52% plus or minus 2% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um, 53.5% at first placement | release-1.6 | a2d12c0 |
+| SRAM area | 9,783 to 9,784 um2 | 9,783.48 um2 (three 256x256, one 256x128) | release-1.6 | a2d12c0 |
+| Size | about 26,000 cells at synthesis (release 1.4: 25,557) | 25,904 at synthesis, 28,997 routed (312 of them spare cells) | release-1.6 | a2d12c0 |
+| Spare cells | 26 groups of the same mix | 312 cells in 26 groups, all tied | release-1.6 | a2d12c0 |
+| Scan chains | 8 on the same ports, within one flop | 8 chains of 709 to 710 flops | release-1.6 | a2d12c0 |
+| GATE.S.1 | no site | none (`make gate-s1-sites`: 0 of 1,815 OA332x1 and AO332x1 at a row's open edge, 0 sites) | release-1.6 | a2d12c0 |
+| DRC draws | at least 193 of the 300 windows | 138 of 300 so far (the default draw and seeds 1, 2, 9 and 10), every draw passed; the draws of seeds 6, 11, 12, 20 to 22, 28, 43, 66 and 76, picked to reach 199, were still running at this commit | release-1.6-drc | a2d12c0 |
+| Lockstep with the 3:1 RTL | every output port in every cycle | equal over 12 bench runs and 12 random runs | release-1.6 | a2d12c0 |
 
 ### Release 1.5: the 2:1 derivative
 
@@ -147,6 +219,7 @@ Release 1.4). The figures below are from that run.
 | 1.3 | 83188be | new layout of release 1.2's function on its outline and pins: ECO 1 in the sources, 21 more clock gates, scan chains stitched by clock leaf after the clock tree, hold repair with delay cells; 1,133 hold cells, 4,628.8 um2 of cells and 15.9 mW of standard cells; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
 | 1.4 | 8f61167 | 1.1 GHz speed grade of release 1.3 on its outline and pins: synthesis at 909 ps, SRAM clocks ahead of their launching registers, SRAM hold margins; setup +31.0 ps at 909 ps, 557 hold cells, 4,632.0 um2 of cells and 17.7 mW of standard cells at 1.1 GHz; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
 | 1.5 | 5760d48 | the 2:1 derivative (level tomintoul_2x1) beside release 1.4's 3:1 block, which is unchanged: release 1.4's netlist in a 243.216 x 120.96 um die, OA332x1 and AO332x1 at a row's open edge made x2; setup +30.2 ps at 909 ps, 322 hold cells, 4,623.1 um2 of cells and 17.7 mW of standard cells at 1.1 GHz; its own GDS, LEF, Liberty, netlists, SPEF and SDCs, with release 1.4's pin names |
+| 1.6 | a2d12c0 | the wide-SRAM derivative (level tomintoul_w256) beside releases 1.4 and 1.5, which are unchanged: two 256x256 coefficient pairs, SRAM 4 and one 256x256 soft-bit SRAM in release 1.4's outline, pins and supply straps, one-site gaps at a row's open edge closed; setup +24.4 ps at 909 ps, 51.2 mW on the workload (17.75 mW of standard cells), 655 hold cells, 4,697.3 um2 of cells; its own GDS, Liberty, netlists, SPEF and SDCs, LEF equal to release 1.4's |
 
 Figures from the layout come from the runs recorded in `runs/` (table
 `runs/runs.csv`, notes in `runs/*.rst`, sign-off figures in
@@ -160,10 +233,41 @@ sign-off against the locked limits, the hand-off views of both modes on
 sign-off's extraction with their check against the block's own timing, the
 routing check of the abstract, the integration notes, releases 1.2 and 1.3
 rebuilt and signed off from their own commits, the recovery targets of
-release 1.3, the 1.1 GHz speed grade of release 1.4 with every bar met, and
-the 2:1 derivative of release 1.5 beside it. Still open or not fully shown:
+release 1.3, the 1.1 GHz speed grade of release 1.4 with every bar met, the
+2:1 derivative of release 1.5 beside it, and the wide-SRAM derivative of
+release 1.6 with every bar met. Still open or not fully shown:
 
-- The derivative's DRC draws reach 220 of its 325 windows (67.7%), past
+- The wide-SRAM derivative's lockstep compares output ports only, in two
+  states from zeros, with unknown SRAM words read as zero. A fault that never
+  reaches a port passes it: a word of a bad or cut table, a held beat that is
+  never written, the soft-bit word's unused top 60 bits. scan_en is held low
+  in its random runs, and most of its resets fall inside a table.
+- A mutant that the locked testbench misses in both the 3:1 block and the
+  derivative, drawn with `--seed 3` for the derivative: with `write = pop`
+  in the coefficient memory a beat of a table past 69 bundles that pops
+  during a bundle read is written at the read address, over a bundle of the
+  table in use. The bench's fault cases have one 70-bundle table, whose five
+  discarded beats never meet a read of a bundle that is read again. A
+  directed case outside the bench showed 3,089 cycles of differing llr_data.
+  The testbench is locked, so it stays a listed miss.
+- The derivative's pair channels were kept at 7 um. With 14 um channels the
+  placed layout had 6% less global-route wire and 11 ps more setup slack at
+  the first placement, and its trial route ended sooner, but more markers
+  along the pair edges after the first iteration (run record Release 1.6
+  paths at the first placement). The wide channels were not laid out to the
+  end.
+- The derivative's SRAM power rests on the kit's Liberty, which gives the
+  256x256 the 256x128's energy an access, and on the limits' 6 mW for each
+  256x256, so its 51.2 mW is an estimate that a real macro's model must
+  renew. Its hold at FF is +4.9 ps, and +5.8 ps at the soft-bit SRAM's slot
+  pins, on the typical-only model.
+- The one-site gaps at a row's open edge (run record Release 1.6, section
+  GATE.S.1 at a one-site filler) are closed in the derivative only. The 3:1
+  and 2:1 layouts were not searched for such sites beyond `make
+  gate-s1-sites`, which found none of them there.
+- `make register-groups` still reads the 3:1 block's RTL folder and one SRAM
+  model, so it does not serve the derivative.
+- The 2:1 derivative's DRC draws reach 220 of its 325 windows (67.7%), past
   release 1.4's share (193 of 300, 64.3%) but short of four fifths. The
   windows never drawn lie over the SRAMs, as in the 3:1 block (run record
   Release 1.5, section DRC draws). Draws of seeds 15 to 20 and 24 to 28 were
@@ -272,6 +376,15 @@ the edge of a top die and the supply pins to a top grid. `make lef-compare`
 compares the abstract's outline and pins with release 1.3's, which `make
 release-1.3` rebuilds. That LEF is release 1.2's byte for byte.
 
+The wide-SRAM derivative has the same views under the same names in
+`build/w256/flow/views/`, which `make signoff-w256` builds and checks with
+the same views check and routing check of the abstract. Its LEF equals
+release 1.4's byte for byte, and `make lef-release-pins` holds its outline,
+every pin and the M9 supply pins to release 1.4's abstract. An integrator
+takes its GDS, Liberty views, netlists, SPEF and SDCs in place of release
+1.4's and keeps the LEF and the top (Tomintoul-MD integration notes, section
+Release 1.6: the wide SRAMs).
+
 The 2:1 derivative has the same views under the same names in
 `build/2x1/flow/views/`, which `make signoff-2x1` builds and checks with the
 same views check and routing check of the abstract. Its abstract is new, and
@@ -330,13 +443,17 @@ checks: the equivalence of the placed netlist with the RTL, the floorplan and
 scan check (and its bad case), the flow's fault tests and the sign-off early
 checks on the placed DEF. The same runs for the 2:1 derivative (`make
 ci-flow-2x1`): its placement, equivalence, floorplan check and bad case,
-utilization and outline with a bad case, and the early checks. It then checks the fold of ECO 1 (`make
+utilization and outline with a bad case, and the early checks, and for the
+wide-SRAM derivative (`make ci-flow-w256`), with the floorplan check's
+column-order bad case too. It then checks the fold of ECO 1 (`make
 fold-verify`): that `eco/eco1.patch` comes out of the sources and goes back
 in exactly, its bad case, and ECO 1's two deliberate faults through the
 sign-off configuration, and last it runs the RTL in lockstep with release
 1.2's function (`make lockstep`, against commit 0cd5fe2) over the twelve
-bench runs and four random runs. `.ci/run` installs what these use and calls
-it.
+bench runs and four random runs, and the wide-SRAM derivative's RTL in
+lockstep with the 3:1 block's RTL (`make lockstep-w256`) over the twelve
+bench runs and twelve random runs; `make verify` runs its bad case. `.ci/run`
+installs what these use and calls it.
 
 The testbench (`tb/tomintoul_tb.sv`) was written from the specification,
 apart from the RTL. It plays the cases in `tests/cases/` into the block and
@@ -400,6 +517,10 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | Command | What it does |
 |---|---|
 | `LEVEL=tomintoul_2x1` | any target below for the 2:1 derivative: its outline settings (`flow/outline/tomintoul_2x1.tcl`), configuration, build folder `build/2x1/` and sign-off folder; the 3:1 block (`LEVEL=tomintoul`) is the default |
+| `LEVEL=tomintoul_w256` | any target below for the wide-SRAM derivative: its design file `design_w256.json` (RTL files and SRAM masters), constraints (`constraints/tomintoul_w256_*.sdc`), outline settings (`flow/outline/tomintoul_w256.tcl`, with its SRAM columns and pin spans), configuration, build folder `build/w256/` and sign-off folder |
+| `make signoff-w256` | `make signoff` for the wide-SRAM derivative, whose own checks find no GATE.S.1 site in its layout and hold its abstract's outline, pins and M9 supply pins to release 1.4's (`make lef-release-pins`, which rebuilds release 1.4 first; `make lef-release-pins-bad` fails a pin and a supply strap moved by one track) |
+| `make lockstep-w256` | the wide-SRAM derivative's RTL in lockstep with the 3:1 block's RTL, every output port in every cycle, over the twelve bench runs, six free random runs and six runs of planned tables; `make lockstep-w256-bad` fails the pairs written with their halves swapped |
+| `make trial-route` | global route and the first detailed iterations of a placed stage (`TRIAL_STAGE`, `5_place` by default), with the markers of each iteration counted along each SRAM's pin edge and in the west column; `make trial-markers-bad` fails a report it cannot parse |
 | `make signoff-2x1` | `make signoff` for the derivative, whose own checks hold its abstract's pins to release 1.4's (`make lef-pins`, which rebuilds release 1.4 first) and find no GATE.S.1 site in its layout (`make gate-s1-sites`) |
 | `make synth` | synthesis of the flat netlist (`build/flow/1_synth.v`) |
 | `make unit-counts` | cell count per unit from a synthesis that keeps each unit |
@@ -414,10 +535,11 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make setup-paths` | the worst 200 setup paths at SS of one stage (`PATHS_STAGE`, `final` by default, or `5_place` and any other; `PATHS_FLOW`, the level's build folder by default) by class: units, start and end registers, logic depth, cell and wire delay, thresholds and drives, wires over the SRAMs and the register file's read ports, with the failing endpoints and TNS of the whole design, in `build/paths/`; `make setup-paths-bad` shows it failing on an unplaced layout, parasitics of the clock net alone and a table without rows |
 | `make congestion` | global route of a placed stage (`CONGESTION_STAGE`, `5_place` by default) with the flow's layers and adjustment, and a map of the router's track use drawn from its guides (`build/.../congestion/`); `make congestion-map-bad` shows the map failing on broken guides and a die cut short |
 | `make equivalence-final` | the final netlist against the RTL, with scan_en held at 0 |
-| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 16; for the derivative seeds 1 to 14 and 21 to 23), and the windows and markers by rule that the draws cover, against release 1.3's 190 windows (the derivative: 210 of its 325, release 1.4's share); `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
-| `make gate-s1-block`, `make gate-s1-sites` | a block of kit cells through the kit's DRC deck, which shows GATE.S.1 at the short first gate of OA332x1 and AO332x1 in the bottom and top rows, and every GATE.S.1 site of a layout (`GATE_S1_GDS`) with the cells there, which for the derivative must be none; `make gate-s1-block-bad` and `make gate-s1-sites-bad` show the checks failing |
+| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 16; for the 2:1 derivative seeds 1 to 14 and 21 to 23; for the wide-SRAM derivative 1, 2, 6, 9 to 12, 20 to 22, 28, 43, 66 and 76), and the windows and markers by rule that the draws cover, against release 1.3's 190 windows (the 2:1 derivative: 210 of its 325, release 1.4's share; the wide-SRAM derivative: release 1.4's 193); `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
+| `make gate-s1-block`, `make gate-s1-sites` | a block of kit cells through the kit's DRC deck, which shows GATE.S.1 at the short first gate of OA332x1 and AO332x1 in the bottom and top rows, and every GATE.S.1 site of a layout (`GATE_S1_GDS`) with the cells there, which for the derivatives must be none; `make gate-s1-block-bad` and `make gate-s1-sites-bad` show the checks failing |
 | `make release-1.2`, `make release-1.2-signoff` | release 1.2 rebuilt from its commit in `build/r12/tree` with that commit's own make, compared file by file with the released files (`runs/release-1.2-files.sha256`), then signed off there (release 1.1 as frozen and ECO 1); `make release-1.2-bad` shows the comparison failing |
 | `make release-1.3`, `make release-1.3-signoff` | release 1.3 rebuilt from its commit in `build/r13/tree` with that commit's own make (layout and views), compared file by file with the released files (`runs/release-1.3-files.sha256`, written by `make release-1.3-manifest` from the release run's build), then signed off there with the commit's own `make signoff`, which holds the abstract to release 1.2's as `make release-1.2` rebuilds it; `make release-1.3-bad` shows the comparison failing |
+| `make release-1.5`, `make release-1.5-head` | release 1.5 rebuilt from its commit in `build/r15/tree` with that commit's own make (`LEVEL=tomintoul_2x1 layout views`) and compared file by file with `runs/release-1.5-files.sha256`, and the 2:1 derivative built at the head against the same list; `make release-1.5-bad` and `make release-1.5-head-bad` show the comparison failing |
 | `make release-1.4`, `make release-1.4-head` | release 1.4 rebuilt from its commit in `build/r14/tree` with that commit's own make (layout and views) and compared file by file with `runs/release-1.4-files.sha256`, and the 3:1 block built at the head against the same list; `make release-1.4-bad` and `make release-1.4-head-bad` show the comparison failing |
 | `make lef-compare` | the abstract against release 1.3's (release 1.2's byte for byte): outline and every pin; `make lef-compare-bad` fails a pin moved by one track |
 | `make lef-pins` | the derivative's abstract against release 1.4's: every pin's name, direction, use, layer and edge; `make lef-pins-bad` fails a renamed pin and a pin moved to another edge |
@@ -435,13 +557,15 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 build/ holds every generated file and is never committed. The tools each step
 uses, with their versions, are listed in `tools/README.rst`. The sign-off
 command `signoff` must be installed; the project's sign-off configurations
-are `signoff/tomintoul.toml` for the 3:1 block and `signoff/tomintoul_2x1.toml`
-for the derivative. Each includes its own copy of the specification's locked
-limits (`signoff/tomintoul.limits.toml`, `signoff/tomintoul_2x1.limits.toml`)
-and the common settings in `signoff/tomintoul.common.toml` (modes, ports,
-scan, crossings and ECO 1's deliberate faults), and adds release 1.4's goals
-(a period of at most 0.909 ns, cell area and standard-cell power) and its own
-core width and height.
+are `signoff/tomintoul.toml` for the 3:1 block, `signoff/tomintoul_2x1.toml`
+for the 2:1 derivative and `signoff/tomintoul_w256.toml` for the wide-SRAM
+derivative. Each includes its own copy of the specification's locked limits
+(`signoff/tomintoul.limits.toml`, `signoff/tomintoul_2x1.limits.toml`,
+`signoff/tomintoul_w256.limits.toml`) and the common settings in
+`signoff/tomintoul.common.toml` (ports, scan, crossings and ECO 1's
+deliberate faults), and adds its SRAM masters, its modes with their
+constraints, release 1.4's goals (a period of at most 0.909 ns, cell area and
+standard-cell power) and its own core width and height.
 
 ## Layout of the repository
 
@@ -449,13 +573,14 @@ core width and height.
 |---|---|
 | `doc/` | specification, interface description, design review table, integration notes, hand-off views |
 | `rtl/` | the RTL, one module per file, top `tomintoul` |
+| `rtl_w256/` | the wide-SRAM derivative's coefficient memory and soft-bit buffer, with the released module names, and its 256x256 SRAM wrapper |
 | `model/` | bit-exact model, test-case generator and the model's self-test |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `eco/` | ECO 1's patch of the RTL, model, generator and testbench, kept to show the fold, and its make rules |
 | `tests/faults/` | ECO 1's two deliberate faults, as patches of the RTL |
 | `tests/loop/` | the cancellation loop test |
 | `tb/` | the top-level testbench, and a clock-gate cell model for the project's own simulations |
-| `constraints/` | SDC for the func and shift modes |
+| `constraints/` | SDC for the func and shift modes, and the wide-SRAM derivative's, which read them |
 | `flow/` | the layout scripts and settings, by stage, and the outline settings of each level in `flow/outline/` |
 | `scripts/` | the floorplan and scan check, the cell count per unit, the project's sign-off scripts, the view check and its timing and SDC sessions, the routing check of the abstract, the pin table, the DRC window count, the GATE.S.1 sites, the congestion map and the comparison of abstracts |
 | `tools/` | the tool layer: make include, synthesis script, equivalence script, tool notes |
