@@ -181,8 +181,7 @@ Register file reads (sign-off, SS, FF)     +562.3 ps, +721.8 ps   +584.3 ps, +72
 SRAM setup in, out                         +290.2 ps, +555.1 ps   +329.1 ps, +575.2 ps
 SRAM hold in, SS and FF                    +54.6 ps, +3.7 ps      +60.5 ps, +5.8 ps
 Scan chains                                8 of 693 to 694        8 of 709 to 710
-DRC windows drawn                          193 of 300 (17 draws)  138 of 300 (5 draws),
-                                                                  more running
+DRC windows drawn                          193 of 300 (17 draws)  199 of 300 (15 draws)
 =========================================  =====================  =====================
 
 The SRAMs' power falls by 9.3 mW because a bundle read enables three SRAMs
@@ -220,5 +219,30 @@ and stopped once they had cut their 60 windows, and the window of each cut
 file was read as ``make drc-windows`` reads it. Seeds were then taken one by
 one, each adding the most windows not yet covered: 66, 12, 43, 22, 76, 21,
 28, 6, 11 and 20, which with the five draws above cover 199 windows by that
-count. ``DRC_SEEDS`` for the level names the fourteen seeds. Their draws were
-running at ``-j 1`` when this record was written.
+count. ``DRC_SEEDS`` for the level names the fourteen seeds. Their draws ran
+ten side by side at ``-j 1``, each in 3,807 to 3,974 s, and every one passed.
+``make LEVEL=tomintoul_w256 drc-windows`` then counted::
+
+    draw build/signoff/tomintoul_w256/drc: 60 windows, 60 new, 60 of 300 covered
+    draw build/w256/drc-draws/seed1/drc: 60 windows, 33 new, 93 of 300 covered
+    draw build/w256/drc-draws/seed10/drc: 60 windows, 22 new, 115 of 300 covered
+    draw build/w256/drc-draws/seed11/drc: 60 windows, 13 new, 128 of 300 covered
+    draw build/w256/drc-draws/seed12/drc: 60 windows, 8 new, 136 of 300 covered
+    draw build/w256/drc-draws/seed2/drc: 60 windows, 7 new, 143 of 300 covered
+    draw build/w256/drc-draws/seed20/drc: 60 windows, 5 new, 148 of 300 covered
+    draw build/w256/drc-draws/seed21/drc: 60 windows, 8 new, 156 of 300 covered
+    draw build/w256/drc-draws/seed22/drc: 60 windows, 9 new, 165 of 300 covered
+    draw build/w256/drc-draws/seed28/drc: 60 windows, 6 new, 171 of 300 covered
+    draw build/w256/drc-draws/seed43/drc: 60 windows, 8 new, 179 of 300 covered
+    draw build/w256/drc-draws/seed6/drc: 60 windows, 5 new, 184 of 300 covered
+    draw build/w256/drc-draws/seed66/drc: 60 windows, 6 new, 190 of 300 covered
+    draw build/w256/drc-draws/seed76/drc: 60 windows, 6 new, 196 of 300 covered
+    draw build/w256/drc-draws/seed9/drc: 60 windows, 3 new, 199 of 300 covered
+    FIGURE drc_windows_covered 199
+    drc-windows: pass
+
+199 windows (66.3%) pass the level's bar of 193, release 1.4's share, and
+fall short of four fifths. No draw marked GATE.S.1. The markers lie in the
+same 14 rules that stock blocks break, which sign-off does not judge. The
+stopped draws that picked the seeds, and the script that read their windows,
+were not kept.

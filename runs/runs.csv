@@ -27,3 +27,4 @@ release-1.5,sign-off,4,28450,5549,4623.1,0.530,30.2,0.0,3.4,0,0,0.130,60.4,1.32,
 release-1.6-paths,placed,4,28024,5677,4560.7,0.529,5.1,0.0,,0,,0.110,,,wide-SRAM derivative (level tomintoul_w256) on its first floorplan before any change; setup WNS and TNS at the first global placement at SS with an ideal clock (no failing endpoint; release 1.4: 1 at -0.3 ps); cells and area and SLVT after placement repair (setup +13.5 ps); global route of the placed layout with no overflow; trial routes of 7 um and 14 um pair channels kept 7 um
 release-1.6-record,sign-off,4,28997,5677,4697.3,0.535,24.4,0.0,4.9,0,0,0.154,51.2,0.85,make signoff-w256 SIGNOFF_FLAGS=--record in the working tree after one-site gaps at a row's open edge were closed; SIGNOFF PASS tomintoul_w256 and runs/signoff.csv rows written; power 51.17 <= 54.0 mW; standard cells 17.75 <= 18.4 mW; 655 hold cells <= 2000; every project check of the level passed (no GATE.S.1 site; abstract outline and pins as release 1.4's; SRAM margins; scan; reset; spares; equivalence); power and IR are estimates
 release-1.6,sign-off,4,28997,5677,4697.3,0.535,24.4,0.0,4.9,0,0,0.154,51.2,0.85,make signoff-w256 SIGNOFF_FLAGS=--release on a clean checkout of a2d12c0 beside the locked limits; wide-SRAM derivative at 909 ps in release 1.4's outline; SIGNOFF PASS with the release bars and goals (power 51.2 <= 54.0 mW; cell area 4697.3 <= 4800 um2; standard cells 17.75 <= 18.4 mW); 655 hold cells <= 2000; every project script; views check; abstract routed; abstract outline and pins as release 1.4's (450 of 450; LEF byte-equal); no GATE.S.1 site; release 1.4 rebuilt with 16 files equal; 47 min; make release-1.4-head and release-1.5-head then gave 16 files equal each; power and IR are estimates
+release-1.6-drc,sign-off,4,28997,5677,4697.3,0.535,,,,,0,,,,DRC draws of the wide-SRAM derivative's final layout (the same DEF as run release-1.6's): the default draw of run release-1.6-record and make drc-draws seeds 1 2 9 10 (-j 2) and 6 11 12 20 21 22 28 43 66 76 (-j 1; picked from stopped draws of seeds 3 to 8 and 11 to 92 for the windows they add); every draw passed; 199 of 300 windows against the bar of 193; no GATE.S.1 marker

@@ -95,7 +95,7 @@ The figures below are from that run.
 | Spare cells | 26 groups of the same mix | 312 cells in 26 groups, all tied | release-1.6 | a2d12c0 |
 | Scan chains | 8 on the same ports, within one flop | 8 chains of 709 to 710 flops | release-1.6 | a2d12c0 |
 | GATE.S.1 | no site | none (`make gate-s1-sites`: 0 of 1,815 OA332x1 and AO332x1 at a row's open edge, 0 sites) | release-1.6 | a2d12c0 |
-| DRC draws | at least 193 of the 300 windows | 138 of 300 so far (the default draw and seeds 1, 2, 9 and 10), every draw passed; the draws of seeds 6, 11, 12, 20 to 22, 28, 43, 66 and 76, picked to reach 199, were still running at this commit | release-1.6-drc | a2d12c0 |
+| DRC draws | at least 193 of the 300 windows | 199 of 300 (66.3%) in 15 draws (the default draw and seeds 1, 2, 6, 9 to 12, 20 to 22, 28, 43, 66 and 76), every draw passed, no GATE.S.1 marker | release-1.6-drc | a2d12c0 |
 | Lockstep with the 3:1 RTL | every output port in every cycle | equal over 12 bench runs and 12 random runs | release-1.6 | a2d12c0 |
 
 ### Release 1.5: the 2:1 derivative
