@@ -267,6 +267,11 @@ release 1.6 with every bar met. Still open or not fully shown:
   gate-s1-sites`, which found none of them there.
 - `make register-groups` still reads the 3:1 block's RTL folder and one SRAM
   model, so it does not serve the derivative.
+- The wide-SRAM derivative's DRC draws reach 199 of 300 windows (66.3%),
+  past release 1.4's 193 but short of four fifths. Its seeds were picked
+  from draws that were stopped once they had cut their windows, and neither
+  those draws nor the script that read them were kept (run record Release
+  1.6, section DRC draws).
 - The 2:1 derivative's DRC draws reach 220 of its 325 windows (67.7%), past
   release 1.4's share (193 of 300, 64.3%) but short of four fifths. The
   windows never drawn lie over the SRAMs, as in the 3:1 block (run record
