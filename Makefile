@@ -281,6 +281,7 @@ include scripts/release12.mk
 include scripts/release13.mk
 include scripts/release14.mk
 include scripts/release15.mk
+include scripts/release16.mk
 include scripts/trial_route.mk
 include scripts/causes.mk
 include scripts/paths.mk
