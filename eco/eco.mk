@@ -24,6 +24,16 @@ fold_copy = { git cat-file -e $(ECO1_FOLD)^{commit} 2> /dev/null \
 	|| { echo "fold-check: commit $(ECO1_FOLD) is not in this clone"; exit 1; }; } \
 	&& rm -rf $(1) && mkdir -p $(1) && git archive $(ECO1_FOLD) $(FOLDED) | tar -x -C $(1) && $(2)
 
+# Main's model and testbench gain cases after the fold, so they are held to ECO 1's hunks rather than
+# to the fold's files: the patch's model and tb part must come out of a copy of them, each hunk
+# exactly as written (no fuzz), though it may have moved down the file.
+# $(1) the copy, $(2) a command that alters the copy first
+fold_main = rm -rf $(1) && mkdir -p $(1) && cp -r model tb $(1) && $(2) \
+	&& awk '/^--- a\// { keep = ($$2 ~ /^a\/(model|tb)\//) } keep' $(ECO_PATCH) > $(FOLD_LOGS)/main.patch \
+	&& grep -q '^+++ b/tb/' $(FOLD_LOGS)/main.patch && grep -q '^+++ b/model/' $(FOLD_LOGS)/main.patch \
+	&& patch -d $(1) -p1 -F0 -R --dry-run --no-backup-if-mismatch -r - -i $(CURDIR)/$(FOLD_LOGS)/main.patch > $(FOLD_LOGS)/main.log 2>&1 \
+	&& ! grep -q -i -E 'fuzz|fail|malformed|reversed|skipping|assume' $(FOLD_LOGS)/main.log
+
 # Reversed, the patch gives release 1.1's sources exactly; applied again, exactly the folded ones.
 # Main's model and testbench are still the fold's.
 fold-check:
@@ -45,11 +55,9 @@ fold-check:
 		diff -r $(FOLD_DIR)/folded/$$folder $(FOLD_DIR)/again/$$folder > $(FOLD_LOGS)/diff_$$folder.log \
 			|| { cat $(FOLD_LOGS)/diff_$$folder.log; echo "fold-check: $$folder differs from release 1.1 with ECO 1"; exit 1; }; \
 	done
-	@for folder in model tb; do \
-		diff -r -x __pycache__ $(FOLD_DIR)/folded/$$folder $$folder > $(FOLD_LOGS)/main_$$folder.log \
-			|| { cat $(FOLD_LOGS)/main_$$folder.log; echo "fold-check: $$folder on main differs from the fold's"; exit 1; }; \
-	done
-	@echo "fold-check: $(FOLDED) of $(ECO1_FOLD) equal release 1.1's with $(ECO_PATCH) applied, and main's model and tb are theirs"
+	@$(call fold_main,$(FOLD_DIR)/main,true) \
+		|| { cat $(FOLD_LOGS)/main.log; echo "fold-check: ECO 1's hunks in model and tb are not all in main's files"; exit 1; }
+	@echo "fold-check: $(FOLDED) of $(ECO1_FOLD) equal release 1.1's with $(ECO_PATCH) applied, and main's model and tb hold its hunks"
 
 # Bad cases: a folded unpacker with one context line changed, and one whose compared line has
 # changed, must both be refused
@@ -69,6 +77,12 @@ endef
 fold-check-bad:
 	$(call fold_bad,context,s/Beats outside a slot are dropped/Beats outside a slot are discarded/)
 	$(call fold_bad,compare,s/bundle_count <= use_bundles/bundle_count <= use_bundles[6:0]/)
+	@mkdir -p $(FOLD_LOGS)
+	@if $(call fold_main,$(FOLD_DIR)/main-bad,sed -i 's/string case_folder;/string case_root;/' $(FOLD_DIR)/main-bad/tb/tomintoul_tb.sv); then \
+		echo "fold-check-bad main: a testbench without ECO 1's case folder passed"; exit 1; \
+	else \
+		echo "fold-check-bad main: refused, as it should be: $$(grep -m1 -i -E 'hunk|fuzz|fail' $(FOLD_LOGS)/main.log)"; \
+	fi
 
 # ECO 1's deliberate faults, now on the folded unpacker, each caught by the testbench
 eco1-faults:
