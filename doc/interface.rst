@@ -149,6 +149,36 @@ of one slot under those conditions, which must be at most 6.0. That is 183
 million subcarriers a second at 1.1 GHz and 167 million at 1.0 GHz. A 100 MHz
 carrier needs 92 million, one every 12.0 cycles at 1.1 GHz.
 
+Table release
+=============
+
+A good slot releases its table at the edge at which its last admitted
+subcarrier is written to the soft-bit buffer, whether the slot ended at its
+beat count or at an early header. The edge itself is inside the block, but it
+shows at the ports when the block holds both tables complete and the weight
+computation offers beats of the next table.
+
+Take a slot whose LLR beats all leave with llr_ready high, so that nothing
+waits in the soft-bit buffer ahead of its last subcarrier. That subcarrier's
+word is read from the buffer at the edge after its write, and the output stage
+captures the word at the edge after the read. If the slot's last LLR beat is
+first offered after edge n (llr_valid high with that beat), the table was
+therefore released at edge n-2.
+
+While the slot runs, the other table is written and completed, and the
+weight computation goes on offering the beats of the table after it. One of
+those beats transfers after the completed table's coef_last and waits in the
+coefficient skid buffer, and coef_ready stays low, because the table to fill
+is the one in use. The release frees that table, so coef_ready is high after
+edge n-2, and the next beat transfers at edge n-1.
+
+For example, if the last LLR beat of a slot ended by an early header is first
+offered after edge 5,000, coef_ready is low after edge 4,997, high after edge
+4,998, and the second beat of the waiting table transfers at edge 4,999. The
+LLR beat can be taken at edge 5,001 at the earliest. Under back-pressure on
+llr_ready the last LLR beat leaves later, and the release comes more than two
+edges before it.
+
 Reset
 =====
 
