@@ -277,6 +277,7 @@ include flow/views.mk
 include scripts/abstract.mk
 include scripts/docs.mk
 include eco/eco.mk
+include tests/bench17.mk
 include scripts/release12.mk
 include scripts/release13.mk
 include scripts/release14.mk

@@ -484,11 +484,67 @@ def case_random(rng):
     return stream
 
 
+def case_discards(rng):
+    stream = Stream(rng)
+
+    def good(bundles, rlast, nsym, table_bundles):
+        mask = rng.choice(MASKS)
+        mods = [rng.randint(0, 3) for _ in range(4)]
+        data = realistic_slot(rng, mask, mods, bundles, rlast, nsym)
+        data.bundles += [tmd.decode_bundle([rng.getrandbits(128) for _ in range(5)])
+                         for _ in range(table_bundles - bundles)]
+        stream.slot(data)
+
+    # The table after a 14-symbol slot of K = 1 holds 156 bundles, whose 435 discarded beats
+    # arrive one an edge while the slot reads bundle 0 every 72 cycles. Six reads meet a
+    # discarded beat, and the beats' places in their bundles step by 72 mod 5 = 2 from one
+    # read to the next, so a beat of every SRAM of a bundle pops during a read. Later symbols
+    # read bundle 0 again. Table A is in use in the first round and table B in the second.
+    overlong = 156
+    good(1, 1, 14, 2)
+    stream.bad_slot(make_header(0b0110, (1, 2, 0, 3), 1, 1, 1), overlong, 12)
+    good(1, 2, 1, 1)
+    good(1, 1, 14, 1)
+    stream.bad_slot(make_header(0b1001, (2, 0, 3, 1), 2, 3, 1), overlong, 12)
+    good(2, 1, 1, 2)
+    return stream
+
+
+def case_release(rng):
+    stream = Stream(rng)
+
+    def good(bundles, rlast, nsym, table_bundles, beats=None):
+        mask = rng.choice(MASKS)
+        mods = [rng.randint(0, 3) for _ in range(4)]
+        data = realistic_slot(rng, mask, mods, bundles, rlast, nsym)
+        data.bundles += [tmd.decode_bundle([rng.getrandbits(128) for _ in range(5)])
+                         for _ in range(table_bundles - bundles)]
+        if beats is not None:
+            data.samples = data.samples[:beats]
+            data.symbols = data.symbols[:beats]
+        stream.slot(data)
+
+    # Each slot's next table is written while the slot runs, so both tables are complete
+    # and a beat of the table after them waits when the slot releases its own. Most slots
+    # end at an early header, after 40, 1, 20, 150 and 30 beats, and three at their count.
+    good(2, 2, 1, 2, beats=40)
+    good(1, 4, 2, 1)
+    good(3, 1, 1, 3, beats=1)
+    good(1, 1, 3, 2, beats=20)
+    good(4, 3, 1, 4, beats=150)
+    good(1, 2, 1, tmd.MAX_BUNDLES)
+    good(2, 1, 1, 2, beats=30)
+    good(1, 1, 1, 1)
+    return stream
+
+
 CASES = {
     "workload": (case_workload, 101),
     "mods": (case_mods, 202),
     "sizes": (case_sizes, 303),
     "faults": (case_faults, 404),
+    "discards": (case_discards, 909),
+    "release": (case_release, 1010),
     "small": (case_small, 505),
     "random": (case_random, 606),
     "resync": (case_resync, 707),

@@ -41,3 +41,17 @@ max = 285.13
 figure = "core_height_um"
 min = 95.03
 max = 95.05
+
+# Deliberate faults of release 1.7's testbench cases: every beat that pops is written, and the
+# table is released a cycle before or after the slot's last soft-bit write
+[[fault]]
+patch = "tests/faults/coef_write_pop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_late.patch"
+fails = "bench"

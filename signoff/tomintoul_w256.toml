@@ -47,3 +47,18 @@ max = 285.13
 figure = "core_height_um"
 min = 95.03
 max = 95.05
+
+# Deliberate faults of release 1.7's testbench cases: every beat that pops is written, in the
+# level's own coefficient memory, and the table is released a cycle before or after the slot's
+# last soft-bit write
+[[fault]]
+patch = "tests/faults/coef_write_pop_w256.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_late.patch"
+fails = "bench"

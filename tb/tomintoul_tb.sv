@@ -146,6 +146,15 @@ module tomintoul_tb;
   logic [191:0] seen_llr_data;
   logic [3:0] seen_llr_slot;
 
+  // table release at the ports
+  logic [7:0] ready_history;
+  int taken_history [8];
+  bit ready_dropped;
+  int release_slot;
+  int release_offered;
+  int release_checked;
+  int release_due;
+
   // stimulus modes
   pace_t smp_pace;
   pace_t coef_pace;
@@ -334,6 +343,9 @@ module tomintoul_tb;
         slot_count++;
       end
     end
+    release_due = 0;
+    for (int s = 0; s + 2 < table_count && s < slot_count; s++)
+      if (slot_good[s] && slot_length[s] > 0) release_due++;
     if (misnumbered > 0) fail($sformatf("llr.hex gives %0d LLR beats a slot number other than their header's", misnumbered));
     if (next_llr + remaining != llr_count)
       fail($sformatf("headers and tables give %0d LLR beats, count.hex gives %0d", next_llr + remaining, llr_count));
@@ -341,6 +353,25 @@ module tomintoul_tb;
       fail("the last slot runs past the end of the sample stream");
       finish_run();
     end
+  endtask
+
+  // A slot whose LLR beats all leave with llr_ready high releases its table two edges before its last beat is
+  // offered. With both tables complete and one beat of the table after them taken, coef_ready rises after that edge.
+  task automatic check_release(input int beat);
+    int past;
+    while (release_slot < slot_count && (!slot_good[release_slot] || slot_length[release_slot] == 0 ||
+                                         slot_first[release_slot] + slot_length[release_slot] - 1 < beat))
+      release_slot++;
+    if (release_slot >= slot_count || slot_first[release_slot] + slot_length[release_slot] - 1 != beat) return;
+    if (!stream_live || ready_dropped || coef_pace != PACE_FULL || release_slot + 2 >= table_count || cycle < 8) return;
+
+    // beats past the next table's coef_last, taken by edge n-3
+    past = taken_history[(cycle - 3) % 8] - table_end[release_slot + 1] - 1;
+    if (past != 1) return;
+    release_checked++;
+    if (ready_history[3] || !ready_history[2])
+      fail($sformatf("slot %0d: last LLR beat offered after edge %0d, coef_ready %b after edge %0d and %b after edge %0d, expected 0 then 1",
+                     release_slot, cycle, ready_history[3], cycle - 3, ready_history[2], cycle - 2));
   endtask
 
   // The cycle process loads the case at the end of its next cycle. Loading there keeps one copy of the
@@ -361,6 +392,10 @@ module tomintoul_tb;
     llr_taken = 0;
     llr_due = 0;
     released = 0;
+    ready_dropped = 1'b0;
+    release_slot = 0;
+    release_offered = -1;
+    release_checked = 0;
     carrier_credit = 1.0;
     last_progress = cycle;
   endtask
@@ -470,6 +505,7 @@ module tomintoul_tb;
       last_progress = cycle;
     end
     ready_low_run = llr_ready ? 0 : ready_low_run + 1;
+    if (!llr_ready) ready_dropped = 1'b1;
 
     // Reset window. With rst_n sampled low at edge n, the ports close after edge n+2 and stay closed until
     // the edge after the second one sampled high. Outputs of the first reset are judged from edge n+3, because
@@ -484,6 +520,8 @@ module tomintoul_tb;
     seen_llr_valid = llr_valid;
     seen_llr_data = llr_data;
     seen_llr_slot = llr_slot;
+    ready_history = {ready_history[6:0], coef_ready === 1'b1};
+    taken_history[cycle % 8] = coef_taken;
 
     if (reset_seen && in_reset) begin
       if (smp_ready !== 1'b0 || coef_ready !== 1'b0 || llr_valid !== 1'b0)
@@ -503,6 +541,10 @@ module tomintoul_tb;
       // no beat before its sample
       if (llr_valid === 1'b1) begin
         j = llr_taken;
+        if (j != release_offered) begin
+          release_offered = j;
+          check_release(j);
+        end
         if (j >= llr_count) begin
           fail("llr_valid high with no LLR beat due");
         end else begin
@@ -751,6 +793,19 @@ module tomintoul_tb;
     run_until(slot_length[0] / 2 + 1);
     reset_block(3, "small");
     finish_case();
+
+    // discarded beats of overlong tables during bundle reads of the table in use
+    reset_block(6, "discards");
+    finish_case();
+    check_spacing();
+
+    // slots ended early or at their count, with both tables complete and a beat waiting
+    reset_block(6, "release");
+    finish_case();
+    check_spacing();
+    $display("table releases: %0d checked at the ports", release_checked);
+    if (release_checked != release_due)
+      fail($sformatf("the release of %0d of %0d slots was checked at the ports", release_checked, release_due));
   endtask
 
   task automatic test_reset_ports();
@@ -897,6 +952,13 @@ module tomintoul_tb;
     released = 0;
     last_progress = 0;
     ready_low_run = 0;
+    ready_history = '0;
+    foreach (taken_history[i]) taken_history[i] = 0;
+    ready_dropped = 1'b0;
+    release_slot = 0;
+    release_offered = -1;
+    release_checked = 0;
+    release_due = 0;
     fill_checked = 1'b0;
     seen_smp_ready = 1'b0;
     seen_coef_ready = 1'b0;
