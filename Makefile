@@ -274,6 +274,7 @@ include tests/verify.mk
 include scripts/signoff.mk
 include scripts/gating.mk
 include flow/views.mk
+include flow/eco2.mk
 include scripts/abstract.mk
 include scripts/docs.mk
 include eco/eco.mk
@@ -297,17 +298,32 @@ tools-check:
 
 ci: verify ci-flow ci-flow-2x1 ci-flow-w256 fold-verify lockstep lockstep-w256
 
+# The level's final layout, with the targets that make it and its views, the view layout of the
+# checks that read them, and the equivalence of its netlist
+ifeq ($(LEVEL),tomintoul)
+FINAL_LAYOUT := $(ECO2)
+FINAL_TARGETS := eco2 eco2-views
+FINAL_VIEWS := VIEWS_LAYOUT=$(ECO2)
+FINAL_EQUIVALENCE := eco2-equivalence
+else
+FINAL_LAYOUT := $(BUILD)
+FINAL_TARGETS :=
+FINAL_VIEWS :=
+FINAL_EQUIVALENCE := equivalence-final
+endif
+
 # Whole sign-off of the level (LEVEL, the 3:1 block by default): its layout and hand-off views,
 # the sign-off command, then the project's own scripts, the count of hold cells, the equivalence
 # of the final netlist with the RTL, the check of the views, the routing check of the abstract
-# and the checks of the level alone: for the 3:1 block its abstract against release 1.3's, for
-# the 2:1 derivative its abstract's pins against release 1.4's and no GATE.S.1 site in its layout,
-# and for the wide-SRAM level no GATE.S.1 site and its abstract's outline and pins against release
-# 1.4's. SIGNOFF_FLAGS=--release applies the release bars. make signoff-2x1 and make signoff-w256
-# sign off the derivatives.
+# and the checks of the level alone: for the 3:1 block its abstract against release 1.3's and
+# 1.4's and no GATE.S.1 site, for the 2:1 derivative its abstract's pins against release 1.4's and
+# no GATE.S.1 site in its layout, and for the wide-SRAM level no GATE.S.1 site and its abstract's
+# outline and pins against release 1.4's. The 3:1 block's final layout is ECO 2's, made from the
+# level's own build with its views, and every check after the layout reads it. SIGNOFF_FLAGS=--release
+# applies the release bars. make signoff-2x1 and make signoff-w256 sign off the derivatives.
 SIGNOFF_FLAGS ?=
 ifeq ($(LEVEL),tomintoul)
-LEVEL_CHECKS := lef-compare
+LEVEL_CHECKS := lef-compare eco2-lef gate-s1-sites
 else ifeq ($(LEVEL),tomintoul_2x1)
 LEVEL_CHECKS := lef-pins gate-s1-sites
 else
@@ -332,15 +348,15 @@ ci-flow-w256:
 	@$(MAKE) --no-print-directory LEVEL=tomintoul_w256 place equivalence check-floorplan check-floorplan-bad \
 		check-floorplan-columns-bad utilization-outline utilization-outline-bad early
 
-signoff: layout views
+signoff: layout views $(FINAL_TARGETS)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory scripts-signoff SIGNOFF_DEF=$(BUILD)/final.def \
-		SIGNOFF_NETLIST=$(BUILD)/final.v SIGNOFF_SPEF=$(BUILD)/final.spef || status=1; \
-	$(MAKE) --no-print-directory hold-cells HOLD_CELLS_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory equivalence-final || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
-	$(MAKE) --no-print-directory abstract-route || status=1; \
-	for check in $(LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory scripts-signoff SIGNOFF_DEF=$(FINAL_LAYOUT)/final.def \
+		SIGNOFF_NETLIST=$(FINAL_LAYOUT)/final.v SIGNOFF_SPEF=$(FINAL_LAYOUT)/final.spef || status=1; \
+	$(MAKE) --no-print-directory hold-cells HOLD_CELLS_NETLIST=$(FINAL_LAYOUT)/final.v || status=1; \
+	$(MAKE) --no-print-directory $(FINAL_EQUIVALENCE) || status=1; \
+	$(MAKE) --no-print-directory views-check $(FINAL_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory abstract-route $(FINAL_VIEWS) || status=1; \
+	for check in $(LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check $(FINAL_VIEWS) || status=1; done; \
 	exit $$status
 

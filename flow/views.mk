@@ -1,7 +1,7 @@
 # Hand-off views and their check
 
-# The layout that the views are made from, with its sign-off configuration and folders. ECO 1
-# sets these on the command line of a make of its own.
+# The layout that the views are made from, with its sign-off configuration and folders. ECO 2's
+# views set these on the command line of a make of their own.
 VIEWS_LAYOUT := $(BUILD)
 VIEWS_CONFIG := $(SIGNOFF_CONFIG)
 VIEWS_LOGS := $(VIEWS_LAYOUT)/logs
@@ -43,11 +43,16 @@ $(VIEW).lef $(VIEW).v $(VIEW)_lvs.v &: $(VIEWS_LAYOUT)/final.odb flow/views.tcl 
 # The parasitics are sign-off's own extraction of the final DEF. The kit has a single RC model,
 # so the slow, typical and fast extractions must agree line for line but for the date.
 VIEWS_PARASITICS := $(VIEWS_WORK)/parasitics
+# The 3:1 block's configuration names ECO 2's layout, so the views of another layout of the level
+# name theirs
+ifeq ($(LEVEL),tomintoul)
+VIEWS_SIGNOFF_VARS = -D layout=$(VIEWS_LAYOUT)
+endif
 
 $(VIEW).spef: $(VIEWS_LAYOUT)/final.def $(VIEWS_CONFIG)
 	@mkdir -p $(VIEWS_LOGS) $(@D)
 	@echo "views parasitics"
-	@$(SIGNOFF) run $(VIEWS_CONFIG) --only parasitics --out $(VIEWS_PARASITICS) -j $(SIGNOFF_JOBS) \
+	@$(SIGNOFF) run $(VIEWS_CONFIG) $(VIEWS_SIGNOFF_VARS) --only parasitics --out $(VIEWS_PARASITICS) -j $(SIGNOFF_JOBS) \
 		> $(VIEWS_LOGS)/views_parasitics.log 2>&1 || (tail -20 $(VIEWS_LOGS)/views_parasitics.log; exit 1)
 	@grep -q '^PASS  *parasitics' $(VIEWS_LOGS)/views_parasitics.log || (tail -20 $(VIEWS_LOGS)/views_parasitics.log; exit 1)
 	@sed '/^\*DATE/d' $(VIEWS_PARASITICS)/parasitics/SS.spef > $(VIEWS_PARASITICS)/SS.body

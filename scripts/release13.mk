@@ -77,7 +77,7 @@ $(RELEASED_LEF):
 
 lef-compare: $(RELEASED_LEF)
 	@$(MAKE) -s --no-print-directory views
-	@$(COMPARE_LEF) --lef $(BUILD)/views/$(DESIGN).lef
+	@$(COMPARE_LEF) --lef $(VIEW).lef
 
 # The copy has smp_valid moved one track east along the north edge
 lef-compare-bad: $(RELEASED_LEF)
@@ -85,5 +85,5 @@ lef-compare-bad: $(RELEASED_LEF)
 	@mkdir -p $(LEF_BAD) $(SCRIPTS_BAD)
 	@awk '$$1 == "PIN" && $$2 == "smp_valid" { pin = 1 } \
 		pin && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; $$0 = "        " $$0; pin = 0; moved = 1 } \
-		{ print } END { exit !moved }' $(BUILD)/views/$(DESIGN).lef > $(LEF_BAD)/moved_pin.lef
+		{ print } END { exit !moved }' $(VIEW).lef > $(LEF_BAD)/moved_pin.lef
 	$(call expect_script_failure,lef-compare,$(COMPARE_LEF) --lef $(LEF_BAD)/moved_pin.lef,pin smp_valid is M5 .* in the release)

@@ -315,7 +315,7 @@ drc-windows-count-bad:
 # sites of a whole layout's markers with the cells there. The deck is made flat, as sign-off runs
 # it, by taking the macro's wrapper and its tiling, deep mode and thread lines out.
 GATE_S1 := $(SCRIPTS_BUILD)/gate-s1
-GATE_S1_GDS ?= $(BUILD)/final.gds
+GATE_S1_GDS ?= $(FINAL_LAYOUT)/final.gds
 GATE_S1_DECK := klayout -b -r
 KIT_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 
@@ -360,14 +360,12 @@ gate-s1-block-bad: $(GATE_S1)/deck.drc
 		$(GATE_S1)/swap.gds --block $(GATE_S1)/swap.def,case a .* has 0 sites)
 
 # Every GATE.S.1 site of a layout, about 6 minutes for the whole die, after the OA332x1 and
-# AO332x1 whose first gate lies at the edge of the rows
+# AO332x1 whose first gate lies at the edge of the rows. Every level's final layout has those cells
+# made their x2 twin there, the 3:1 block's by ECO 2, and must have no site at all. Release 1.4's
+# own layout keeps its two sites: give GATE_S1_GDS and empty limits to list them.
 GATE_S1_DEF ?= $(GATE_S1_GDS:.gds=.def)
-# The derivatives swap those cells at a row's open edge and must have no site at all; release 1.4's
-# 3:1 layout keeps its two sites, so there the sites are listed and judged for their cause alone.
-ifneq ($(LEVEL),tomintoul)
-GATE_S1_EXPOSED_LIMIT := --max-cells 0
-GATE_S1_SITES_LIMIT := --max-sites 0
-endif
+GATE_S1_EXPOSED_LIMIT ?= --max-cells 0
+GATE_S1_SITES_LIMIT ?= --max-sites 0
 
 gate-s1-sites: $(GATE_S1)/rule.drc
 	@$(KLAYOUT_PYTHON) scripts/gate_s1.py exposed $(GATE_S1_DEF) $(LAYOUT_LEFS) $(GATE_S1_EXPOSED_LIMIT)

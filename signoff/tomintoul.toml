@@ -1,10 +1,25 @@
 include = ["signoff/tomintoul.limits.toml", "signoff/tomintoul.common.toml"]
 design = "design.json"
 
+# The level's final layout is ECO 2's, made from release 1.4's routed layout in build/flow. The
+# views of release 1.4's own layout are made with -D layout=build/flow.
+[vars]
+layout = "build/eco2/flow"
+
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# ECO 2 makes two OA332x1 their x2 twin at the bottom row's open edge, and moves one of them and
+# two AND3 cells beside it. Fillers there are replaced, which the check does not count. The ports,
+# pins, outline, clock tree and the supply grid above M7 stay as routed in release 1.4.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["_46272_", "_46305_", "_46322_"]
+reason = "ECO 2 sizes up the two cells whose short first gate lay at the bottom row's open edge, which GATE.S.1 marks, in the sites beside them"
 
 [[macro]]
 name = "fakeram_256x128"
