@@ -288,6 +288,7 @@ include scripts/trial_route.mk
 include scripts/causes.mk
 include scripts/paths.mk
 include scripts/congestion.mk
+include scripts/drc_probe.mk
 include scripts/gate_rules.mk
 
 .PHONY: ci tools-check signoff

@@ -153,6 +153,99 @@ def net_windows(path, names, shape):
     return crossed
 
 
+def square_of(x, y, die, shape):
+    columns, lines = shape
+    width, height = die.width() / columns, die.height() / lines
+    return (min(columns - 1, max(0, math.floor((x - die.left) / width))),
+            min(lines - 1, max(0, math.floor((y - die.bottom) / height))))
+
+
+def die_of(path, die_layer):
+    layout = db.Layout()
+    layout.read(path)
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == die_layer:
+            region = db.Region(layout.top_cell().begin_shapes_rec(index))
+            if not region.is_empty():
+                return region.bbox().to_dtype(layout.dbu)
+    fail(f"{path} has no die boundary on layer {die_layer}")
+
+
+def probe(arguments):
+    """Windows of draws stopped once cut, and a greedy pick of draws that adds the most windows
+    after the first folder and holds every listed place."""
+    draws = {}
+    total = None
+    die = None
+    for folder in arguments.folders:
+        paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not paths:
+            fail(f"{folder} has no window files")
+        squares = set()
+        for path in paths:
+            square, shape = window_of(path, arguments.die_layer)
+            if total is not None and shape != total:
+                fail(f"{path} is cut from a die of {shape} windows, the others from {total}")
+            total = shape
+            squares.add(square)
+        die = die or die_of(paths[0], arguments.die_layer)
+        # A die of over 36 windows is drawn on 36 of them or a fifth, whichever is more
+        expected = max(36, math.ceil(total[0] * total[1] / 5)) if total[0] * total[1] > 36 else total[0] * total[1]
+        if len(paths) < expected:
+            fail(f"{folder} holds {len(paths)} window files, under the {expected} that a draw cuts")
+        draws[folder] = squares
+        print(f"windows {folder}: {len(squares)} " + " ".join(f"{c},{l}" for c, l in sorted(squares)))
+
+    places = []
+    for text in arguments.place:
+        try:
+            x, y = (float(value) for value in text.split(","))
+        except ValueError:
+            fail(f"--place {text} is not X,Y in um")
+        places.append(((x, y), square_of(x, y, die, total)))
+    if arguments.layout or arguments.nets:
+        if not (arguments.layout and arguments.nets):
+            fail("--def and --nets go together")
+        crossed = net_windows(arguments.layout, read_nets(arguments.nets), total)
+        for square in sorted(crossed):
+            middle_x = die.left + (square[0] + 0.5) * die.width() / total[0]
+            middle_y = die.bottom + (square[1] + 0.5) * die.height() / total[1]
+            places.append(((round(middle_x, 3), round(middle_y, 3)), square))
+            print(f"window {square[0]},{square[1]} crossed by {', '.join(sorted(crossed[square]))}")
+    for (x, y), square in places:
+        holding = [folder for folder, squares in draws.items() if square in squares]
+        print(f"place {x},{y} in window {square[0]},{square[1]}: drawn by {len(holding)} of {len(draws)} "
+              + " ".join(holding))
+
+    if not arguments.pick:
+        return
+    first = arguments.folders[0]
+    picked = [first]
+    covered = set(draws[first])
+    for (x, y), square in places:
+        if square in covered:
+            continue
+        holding = [folder for folder in draws if square in draws[folder]]
+        if not holding:
+            fail(f"no draw holds the window {square[0]},{square[1]} of place {x},{y}")
+        best = max(holding, key=lambda folder: len(draws[folder] - covered))
+        picked.append(best)
+        covered |= draws[best]
+    while len(picked) < arguments.pick:
+        rest = [folder for folder in draws if folder not in picked]
+        if not rest:
+            break
+        best = max(rest, key=lambda folder: (len(draws[folder] - covered), -rest.index(folder)))
+        picked.append(best)
+        covered |= draws[best]
+    for folder in picked:
+        print(f"pick {folder}")
+    print(f"FIGURE drc_windows_picked {len(covered)}")
+    print(f"FIGURE drc_windows_total {total[0] * total[1]}")
+    if len(covered) < arguments.windows:
+        fail(f"the picked draws cover {len(covered)} windows, under {arguments.windows}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, one a draw")
@@ -162,7 +255,15 @@ def main():
     parser.add_argument("--def", dest="layout", help="DEF whose listed nets must lie in drawn windows")
     parser.add_argument("--nets", help="listing of those nets, one a line")
     parser.add_argument("--map", action="store_true", help="print the drawn windows, north row first")
+    parser.add_argument("--cut-only", action="store_true",
+                        help="the folders are of draws stopped once their windows were cut: list and pick them")
+    parser.add_argument("--place", action="append", default=[], metavar="X,Y",
+                        help="a place in um whose window the picked draws must hold")
+    parser.add_argument("--pick", type=int, default=0, help="draws to pick, the first folder always among them")
     arguments = parser.parse_args()
+    if arguments.cut_only:
+        probe(arguments)
+        return
 
     covered = set()
     total = None

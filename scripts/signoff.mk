@@ -258,12 +258,15 @@ spare-cells-bad:
 # the draws of seeds 15 to 20 and 24 to 28 were stopped unfinished. The wide-SRAM level's seeds after
 # 1, 2, 9 and 10 were picked one by one, each adding the most windows not yet drawn, from the windows
 # that draws of seeds 3 to 8 and 11 to 92 cut before they were stopped (run record Release 1.6).
+# The 3:1 block's seeds after ECO 2 were picked by make drc-probe from the default draw and seeds
+# 1 to 64, first to hold every drawable window that ECO 2's places and changed nets lie in, then
+# for the windows they add (run record Release 1.7).
 ifeq ($(LEVEL),tomintoul_2x1)
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 21 22 23
 else ifeq ($(LEVEL),tomintoul_w256)
 DRC_SEEDS ?= 1 2 6 9 10 11 12 20 21 22 28 43 66 76
 else
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+DRC_SEEDS ?= 5 9 16 24 33 36 39 42 44 48 50 60
 endif
 DRC_DRAWS := $(LEVEL_BUILD)/drc-draws
 DRC_CONFIG := $(SIGNOFF_CONFIG)
@@ -271,13 +274,14 @@ DRC_RUN := $(SIGNOFF_RUN)
 # Release 1.4's bar is the 190 windows that release 1.3's draws reached. The four fifths of the
 # die that the DRC plan asks for are not reached (README, open items), so the share is printed
 # and not checked. The 2:1 derivative's bar is release 1.4's share, 193 of 300, of its 325 windows,
-# and the wide-SRAM level's, in release 1.4's outline, is release 1.4's 193.
+# and the wide-SRAM level's, in release 1.4's outline, is release 1.4's 193, as is the 3:1 block's
+# from release 1.7.
 ifeq ($(LEVEL),tomintoul_2x1)
 DRC_WINDOWS_OPTIONS := --windows 210 --share 0
 else ifeq ($(LEVEL),tomintoul_w256)
 DRC_WINDOWS_OPTIONS := --windows 193 --share 0
 else
-DRC_WINDOWS_OPTIONS := --windows 190 --share 0
+DRC_WINDOWS_OPTIONS := --windows 193 --share 0
 endif
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
