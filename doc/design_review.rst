@@ -459,5 +459,80 @@ master, and in how the released levels are held still while they change.
      - ``make trial-route`` and ``trial-markers-bad``, run record Release
        1.6 paths at the first placement, ``make congestion-map-bad``
 
+The plan of release 1.7, which closes the released parts' known defects, was
+read in the same way and found R40 to R44. None changes the function, the
+ports, the outline or a target. The fixes are in the testbench's cases, in
+the evidence that a changed layout is clean, and in how the checks stay
+valid while the testbench grows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R40
+     - The fold check of ECO 1 compared main's model and testbench with the
+       fold commit's files, so the first new case in the testbench or the
+       case generator would fail continuous integration.
+     - serious
+     - The fold check holds main's model and testbench to ECO 1's hunks,
+       each exactly as written but free to move down its file, with a new
+       bad case (a testbench without ECO 1's case folder is refused) beside
+       the old ones.
+     - ``make fold-check`` and ``fold-check-bad``
+   * - R41
+     - No document gave the cycle at which a slot ended by an early header
+       releases its table. The release shows at a port only through
+       coef_ready while beats wait behind a full memory, so a cycle read off
+       the RTL would pass whatever the RTL does.
+     - serious
+     - The interface description states the edge (section Table release),
+       derived from the soft-bit write and read: with llr_ready high the
+       table is released two edges before the slot's last LLR beat is
+       offered, and with both tables complete and a beat waiting, coef_ready
+       is high after that edge. The testbench checks it on every release that
+       meets those conditions.
+     - the release case in ``test=faults``, the release checks of the mods,
+       sizes, faults, outside and resync runs, the faults
+       ``release_early.patch`` and ``release_late.patch`` (``make
+       bench17-faults``), run release-1.7-testbench
+   * - R42
+     - In the wide-SRAM coefficient memory only the beats of lanes 1 and 3
+       and SRAM 4 write a macro, so a case tuned on the 3:1 block could catch
+       ``write = pop`` there and miss it in the derivative.
+     - serious
+     - The discards case lets discarded beats of two 156-bundle tables meet
+       six reads of a bundle in use, one round with each table, with beats
+       of all five places of a bundle, and reads the bundle again later. The
+       fault is planted in both coefficient memories.
+     - ``coef_write_pop.patch`` and ``coef_write_pop_w256.patch`` (``make
+       bench17-faults``), the mutant draws of seed 3 on both levels, run
+       release-1.7-testbench
+   * - R43
+     - Changing the neighbour of the OA332x1's short first gate keeps the
+       GATE.S.1 marker. Only an x2 cell there is unmarked.
+     - serious
+     - ECO 2 makes each OA332x1 or AO332x1 at a row's open edge its x2 twin
+       in the free sites beside it, on release 1.4's routed database.
+     - ``make eco2``, ``make gate-s1-sites`` and ``make gate-rules`` on the
+       3:1 block's final layout, run release-1.7-eco2
+   * - R44
+     - Sign-off draws 60 of 300 windows and does not judge GATE.S.1 or
+       GATE.ACTIVE.S.4, so a sign-off pass and a window count above the bar
+       can both hold with no deck run on a changed place, and a kit cause read
+       from drawings alone is unsupported.
+     - serious
+     - The DRC draws are picked to hold the windows of every changed place
+       (``make drc-probe``). Both rules are run alone over each level's whole
+       GDS, and the GATE.ACTIVE.S.4 marker of the 2:1 derivative was
+       reproduced on blocks of kit cells before its cause was listed.
+     - ``make gate-rules`` and ``gate-rules-bad``, ``make
+       gate-active-block`` and ``gate-active-block-bad``, ``make
+       drc-probe-bad``, run release-1.7-gate-rules, run release-1.7-drc
+
 Runs named ``test=`` are runs of the top-level testbench
 (``tb/tomintoul_tb.sv``), which the sign-off command's bench check runs.

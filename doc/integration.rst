@@ -597,3 +597,41 @@ The port budgets are the same numbers, counted from the mean clock arrival,
 which is about 17 ps earlier at SS than in release 1.4. The top balances its
 clock to the insertion delays above, and its rules for the clk driver, the
 instance orientation and the supply straps are release 1.4's.
+
+
+Release 1.7: ECO 2 on the 3:1 block
+===================================
+
+Release 1.7 is release 1.4's 3:1 block with ECO 2, made on its routed
+database. In release 1.4 two OA332x1 in the bottom row had their short first
+gate at the row's open edge, which the kit's deck marks as GATE.S.1. ECO 2
+makes both OA332x2, moves two AND3 cells two sites west to make room for the
+second, and routes the 25 nets on those four cells again. The router moved 14
+nets nearby aside, keeping their connections. No connection, port, pin,
+supply shape or clock-tree cell changed, and the abstract is release 1.4's
+byte for byte. Run release-1.7 gave these figures against release 1.4's (run
+release-1.4):
+
+=====================================  ======================  ======================
+Item                                   Release 1.4             Release 1.7
+=====================================  ======================  ======================
+func setup at SS, 909 ps               +31.0 ps                +31.0 ps
+Hold at SS, FF                         +13.9 ps, +3.6 ps       +13.3 ps, +3.6 ps
+Clock insertion, registers, mean       328.4 ps SS, 197.4 FF   328.5 ps SS, 197.5 FF
+Clock insertion, SRAMs, mean           273.1 ps SS, 166.1 FF   273.5 ps SS, 166.4 FF
+Port registers from the mean           11.8 ps                 12.2 ps
+Power at TT, workload (estimate)       60.4 mW                 60.4 mW
+IR drop (estimate)                     1.24%                   1.24%
+=====================================  ======================  ======================
+
+To take release 1.7 over release 1.4, the integrator replaces the GDS, the
+four Liberty views, both netlists, the SPEF and the two mode SDCs with those
+that ``make eco2-views`` writes into ``build/eco2/flow/views/``, and keeps
+the LEF and the top's floorplan, pins, supply straps and port budgets. The
+netlists differ from release 1.4's in the two cells' masters only, and the
+scan chains keep their flops and order, so release 1.4's test patterns
+apply. The mode SDCs may name another register's clock pin as the reference
+of the port budgets, since the timer picks the one nearest the mean clock
+arrival. The 2:1 and wide-SRAM derivatives did not move, and their views of
+releases 1.5 and 1.6 stand.
+

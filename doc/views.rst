@@ -562,3 +562,35 @@ LEF against release 1.4                  450 of 450 pins, VDD and
                                          as released
 Routing check of two instances           896 of 896 nets, no marker
 =======================================  ==========================
+
+
+Release 1.7
+===========
+
+Release 1.7 renews the 3:1 block's views from ECO 2's layout. ``make
+eco2-views`` writes them into ``build/eco2/flow/views/`` with the same steps
+and file names as ``make views``, on sign-off's extraction of ECO 2's DEF,
+and ``make signoff`` checks them with the same views check and routing check
+of the abstract. ``make eco2-lef`` holds the abstract to release 1.4's byte
+for byte, and ``make lef-compare`` still holds it to release 1.3's. Against
+release 1.4's views (run release-1.7):
+
+====================  =================================================
+View                  Release 1.7 against release 1.4
+====================  =================================================
+GDS                   ECO 2's layout: two OA332x2 in place of OA332x1,
+                      two AND3 cells moved, 39 nets with new wires
+LEF                   equal to release 1.4's byte for byte
+Liberty, four views   the same tables, values moved by the new
+                      parasitics; func at 909 ps
+Netlists              release 1.4's with the two masters changed
+SPEF                  32,371 nets and 29.605 pF of wire capacitance
+Mode SDCs             the same budgets; the ``-reference_pin`` register
+                      may differ
+====================  =================================================
+
+The checks gave 100 arcs against the block's own timing, worst +0.48 ps
+(559.03 against 558.55 ps), the SDCs read at every corner without a message,
+and two instances of the abstract routed from a top die with every pin
+reached and no marker.
+

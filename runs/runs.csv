@@ -28,3 +28,8 @@ release-1.6-paths,placed,4,28024,5677,4560.7,0.529,5.1,0.0,,0,,0.110,,,wide-SRAM
 release-1.6-record,sign-off,4,28997,5677,4697.3,0.535,24.4,0.0,4.9,0,0,0.154,51.2,0.85,make signoff-w256 SIGNOFF_FLAGS=--record in the working tree after one-site gaps at a row's open edge were closed; SIGNOFF PASS tomintoul_w256 and runs/signoff.csv rows written; power 51.17 <= 54.0 mW; standard cells 17.75 <= 18.4 mW; 655 hold cells <= 2000; every project check of the level passed (no GATE.S.1 site; abstract outline and pins as release 1.4's; SRAM margins; scan; reset; spares; equivalence); power and IR are estimates
 release-1.6,sign-off,4,28997,5677,4697.3,0.535,24.4,0.0,4.9,0,0,0.154,51.2,0.85,make signoff-w256 SIGNOFF_FLAGS=--release on a clean checkout of a2d12c0 beside the locked limits; wide-SRAM derivative at 909 ps in release 1.4's outline; SIGNOFF PASS with the release bars and goals (power 51.2 <= 54.0 mW; cell area 4697.3 <= 4800 um2; standard cells 17.75 <= 18.4 mW); 655 hold cells <= 2000; every project script; views check; abstract routed; abstract outline and pins as release 1.4's (450 of 450; LEF byte-equal); no GATE.S.1 site; release 1.4 rebuilt with 16 files equal; 47 min; make release-1.4-head and release-1.5-head then gave 16 files equal each; power and IR are estimates
 release-1.6-drc,sign-off,4,28997,5677,4697.3,0.535,,,,,0,,,,DRC draws of the wide-SRAM derivative's final layout (the same DEF as run release-1.6's): the default draw of run release-1.6-record and make drc-draws seeds 1 2 9 10 (-j 2) and 6 11 12 20 21 22 28 43 66 76 (-j 1; picked from stopped draws of seeds 3 to 8 and 11 to 92 for the windows they add); every draw passed; 199 of 300 windows against the bar of 193; no GATE.S.1 marker
+release-1.7-eco2,eco,4,28649,5549,4632.1,0.534,31.0,0.0,3.6,0,,0.147,60.4,1.24,ECO 2 (make eco2) on the head's 3:1 build equal to release 1.4's digest list: the two OA332x1 at the bottom row's open edge made OA332x2; two AND3 cells moved two sites; 2 fillers replaced; 25 nets routed again and 14 moved aside by the router; frozen check passed (2 resized; 3 moved; 39 nets); signoff --only runs of the timing and layout and power and IR and logic and LVS checks passed at -j 4; hold +3.6 ps at FF; standard cells 17.71 mW; 557 hold cells; equivalence exit 0; abstract release 1.4's byte for byte; make gate-s1-sites 0 sites and 0 exposed cells; no DRC draw; power and IR are estimates
+release-1.7-testbench,bench,4,,,,,,,,,,,,,release 1.7's testbench cases on design.json and design_w256.json (signoff --only lock design bench coverage mutants at -j 4; default draw and seeds 2 and 3 on both levels): table-release edge checked on 46 releases a level; discards and release cases in test=faults; write = pop caught in both coefficient memories (seed 3: 30 of 30); planted faults (write = pop per level; release a cycle early and late) fail the bench; twelve runs in 7.6 s of simulation; workload FIGURE subcarrier_cycles 6.000 before and after
+release-1.7-gate-rules,drc,4,,,,,,,,,,,,,GATE.S.1 and GATE.ACTIVE.S.4 each alone over the whole GDS at 4 threads (make gate-rules): release 1.4 22 GATE.S.1 markers in 2 places and no GATE.ACTIVE.S.4; release 1.5 1 GATE.ACTIVE.S.4 inside the AO211x2 remap3046 and no GATE.S.1; release 1.6 none; kit cause shown by make gate-active-block (6 of 8 cases marked as expected) and gate-active-masters (only AO211x2 of 424 masters)
+release-1.7-bench,bench,4,,,,,,,,,,,,,signoff --only lock design bench at -j 1 with the new testbench on signoff/tomintoul_2x1.toml and signoff/tomintoul_w256.toml; 15 of 15 items each; bench_subcarrier_cycles 6
+release-1.7-record,sign-off,4,28649,5549,4632.1,0.534,31.0,0.0,3.6,0,,0.147,60.4,,signoff run signoff/tomintoul.toml --only design bench size placement routing slack exceptions constrained power --record at -j 4 in the working tree on ECO 2's layout (the same DEF as run release-1.7's); 9 checks passed; 14 figures of the 3:1 block written to runs/signoff.csv; standard_cell_power_mw is a goal's figure and kept release 1.4's 17.7065 (release 1.7: 17.705); power is an estimate

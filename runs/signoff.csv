@@ -1,19 +1,19 @@
 name,figure,value
 tomintoul,bench_subcarrier_cycles,6
-tomintoul,cell_area_um2,4632.02
+tomintoul,cell_area_um2,4632.05
 tomintoul,core_area_um2,27097.8
 tomintoul,die_area_um2,29617.2
 tomintoul,excepted_endpoints,220
 tomintoul,exceptions,8
-tomintoul,hold_slack_ns,0.003551
+tomintoul,hold_slack_ns,0.003611
 tomintoul,max_delays_ns,3
 tomintoul,period_ns,0.909
-tomintoul,power_mw,60.3986
+tomintoul,power_mw,60.3974
 tomintoul,setup_slack_ns,0.030988
 tomintoul,standard_cell_power_mw,17.7065
 tomintoul,synth_cells,25557
 tomintoul,timed_endpoints,24471
-tomintoul,wire_length_um,211754
+tomintoul,wire_length_um,211780
 tomintoul_2x1,bench_subcarrier_cycles,6
 tomintoul_2x1,cell_area_um2,4623.1
 tomintoul_2x1,core_area_um2,27360.9
