@@ -103,8 +103,8 @@ Planted faults
 The faults are sign-off [[fault]] rows with ``fails = "bench"``, and ``make
 bench17-faults`` runs ``signoff run ... --only lock,design,bench,faults`` for
 both levels, each with its own folder. The faults check also plants ECO 1's
-two faults. Both runs passed, 5 of 5 faults caught on each level, in 122 s and
-121 s:
+two faults. Both runs passed, 5 of 5 faults caught on each level, in 125 s
+together (the faults check itself 51 s and 46 s):
 
 ========================  =========================  ====================================================
 Fault                     Levels                     First failure
@@ -139,21 +139,23 @@ the same for the wide-SRAM level, before (at 9ee73c9) and after (at 93f6f8f):
 Level               Run              Bench       Simulation of the  Workload run
                                                  twelve runs
 ==================  ===============  ==========  =================  ===============================
-tomintoul           before           pass, 28 s  6.64 s             FIGURE subcarrier_cycles 6.000
-tomintoul           after            pass, 28 s  7.59 s             FIGURE subcarrier_cycles 6.000
-tomintoul_w256      before           pass, 28 s  5.18 s             FIGURE subcarrier_cycles 6.000
-tomintoul_w256      after            pass, 24 s  6.84 s             FIGURE subcarrier_cycles 6.000
+tomintoul           before           pass, 13 s  2.81 s             FIGURE subcarrier_cycles 6.000
+tomintoul           after            pass, 14 s  3.80 s             FIGURE subcarrier_cycles 6.000
+tomintoul_w256      before           pass, 13 s  3.23 s             FIGURE subcarrier_cycles 6.000
+tomintoul_w256      after            pass, 14 s  4.01 s             FIGURE subcarrier_cycles 6.000
 ==================  ===============  ==========  =================  ===============================
 
 The bench column is the check's own time, compiling included, and the
 simulation time is sign-off's figure rtl_simulation_s, against the design
-file's 40 s. The machine ran other jobs beside these, so the times moved by
-about 1 s from run to run. test=faults went from 0.43 s to 0.53 s. The
-workload run's log is the same line for line before and after, apart from
-the simulator's own time, on both levels.
+file's 40 s. The machine ran other jobs beside these, so the times move
+from run to run. On the 3:1 level test=faults went from 0.17 s to 0.21 s of
+simulated wall time. The workload run's log is the same line for line before
+and after, apart from the simulator's own time and the testbench line of
+its $finish, on both levels.
 
-``make cases-check``, ``make model-test`` and ``make fold-check`` passed.
-``make lockstep`` found every output equal to 0cd5fe2 over the twelve bench
+``make ci`` (with ``make cases-check``, ``make model-test`` and ``make
+fold-check``) passed at a8c7c08, whose RTL, model, testbench and cases are
+those of 93f6f8f. There ``make lockstep`` found every output equal to 0cd5fe2 over the twelve bench
 runs (test=faults 59,267 cycles) and four random runs, and ``make
 lockstep-w256`` found the derivative equal to the 3:1 RTL over the twelve
 bench runs and twelve random runs.
@@ -162,7 +164,7 @@ Mutants
 -------
 
 ``signoff run ... --only lock,design,bench,coverage,mutants`` with its own
-folder for each level and draw, at ``-j 4``, 181 to 221 s each:
+folder for each level and draw, at ``-j 4``, 98 to 151 s each:
 
 ==============  =======  ==================  ==============  ==============  ======================
 Level           Draw     Lines, branches     All modules     Control logic   Survivors
