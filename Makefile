@@ -284,6 +284,7 @@ include scripts/release13.mk
 include scripts/release14.mk
 include scripts/release15.mk
 include scripts/release16.mk
+include scripts/release17.mk
 include scripts/trial_route.mk
 include scripts/causes.mk
 include scripts/paths.mk
