@@ -31,5 +31,7 @@ release-1.6-drc,sign-off,4,28997,5677,4697.3,0.535,,,,,0,,,,DRC draws of the wid
 release-1.7-eco2,eco,4,28649,5549,4632.1,0.534,31.0,0.0,3.6,0,,0.147,60.4,1.24,ECO 2 (make eco2) on the head's 3:1 build equal to release 1.4's digest list: the two OA332x1 at the bottom row's open edge made OA332x2; two AND3 cells moved two sites; 2 fillers replaced; 25 nets routed again and 14 moved aside by the router; frozen check passed (2 resized; 3 moved; 39 nets); signoff --only runs of the timing and layout and power and IR and logic and LVS checks passed at -j 4; hold +3.6 ps at FF; standard cells 17.71 mW; 557 hold cells; equivalence exit 0; abstract release 1.4's byte for byte; make gate-s1-sites 0 sites and 0 exposed cells; no DRC draw; power and IR are estimates
 release-1.7-testbench,bench,4,,,,,,,,,,,,,release 1.7's testbench cases on design.json and design_w256.json (signoff --only lock design bench coverage mutants at -j 4; default draw and seeds 2 and 3 on both levels): table-release edge checked on 46 releases a level; discards and release cases in test=faults; write = pop caught in both coefficient memories (seed 3: 30 of 30); planted faults (write = pop per level; release a cycle early and late) fail the bench; twelve runs in 7.6 s of simulation; workload FIGURE subcarrier_cycles 6.000 before and after
 release-1.7-gate-rules,drc,4,,,,,,,,,,,,,GATE.S.1 and GATE.ACTIVE.S.4 each alone over the whole GDS at 4 threads (make gate-rules): release 1.4 22 GATE.S.1 markers in 2 places and no GATE.ACTIVE.S.4; release 1.5 1 GATE.ACTIVE.S.4 inside the AO211x2 remap3046 and no GATE.S.1; release 1.6 none; kit cause shown by make gate-active-block (6 of 8 cases marked as expected) and gate-active-masters (only AO211x2 of 424 masters)
-release-1.7-bench,bench,4,,,,,,,,,,,,,signoff --only lock design bench at -j 1 with the new testbench on signoff/tomintoul_2x1.toml and signoff/tomintoul_w256.toml; 15 of 15 items each; bench_subcarrier_cycles 6
+release-1.7,sign-off,4,28649,5549,4632.1,0.534,31.0,0.0,3.6,0,0,0.147,60.4,1.24,make signoff SIGNOFF_FLAGS=--release on a clean checkout of a8c7c08 beside the locked limits; 3:1 block after ECO 2 at 909 ps; SIGNOFF PASS with the release bars and goals (31 passed; frozen check against release 1.4's DEF: 2 resized and 3 moved cells and 39 nets; cell area 4632.1 <= 4800 um2; standard cells 17.71 <= 18.4 mW); 557 hold cells <= 2000; every project script; views check; abstract routed; abstract as release 1.3's and byte for byte release 1.4's; no GATE.S.1 site; release 1.3 rebuilt with 16 files equal; 30 min; power and IR are estimates
+release-1.7-bench,bench,4,,,,,,,,,,,,,signoff --only lock design bench at -j 1 in the release checkout of a8c7c08 with the new testbench on signoff/tomintoul_2x1.toml and signoff/tomintoul_w256.toml; 15 of 15 items each; bench_subcarrier_cycles 6
 release-1.7-record,sign-off,4,28649,5549,4632.1,0.534,31.0,0.0,3.6,0,,0.147,60.4,,signoff run signoff/tomintoul.toml --only design bench size placement routing slack exceptions constrained power --record at -j 4 in the working tree on ECO 2's layout (the same DEF as run release-1.7's); 9 checks passed; 14 figures of the 3:1 block written to runs/signoff.csv; standard_cell_power_mw is a goal's figure and kept release 1.4's 17.7065 (release 1.7: 17.705); power is an estimate
+release-1.7-drc,sign-off,4,28649,5549,4632.1,0.534,,,,,0,,,,DRC draws of the 3:1 block's ECO 2 layout (an earlier build whose files have the digests of runs/release-1.7-files.sha256 as run release-1.7 has): the release run's default draw and seeds 5 9 16 24 33 36 39 42 44 48 50 60 (7 at -j 1 and 5 at -j 2; picked by make drc-probe from stopped draws of the default seed and seeds 1 to 64 to hold the windows of ECO 2's places and changed nets); every draw passed; 194 of 300 windows against the bar of 193; no GATE.S.1 or GATE.ACTIVE.S.4 marker; windows (2 0) and (5 0) of both changed places drawn; 35 of 38 windows crossed by changed nets drawn and 3 over SRAMs drawn by no probed draw

@@ -33,6 +33,84 @@ and release 1.4's pins and supply straps.
 
 ## Status
 
+### Release 1.7: the released parts' known defects closed
+
+Release 1.7 is commit a8c7c08. It closes four listed defects of the released
+parts without changing the function, a port, the outline, a pin, a supply
+strap or a target:
+
+- The locked testbench was opened for this release alone and only gained
+  checks. The interface description now states the edge at which
+  a released table shows at the ports (section Table release): with
+  llr_ready high, a slot's table is released two edges before its last LLR
+  beat is offered, and with both tables complete and a beat of the next table
+  waiting, coef_ready is high after that edge. The testbench checks that edge
+  on every release that meets those conditions (46 on each level, 7 of them
+  after an early header), and a new case lets discarded beats of overlong
+  tables meet six reads of a bundle in use. `write = pop`, which the seed-3
+  mutant draw of both RTL sets missed, is now caught in both coefficient
+  memories, and the faults planted for it and for a release one cycle early
+  or late fail the bench (`make bench17-faults`, run record Release 1.7
+  testbench). The workload run is unchanged, so no power or throughput figure
+  moved.
+- ECO 2 cures the two GATE.S.1 places of release 1.4's 3:1 layout on its
+  routed database (`make eco2`): both OA332x1 whose short first gate lay at
+  the bottom row's open edge are now OA332x2, two AND3 cells moved two sites
+  west to make room, 25 nets were routed again and the router moved 14 nearby
+  nets aside. No connection, other cell, pin or supply shape changed, and
+  the abstract is release 1.4's byte for byte (run record ECO 2, the
+  GATE.S.1 cure on release 1.4). The 3:1 block's final layout is now ECO 2's,
+  in `build/eco2/flow/`, with its views in `build/eco2/flow/views/`.
+- GATE.S.1 and GATE.ACTIVE.S.4 were run alone over each level's whole GDS
+  (`make gate-rules`). The 3:1 block after ECO 2 and the wide-SRAM
+  derivative have no marker of either. The 2:1 derivative's one
+  GATE.ACTIVE.S.4 marker comes from the kit's AO211x2 itself, whose lower
+  active starts 5 nm from a gate that crosses only its upper active: a
+  block of kit cells marks it in every flavour, orientation and neighbour
+  tried, and no other LVT or SLVT master alone (run record
+  GATE.ACTIVE.S.4 in the AO211x2, and both gate rules over every level). The
+  2:1 layout was therefore not changed.
+- The fold check of ECO 1 holds main's model and testbench to ECO 1's
+  hunks, so new cases no longer fail continuous integration.
+
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of a8c7c08,
+beside the specification's locked limits, gave SIGNOFF PASS for `tomintoul`
+with the release bars (31 passed, the frozen check against release 1.4's
+final DEF among them), and every project check of the level passed, release
+1.3 rebuilt from its commit for the comparison of the abstract included (run
+record Release 1.7). The 2:1 and wide-SRAM derivatives did not move: at the
+head their builds equal the digest lists of releases 1.5 and 1.6, and the
+new testbench passes on both. The figures below are from the release run.
+
+| Target (3:1 block) | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS, func, routed | no violation at 1.1 GHz (909 ps) | +31.0 ps (FF +226.3 ps; release 1.4: +31.0 ps) | release-1.7 | a8c7c08 |
+| Setup at SS, shift | 5.0 ns | +1,628 ps (FF +2,010 ps) | release-1.7 | a8c7c08 |
+| Hold at SS and FF | no violation | +3.6 ps (FF, at a scan input; SRAM inputs +3.7 ps, estimate), +13.3 ps (SS) | release-1.7 | a8c7c08 |
+| Hold-repair cells | at most 2,000 | 557 | release-1.7 | a8c7c08 |
+| Cell area | at most 4,800 um2 | 4,632.1 um2 | release-1.7 | a8c7c08 |
+| Standard-cell power at TT, 1.1 GHz | at most 18.4 mW | 17.7 mW, estimate | release-1.7 | a8c7c08 |
+| Port registers against the mean clock arrival | within 45 ps | 12.2 ps | release-1.7 | a8c7c08 |
+| SRAM paths | setup 65 ps beyond sign-off at SS; hold 23 ps beyond sign-off at SS, 0 ps at FF | setup +290.7 ps into an SRAM, +555.1 ps out of one; hold +54.6 ps (SS), +3.7 ps (FF); estimates | release-1.7 | a8c7c08 |
+| Static IR drop | 3% per rail, with each SRAM at 3.3 mW | 1.24% (8.7 mV), with each SRAM drawn at 6.1 mW, estimate | release-1.7 | a8c7c08 |
+| Power, workload at TT, 1.1 GHz | | 60.4 mW (SRAMs 42.7, standard cells 17.7), estimate | release-1.7 | a8c7c08 |
+| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.7 | a8c7c08 |
+| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.7 | a8c7c08 |
+| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | release-1.7 | a8c7c08 |
+| SLVT share | 35% of cells at most | 14.7% (4,205 of 28,649) | release-1.7 | a8c7c08 |
+| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement; LEF equal to release 1.4's byte for byte (`make eco2-lef`) and outline and pins as release 1.3 (`make lef-compare`) | release-1.7 | a8c7c08 |
+| Register file | no multicycle or false path | 479.7 um2; read slack +562.3 ps (SS), +721.8 ps (FF); no exception | release-1.7 | a8c7c08 |
+| Spare cells | 26 groups of the same mix | 312 cells in 26 groups, all tied | release-1.7 | a8c7c08 |
+| Scan chains | 8 on the same ports, within one flop | 8 chains of 693 to 694 flops, in release 1.4's order | release-1.7 | a8c7c08 |
+| Equivalence of the final netlist with the RTL | | proved with scan_en held at 0 (`make eco2-equivalence`) | release-1.7 | a8c7c08 |
+| ECO 2 against release 1.4 | only the cells at the open edge and the room beside them | 2 cells resized, 3 moved, 39 nets routed again, nothing else (sign-off's frozen check and `make eco2-changes`) | release-1.7 | a8c7c08 |
+| GATE.S.1 | no site | none (`make gate-s1-sites`: 0 of 1,379 OA332x1 and AO332x1 at a row's open edge, 0 sites; `make gate-rules`: 0 markers) | release-1.7 | a8c7c08 |
+| GATE.ACTIVE.S.4 | no marker | 0 markers over the whole GDS (`make gate-rules`) | release-1.7-gate-rules | a8c7c08 |
+| DRC draws | at least 193 of the 300 windows, and the windows of every changed place | 194 of 300 (64.7%) in 13 draws (the release run's default draw and seeds 5, 9, 16, 24, 33, 36, 39, 42, 44, 48, 50 and 60), every draw passed, no GATE.S.1 or GATE.ACTIVE.S.4 marker; both changed places' windows drawn, and 35 of the 38 windows that the changed nets cross | release-1.7-drc | a8c7c08 |
+| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,557 at synthesis, 28,649 routed (312 of them spare cells) | release-1.7 | a8c7c08 |
+| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.7 | a8c7c08 |
+| Testbench | every planted fault caught; `write = pop` caught in both coefficient memories | 5 of 5 faults of each level caught; mutants 29 of 30 (default draw), 29 of 30 (seed 2), 30 of 30 (seed 3); 99.5% of lines, 99.4% of branches | release-1.7-testbench | a8c7c08 |
+
 ### Release 1.6: the wide-SRAM derivative
 
 Release 1.6 is commit a2d12c0. It gives release 1.4's block the kit's
@@ -153,7 +231,7 @@ figures below are from that run.
 | DRC windows drawn | at least release 1.4's share (193 of 300, 64.3%) | 220 of 325 (67.7%), in 18 draws (sign-off's default draw and seeds 1 to 14 and 21 to 23); every draw passed, no GATE.S.1 marker | release-1.5-record | 5760d48 |
 | Abstract | the same pin names on the new outline | 450 of 450 pins by name, direction, use, layer and edge as release 1.4's (`make lef-pins`) | release-1.5 | 5760d48 |
 
-### The 3:1 block: release 1.4
+### Release 1.4: the 1.1 GHz speed grade of the 3:1 block
 
 Release 1.4 is commit 8f61167. It is the 1.1 GHz speed grade of release
 1.3: the same RTL on release 1.3's outline and pins, with func clocked at 909
@@ -182,32 +260,10 @@ from its commit).
 the specification's locked limits, gave SIGNOFF PASS with the release bars,
 and every project script, the views check, the routing check of the abstract
 and the comparison of the abstract with release 1.3's passed (run record
-Release 1.4). The figures below are from that run.
+Release 1.4).
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Setup at SS, func, routed | no violation at 1.1 GHz (909 ps) | +31.0 ps (release 1.3: +42.4 ps at 1.0 GHz) | release-1.4 | 8f61167 |
-| Setup at SS, shift | 5.0 ns | +1,628 ps | release-1.4 | 8f61167 |
-| Hold at SS and FF | no violation | +3.6 ps (FF, at a scan input; SRAM inputs +3.7 ps, estimate), +13.9 ps (SS) | release-1.4 | 8f61167 |
-| Hold-repair cells | at most 2,000 | 557 (release 1.3: 1,133) | release-1.4 | 8f61167 |
-| Cell area | at most 4,800 um2 | 4,632.0 um2 (release 1.3: 4,628.8) | release-1.4 | 8f61167 |
-| Standard-cell power at TT, 1.1 GHz | at most 18.4 mW | 17.7 mW, estimate (release 1.3: 15.9 at 1.0 GHz) | release-1.4 | 8f61167 |
-| Port registers against the mean clock arrival | within 45 ps | 11.8 ps | release-1.4 | 8f61167 |
-| SRAM paths | setup 65 ps beyond sign-off at SS; hold 23 ps beyond sign-off at SS, 0 ps at FF | setup +290.2 ps into an SRAM, +555.1 ps out of one; hold +54.6 ps (SS), +3.7 ps (FF); estimates | release-1.4 | 8f61167 |
-| Static IR drop | 3% per rail, with each SRAM at 3.3 mW | 1.24% (8.7 mV), with each SRAM drawn at 6.1 mW, estimate | release-1.4 | 8f61167 |
-| Power, workload at TT, 1.1 GHz | | 60.4 mW (SRAMs 42.7, standard cells 17.7), estimate | release-1.4 | 8f61167 |
-| Signal routing | up to M7 | M2 to M7, no router or DRC violation | release-1.4 | 8f61167 |
-| Throughput | 6.0 cycles a subcarrier at most | 6.000 cycles (bench_subcarrier_cycles) | release-1.4 | 8f61167 |
-| Cancellation loop | 15 cycles at most | 14 cycles (tests/loop) | release-1.4 | 8f61167 |
-| SLVT share | 35% of cells at most | 14.7% (4,205 of 28,649) | release-1.4 | 8f61167 |
-| Outline | 3:1, long side east-west, 52% at first placement | die 298.08 x 99.36 um, core 285.12 x 95.04 um (3.000:1), 53.4% at first placement; outline and pins as release 1.3 (`make lef-compare`) | release-1.4 | 8f61167 |
-| Register file | no multicycle or false path | 479.7 um2; read slack +562.3 ps (SS), +721.8 ps (FF); no exception | release-1.4 | 8f61167 |
-| Spare cells | 26 groups of the same mix | 312 cells in 26 groups, all tied | release-1.4 | 8f61167 |
-| Scan chains | 8 on the same ports, within one flop | 8 chains of 693 to 694 flops, every flop but the spares | release-1.4 | 8f61167 |
-| Equivalence of the final netlist with the RTL | | proved with scan_en held at 0 (`make equivalence-final`) | release-1.4 | 8f61167 |
-| Size | about 26,000 cells at synthesis and 32,000 routed; at most 52,000 synthesized | 25,557 at synthesis, 28,649 routed (312 of them spare cells) | release-1.4 | 8f61167 |
-| SRAM area | 9,831 um2 | 9,831.36 um2 | release-1.4 | 8f61167 |
-| Placed setup at SS (trial netlist) | within 50 ps of the period | +46.2 ps, ideal clock | rtl-freeze | 0ee0943 |
+Release 1.7 renews these figures for the 3:1 block after ECO 2 (table
+above). Release 1.4's own are in run record Release 1.4.
 
 ### Releases
 
@@ -220,6 +276,7 @@ Release 1.4). The figures below are from that run.
 | 1.4 | 8f61167 | 1.1 GHz speed grade of release 1.3 on its outline and pins: synthesis at 909 ps, SRAM clocks ahead of their launching registers, SRAM hold margins; setup +31.0 ps at 909 ps, 557 hold cells, 4,632.0 um2 of cells and 17.7 mW of standard cells at 1.1 GHz; new GDS, Liberty, netlists, SPEF and SDCs, LEF unchanged |
 | 1.5 | 5760d48 | the 2:1 derivative (level tomintoul_2x1) beside release 1.4's 3:1 block, which is unchanged: release 1.4's netlist in a 243.216 x 120.96 um die, OA332x1 and AO332x1 at a row's open edge made x2; setup +30.2 ps at 909 ps, 322 hold cells, 4,623.1 um2 of cells and 17.7 mW of standard cells at 1.1 GHz; its own GDS, LEF, Liberty, netlists, SPEF and SDCs, with release 1.4's pin names |
 | 1.6 | a2d12c0 | the wide-SRAM derivative (level tomintoul_w256) beside releases 1.4 and 1.5, which are unchanged: two 256x256 coefficient pairs, SRAM 4 and one 256x256 soft-bit SRAM in release 1.4's outline, pins and supply straps, one-site gaps at a row's open edge closed; setup +24.4 ps at 909 ps, 51.2 mW on the workload (17.75 mW of standard cells), 655 hold cells, 4,697.3 um2 of cells; its own GDS, Liberty, netlists, SPEF and SDCs, LEF equal to release 1.4's |
+| 1.7 | a8c7c08 | known defects closed, 3:1 block only moved: ECO 2 on release 1.4's routed database makes the two OA332x1 at the bottom row's open edge OA332x2 (2 cells resized, 3 moved, 39 nets routed again), so no GATE.S.1 marker is left; the testbench checks the table-release edge that the interface description now states and catches `write = pop` in both coefficient memories; the 2:1 derivative's GATE.ACTIVE.S.4 marker traced to the kit's AO211x2; setup +31.0 ps at 909 ps, 557 hold cells, 4,632.1 um2; new GDS, Liberty, netlists, SPEF and SDCs for the 3:1 block, LEF unchanged; releases 1.5 and 1.6 unchanged |
 
 Figures from the layout come from the runs recorded in `runs/` (table
 `runs/runs.csv`, notes in `runs/*.rst`, sign-off figures in
@@ -234,22 +291,23 @@ sign-off's extraction with their check against the block's own timing, the
 routing check of the abstract, the integration notes, releases 1.2 and 1.3
 rebuilt and signed off from their own commits, the recovery targets of
 release 1.3, the 1.1 GHz speed grade of release 1.4 with every bar met, the
-2:1 derivative of release 1.5 beside it, and the wide-SRAM derivative of
-release 1.6 with every bar met. Still open or not fully shown:
+2:1 derivative of release 1.5 beside it, the wide-SRAM derivative of
+release 1.6 with every bar met, and in release 1.7 the table-release edge,
+`write = pop` in both coefficient memories and the 3:1 block's GATE.S.1
+places. Still open or not fully shown:
 
 - The wide-SRAM derivative's lockstep compares output ports only, in two
   states from zeros, with unknown SRAM words read as zero. A fault that never
   reaches a port passes it: a word of a bad or cut table, a held beat that is
   never written, the soft-bit word's unused top 60 bits. scan_en is held low
   in its random runs, and most of its resets fall inside a table.
-- A mutant that the locked testbench misses in both the 3:1 block and the
-  derivative, drawn with `--seed 3` for the derivative: with `write = pop`
-  in the coefficient memory a beat of a table past 69 bundles that pops
-  during a bundle read is written at the read address, over a bundle of the
-  table in use. The bench's fault cases have one 70-bundle table, whose five
-  discarded beats never meet a read of a bundle that is read again. A
-  directed case outside the bench showed 3,089 cycles of differing llr_data.
-  The testbench is locked, so it stays a listed miss.
+- The table-release check covers a backlog of one waiting coefficient beat,
+  with llr_ready high and coefficients at full pace. Runs with gaps,
+  back-pressure or resets judge no release, and a release with no subcarrier
+  in flight when the early header arrives is not checked (run record Release
+  1.7 testbench). That the discards case's beats meet bundle reads rests on
+  admission timing the testbench cannot see; a probe outside the testbench
+  and the planted faults show it.
 - The derivative's pair channels were kept at 7 um. With 14 um channels the
   placed layout had 6% less global-route wire and 11 ps more setup slack at
   the first placement, and its trial route ended sooner, but more markers
@@ -262,9 +320,10 @@ release 1.6 with every bar met. Still open or not fully shown:
   renew. Its hold at FF is +4.9 ps, and +5.8 ps at the soft-bit SRAM's slot
   pins, on the typical-only model.
 - The one-site gaps at a row's open edge (run record Release 1.6, section
-  GATE.S.1 at a one-site filler) are closed in the derivative only. The 3:1
-  and 2:1 layouts were not searched for such sites beyond `make
-  gate-s1-sites`, which found none of them there.
+  GATE.S.1 at a one-site filler) are closed in the wide-SRAM derivative only.
+  `make edge-gaps` finds 28 such gaps in the 3:1 block and 24 in the 2:1
+  derivative, all at the cells' drawn bottom, where they leave no GATE.S.1
+  site, so neither layout was changed for them.
 - `make register-groups` still reads the 3:1 block's RTL folder and one SRAM
   model, so it does not serve the derivative.
 - The wide-SRAM derivative's DRC draws reach 199 of 300 windows (66.3%),
@@ -277,15 +336,18 @@ release 1.6 with every bar met. Still open or not fully shown:
   windows never drawn lie over the SRAMs, as in the 3:1 block (run record
   Release 1.5, section DRC draws). Draws of seeds 15 to 20 and 24 to 28 were
   stopped unfinished once the bar was reached.
-- The derivative's DRC draws mark one GATE.ACTIVE.S.4 (gate to active
-  spacing), a rule that no draw of the 3:1 block marked, at x = 125.911 um,
-  y = 27.567 um, inside an LVT AO211x2 beside an SLVT filler. Sign-off counts
-  the rule among those that stock blocks break and does not judge it. Its
-  cause was not examined.
-- The 3:1 block keeps release 1.4's layout, with its two GATE.S.1 places
-  (below). The derivative's cure, OA332x1 and AO332x1 made x2 at a row's open
-  edge, is set for the derivative alone, because it would move the released
-  3:1 layout.
+- The 2:1 derivative keeps one GATE.ACTIVE.S.4 marker (x = 125.911 um, y =
+  27.567 um) inside its only AO211x2. The kit's AO211x2 draws its lower
+  active 5 nm from a gate that crosses only its upper active, and the deck
+  marks it in every flavour, orientation and neighbour tried on a block of
+  kit cells (run record GATE.ACTIVE.S.4 in the AO211x2). The design rule
+  manual's wording of the rule was not read, so whether a foundry would count
+  it is open. Keeping AO211x2 out of timing repair would avoid it in new
+  layouts; it was not done, because it would move the released builds.
+- ECO 2's router moved 14 nets that it was not asked to route where their
+  wires met the moved cells' new pins, so 39 nets differ from release 1.4's
+  wires, not 25. Three windows that two of those nets cross were never drawn
+  by any of 65 probed DRC draws (run record Release 1.7, section DRC draws).
 - Both outlines' views name the cell `tomintoul`, so one chip can hold the
   3:1 block or the derivative but not both.
 - The congestion map counts every track of a gcell as free, so it reads low
@@ -309,21 +371,13 @@ release 1.6 with every bar met. Still open or not fully shown:
   equivalence step proves it with scan_en held at 0; sign-off's rtl check
   rests on random cycles for 795 of 17,905 compare points (bits of the lanes'
   multipliers).
-- Mutants that survive: 19 in the default draw, and 24 and 91 in the draw with
-  seed 2, for the reasons given under Tests.
-- Seventeen draws of the DRC deck on release 1.4's layout (sign-off's
-  default draw and seeds 1 to 16) covered 193 of the die's 300 windows (64%),
-  past release 1.3's 190 but short of four fifths; the windows never drawn
-  lie over the SRAMs (run record Release 1.4, section DRC draws).
-- GATE.S.1 is marked where an OA332x1 in the bottom row has its short first
-  gate at the row's outer edge: the kit's OA332x1 and AO332x1 draw that gate
-  1.5 nm short, which the deck marks where no row lies beyond the edge, and a block of kit cells
-  placed the same way gives the same markers (run record GATE.S.1 at the
-  OA332x1 in the bottom row). Sign-off counts the rule among those that stock
-  blocks break and does not judge it. Release 1.4's layout has two such
-  places (x = 26.875 and 52.309 um). Keeping these two cells out of the outer
-  rows, or sizing them to OA332x2 there, would remove the markers; neither
-  was done.
+- Mutants that survive: 19 in the default draw, and 27 and 91 in the draw
+  with seed 2 (24 and 91 before release 1.7's cases), for the reasons given
+  under Tests.
+- The 3:1 block's DRC draws after ECO 2 cover 194 of the die's 300
+  windows, past release 1.4's 193 but short of four fifths; the windows never
+  drawn lie mostly over the SRAMs (run record Release 1.7, section DRC
+  draws).
 - Two paths of a capture cycle in test mode (test_mode high, scan_en low) are
   timed by neither mode: rst_n through the reset bypass, which shift bounds to
   2,500 ps without a hold check, and the switching of scan_en, which both modes
@@ -337,9 +391,6 @@ release 1.6 with every bar met. Still open or not fully shown:
   or replace the driver.
 - The kit has a single RC model, so the hand-off carries one extraction and no
   RC corners (Tomintoul-MD integration notes, section Parasitics).
-- The testbench checks that a slot ended by an early header drains, is
-  numbered and lets the next header through, but not the exact cycle at which
-  it releases its table.
 - Slot numbers are 4 bits, so 16 or more dropped slots in a row cannot be told
   from none.
 - The rebuilds of releases 1.2 and 1.3 sign off with the lock check not
@@ -350,8 +401,11 @@ release 1.6 with every bar met. Still open or not fully shown:
 ## Hand-off
 
 Chip integration places two instances of the block, one per carrier group.
-`make views` builds release 1.4's views into `build/flow/views/`, and `make
-signoff` builds and checks them:
+`make eco2-views` builds release 1.7's views of the 3:1 block, made from ECO
+2's layout, into `build/eco2/flow/views/`, and `make signoff` builds and
+checks them. `make views` still builds release 1.4's own views into
+`build/flow/views/`, which ECO 2 starts from. The derivatives' views are in
+`build/2x1/flow/views/` and `build/w256/flow/views/`.
 
 | View | File |
 |---|---|
@@ -451,9 +505,11 @@ ci-flow-2x1`): its placement, equivalence, floorplan check and bad case,
 utilization and outline with a bad case, and the early checks, and for the
 wide-SRAM derivative (`make ci-flow-w256`), with the floorplan check's
 column-order bad case too. It then checks the fold of ECO 1 (`make
-fold-verify`): that `eco/eco1.patch` comes out of the sources and goes back
-in exactly, its bad case, and ECO 1's two deliberate faults through the
-sign-off configuration, and last it runs the RTL in lockstep with release
+fold-verify`): that `eco/eco1.patch` comes out of the fold's sources and goes
+back in exactly, that its model and testbench hunks are still in main's files
+(they may have moved down, since the testbench gains cases), its bad cases, and
+the 3:1 configuration's deliberate faults (ECO 1's two and release 1.7's
+three) through the sign-off command, and last it runs the RTL in lockstep with release
 1.2's function (`make lockstep`, against commit 0cd5fe2) over the twelve
 bench runs and four random runs, and the wide-SRAM derivative's RTL in
 lockstep with the 3:1 block's RTL (`make lockstep-w256`) over the twelve
@@ -477,7 +533,7 @@ the reset's cycle rules. The runs are listed in `design.json`:
 | test=gaps | random gaps on both input streams |
 | test=carrier | samples at the 100 MHz carrier's rate |
 | test=backpressure | random llr_ready, and a long stop that fills the soft-bit buffer |
-| test=faults | bad headers, count mismatch, coef_last inside a bundle, an overfull table, then resets mid-table and mid-slot |
+| test=faults | bad headers, count mismatch, coef_last inside a bundle, an overfull table, then resets mid-table and mid-slot; from release 1.7 also the cases `discards` (discarded beats of two 156-bundle tables meet six reads of a bundle in use, which is read again later) and `release` (eight slots ending at an early header or at their count while both tables are complete and a coefficient beat waits) |
 | test=reset_ports | reset with valid and ready high on every port, first transfers after reset, a one-cycle reset, the test-mode reset |
 | test=reset_backpressure | reset with the output stage full and llr_ready low |
 | test=mixed | random gaps and llr_ready with a reset at a random beat |
@@ -489,8 +545,15 @@ case `tables`: 69-bundle tables under K of 1, 4, 68 and 69, long and short
 tables in turn, a table one bundle short of K and K = 0 over a 69-bundle table
 (Tomintoul-MD ECO 1, section Verification of function).
 
-Every run also checks llr_slot, the slot number of each beat. All twelve
-runs take about 5.1 s of simulation, 3.6 s of it in test=resync. They cover 99.4% of the RTL's
+Every run also checks llr_slot, the slot number of each beat. From release
+1.7 every run also checks the edge at which a released table shows at the
+ports (interface description, section Table release): where a good slot's
+release finds both tables complete and a beat of the next table waiting, with
+llr_ready high and the coefficients at full pace, coef_ready must be low
+after edge n-3 and high after edge n-2, n being the edge after which the
+slot's last LLR beat is first offered. test=mods, sizes, faults, outside and
+resync meet that case 46 times on each level. All twelve runs take about 7.6
+s of simulation (run record Release 1.7 testbench). They cover 99.4% of the RTL's
 lines and branches; the one branch not reached guards the register file's
 write-port assertion, which no input can make true. The mutant check catches
 29 of 30 mutants over all modules and 20 of 20 in control logic. The survivor
@@ -499,8 +562,8 @@ multiplies the index of the s1 slicer limit (`tmd_combine`) by 10 instead of
 gives back the original field for every mask, so no stimulus can show it. It is a known weakness of the testbench.
 
 Drawn with `--seed 2`, the mutant check catches 29 of 30 and 19 of 20. Its two
-survivors cannot be seen at the ports either, so they stay listed. Mutant 24
-inverts the unpacker's flag that waits for a bundle's gains (`tmd_unpacker`),
+survivors cannot be seen at the ports either, so they stay listed. Mutant 27
+(24 before release 1.7's cases) inverts the unpacker's flag that waits for a bundle's gains (`tmd_unpacker`),
 which makes the flag toggle every cycle where it should hold. The demapper
 loads the gains of a bundle's first subcarrier exactly 25 cycles after the flag
 is set, and at that odd distance the toggling flag reads as set, so every
@@ -517,6 +580,15 @@ and over two runs of about 5 million cycles of random short tables, short and
 bad slots and resets, each with about 7,850 bundle reads and 63,000 pass-2
 coefficient checks of a bundle's first subcarrier. No port differed.
 
+Drawn with `--seed 3`, the mutant check catches 30 of 30 on both RTL sets
+from release 1.7. Before it, its mutant 30 (`write = pop` in the coefficient
+memory, so that a discarded beat that pops during a bundle read is written at
+the read address) survived on both, and the case `discards` now catches it.
+Release 1.7's faults are planted in both levels' configurations and must
+fail the bench (`make bench17-faults`): `write = pop` in each coefficient
+memory, and the table released one cycle before and one cycle after the
+slot's last soft-bit write.
+
 ## Building
 
 | Command | What it does |
@@ -532,7 +604,8 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make floorplan` | floorplan, pins, taps and supply grid |
 | `make place` | scan swap, global placement, eight scan chains, repair, detailed placement and timing reports |
 | `make layout` | clock tree, repair, routing, extraction, the ECO stage and the GDS (`build/flow/final.*`) |
-| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, the whole sign-off run, then the project's own scripts, the count of hold cells, the equivalence of the final netlist, the check of the views, the routing check of the abstract and the abstract against release 1.3's (which runs `make release-1.3` first); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every stage to GDS that is out of date (all of them from a clean checkout), the hand-off views, ECO 2 on that layout with its own views, the whole sign-off run on ECO 2's layout, then on the same layout the project's own scripts, the count of hold cells, the equivalence of the final netlist, the check of the views, the routing check of the abstract, the abstract against release 1.3's (which runs `make release-1.3` first) and byte for byte against release 1.4's, and no GATE.S.1 site; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco2` | ECO 2 on release 1.4's routed layout in `build/eco2/flow`: every OA332x1 and AO332x1 at a row's open edge made its x2 twin, the changed nets routed again, extraction, GDS and timing reports, with the one-site gaps between logic cells at a row's open edge listed before and after (`make edge-gaps`) and the DEF's components and nets held to the ECO's lists; `make eco2-views` writes its views, `make eco2-lef` holds its abstract to release 1.4's byte for byte, `make eco2-equivalence` proves its netlist equal to the RTL and `make eco2-image` draws both places; `make eco2-changes-bad`, `make edge-gaps-bad` and `make eco2-lef-bad` show the checks failing |
 | `make views` | the hand-off views in `build/flow/views/` (see Hand-off below); `make views-check` checks them against each other, the final DEF, sign-off's extraction and the block's own timing, and `make views-check-bad` shows the check failing on seven broken views |
 | `make abstract-route` | two instances of the abstract routed from a top die; `make abstract-route-bad` shows it failing on a pin moved under its obstruction |
 | `make scripts-signoff` | scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, register-file area and read slack, SRAM-path margin, loop length, clock insertion delay, spare cells; `make scripts-signoff-bad` shows each failing on a broken input |
@@ -540,12 +613,18 @@ coefficient checks of a bundle's first subcarrier. No port differed.
 | `make setup-paths` | the worst 200 setup paths at SS of one stage (`PATHS_STAGE`, `final` by default, or `5_place` and any other; `PATHS_FLOW`, the level's build folder by default) by class: units, start and end registers, logic depth, cell and wire delay, thresholds and drives, wires over the SRAMs and the register file's read ports, with the failing endpoints and TNS of the whole design, in `build/paths/`; `make setup-paths-bad` shows it failing on an unplaced layout, parasitics of the clock net alone and a table without rows |
 | `make congestion` | global route of a placed stage (`CONGESTION_STAGE`, `5_place` by default) with the flow's layers and adjustment, and a map of the router's track use drawn from its guides (`build/.../congestion/`); `make congestion-map-bad` shows the map failing on broken guides and a die cut short |
 | `make equivalence-final` | the final netlist against the RTL, with scan_en held at 0 |
-| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, seeds 1 to 16; for the 2:1 derivative seeds 1 to 14 and 21 to 23; for the wide-SRAM derivative 1, 2, 6, 9 to 12, 20 to 22, 28, 43, 66 and 76), and the windows and markers by rule that the draws cover, against release 1.3's 190 windows (the 2:1 derivative: 210 of its 325, release 1.4's share; the wide-SRAM derivative: release 1.4's 193); `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
-| `make gate-s1-block`, `make gate-s1-sites` | a block of kit cells through the kit's DRC deck, which shows GATE.S.1 at the short first gate of OA332x1 and AO332x1 in the bottom and top rows, and every GATE.S.1 site of a layout (`GATE_S1_GDS`) with the cells there, which for the derivatives must be none; `make gate-s1-block-bad` and `make gate-s1-sites-bad` show the checks failing |
+| `make drc-draws`, `make drc-windows` | further draws of the sign-off DRC over other windows of the die (`DRC_SEEDS`, for the 3:1 block after ECO 2 seeds 5, 9, 16, 24, 33, 36, 39, 42, 44, 48, 50 and 60; for the 2:1 derivative seeds 1 to 14 and 21 to 23; for the wide-SRAM derivative 1, 2, 6, 9 to 12, 20 to 22, 28, 43, 66 and 76), and the windows and markers by rule that the draws cover, against release 1.4's 193 windows (the 2:1 derivative: 210 of its 325, release 1.4's share; the wide-SRAM derivative: release 1.4's 193); `make drc-windows-bad` and `make drc-windows-count-bad` show the count failing |
+| `make gate-s1-block`, `make gate-s1-sites` | a block of kit cells through the kit's DRC deck, which shows GATE.S.1 at the short first gate of OA332x1 and AO332x1 in the bottom and top rows, and every GATE.S.1 site of a layout (`GATE_S1_GDS`) with the cells there, which for every level's final layout must be none; `make gate-s1-block-bad` and `make gate-s1-sites-bad` show the checks failing |
+| `make drc-probe` | draws of the sign-off DRC (`PROBE_SEEDS`) stopped once their windows are cut, about three minutes each, and a pick of seeds (`PROBE_PICK`) by the windows they add, holding the windows of given places (`PROBE_PLACES`) and of the wires of listed nets (`PROBE_DEF`, `PROBE_NETS`); `make drc-probe-bad` refuses a draw short of its windows |
+| `make gate-rules` | GATE.S.1 and GATE.ACTIVE.S.4, each alone over a layout's whole GDS (`GATE_RULES_GDS`), every marker listed with its cell and row neighbours, none allowed unless `GATE_RULES_LIMITS` says so; `make gate-rules-bad` shows it failing |
+| `make gate-active-block`, `make gate-active-masters` | blocks of kit cells through the kit's deck: the 2:1 derivative's AO211x2 and its neighbours with variants, each case's GATE.ACTIVE.S.4 count checked, and every LVT and SLVT master alone; `make gate-active-block-bad` fails the block without its AO211x2 |
+| `make bench17-faults` | release 1.7's planted faults through the sign-off command's faults check for the 3:1 block and the wide-SRAM derivative: `write = pop` in each coefficient memory, the table released a cycle early and a cycle late |
 | `make release-1.2`, `make release-1.2-signoff` | release 1.2 rebuilt from its commit in `build/r12/tree` with that commit's own make, compared file by file with the released files (`runs/release-1.2-files.sha256`), then signed off there (release 1.1 as frozen and ECO 1); `make release-1.2-bad` shows the comparison failing |
 | `make release-1.3`, `make release-1.3-signoff` | release 1.3 rebuilt from its commit in `build/r13/tree` with that commit's own make (layout and views), compared file by file with the released files (`runs/release-1.3-files.sha256`, written by `make release-1.3-manifest` from the release run's build), then signed off there with the commit's own `make signoff`, which holds the abstract to release 1.2's as `make release-1.2` rebuilds it; `make release-1.3-bad` shows the comparison failing |
 | `make release-1.5`, `make release-1.5-head` | release 1.5 rebuilt from its commit in `build/r15/tree` with that commit's own make (`LEVEL=tomintoul_2x1 layout views`) and compared file by file with `runs/release-1.5-files.sha256`, and the 2:1 derivative built at the head against the same list; `make release-1.5-bad` and `make release-1.5-head-bad` show the comparison failing |
 | `make release-1.4`, `make release-1.4-head` | release 1.4 rebuilt from its commit in `build/r14/tree` with that commit's own make (layout and views) and compared file by file with `runs/release-1.4-files.sha256`, and the 3:1 block built at the head against the same list; `make release-1.4-bad` and `make release-1.4-head-bad` show the comparison failing |
+| `make release-1.6`, `make release-1.6-head` | release 1.6 rebuilt from its commit in `build/r16/tree` with that commit's own make (`LEVEL=tomintoul_w256 layout views`) and compared file by file with `runs/release-1.6-files.sha256`, and the wide-SRAM derivative built at the head against the same list; `make release-1.6-bad` and `make release-1.6-head-bad` show the comparison failing |
+| `make release-1.7`, `make release-1.7-head` | release 1.7 rebuilt from its commit in `build/r17/tree` with that commit's own make (`layout views eco2 eco2-views`) and compared file by file with `runs/release-1.7-files.sha256` (synthesis, ECO 2's final files and views), and the 3:1 block built at the head against the same list; `make release-1.7-bad` and `make release-1.7-head-bad` show the comparison failing |
 | `make lef-compare` | the abstract against release 1.3's (release 1.2's byte for byte): outline and every pin; `make lef-compare-bad` fails a pin moved by one track |
 | `make lef-pins` | the derivative's abstract against release 1.4's: every pin's name, direction, use, layer and edge; `make lef-pins-bad` fails a renamed pin and a pin moved to another edge |
 | `make fold-check`, `make fold-verify` | ECO 1's patch reversed out of the sources and applied again with no fuzz, its bad case, and the two deliberate faults of ECO 1 through the sign-off configuration |
