@@ -87,8 +87,8 @@ the slot short, and the beats already taken still leave as LLR beats. Beats
 with smp_header low past N_sym N_sc are outside a slot.
 
 Beats outside a slot are taken at up to one a cycle and never wait for the
-slot before them to drain. With smp_valid high, such a beat transfers within
-12 cycles (two frames) of being offered, unless the soft-bit buffer is full.
+slot before them to drain. Such a beat transfers at most 12 edges (two frames)
+after the first edge at which it is valid, unless the soft-bit buffer is full.
 
 Coefficient beats
 =================
@@ -142,8 +142,9 @@ Throughput
 ==========
 
 With LANES = 4 the block takes one subcarrier every 6 cycles. With the sample
-input always valid and llr_ready high, LLR beats of one slot leave exactly 6
-cycles apart. The testbench's workload run reports subcarrier_cycles, the mean
+input always valid, llr_ready high and no beats held back by earlier
+back-pressure left in the soft-bit buffer, LLR beats of one slot leave exactly
+6 cycles apart. The testbench's workload run reports subcarrier_cycles, the mean
 number of cycles between LLR beats over at least 1,000 consecutive subcarriers
 of one slot under those conditions, which must be at most 6.0. That is 183
 million subcarriers a second at 1.1 GHz and 167 million at 1.0 GHz. A 100 MHz
@@ -184,37 +185,49 @@ Reset
 
 rst_n may change at any time and is sampled at every rising edge of clk. Edge
 numbers below count the edges at which it is sampled. A testbench that changes
-rst_n between edges sees exactly these cycles.
+rst_n between edges sees exactly these cycles. In func mode rst_n passes
+through the reset synchronizer. In scan test (test_mode high) it bypasses the
+synchronizer and acts directly.
 
-==============================  ==================================================
-rst_n                           Effect
-==============================  ==================================================
-sampled low at edge n           edge n+2 is the last edge at which a transfer can
-                                complete on any port, with the logic still running.
-                                smp_ready, coef_ready and llr_valid are low after
-                                edge n+2, and registers with a reset are cleared at
-                                every edge from n+3 until the reset ends
-sampled high at edge m, the     registers are cleared for the last time at edge
-first after a reset             m+2. smp_ready and coef_ready are high after edge
-                                m+2, so the first sample or coefficient transfer
-                                can complete at edge m+3. llr_valid stays low until
-                                the first LLR beat of a good slot
-==============================  ==================================================
+=========  ======================  ==================================================
+Mode       rst_n                   Effect
+=========  ======================  ==================================================
+func       sampled low at edge n   edge n+2 is the last edge at which a transfer can
+                                   complete on any port, with the logic still running.
+                                   smp_ready, coef_ready and llr_valid are low after
+                                   edge n+2, and registers with a reset are cleared at
+                                   every edge from n+3 until the reset ends
+func       sampled high at edge    registers are cleared for the last time at edge
+           m, the first after a    m+2. smp_ready and coef_ready are high after edge
+           reset                   m+2, so the first sample or coefficient transfer
+                                   can complete at edge m+3. llr_valid stays low until
+                                   the first LLR beat of a good slot
+scan test  sampled low at edge n,  registers with a reset are cleared at every edge
+           the first of a reset    that samples rst_n low. smp_ready, coef_ready and
+                                   llr_valid are low after edge n. A beat that
+                                   transfers at edge n is lost, because the logic is
+                                   cleared at that same edge, so the tester offers no
+                                   beat at edge n
+scan test  sampled high at edge    smp_ready and coef_ready are high after edge m, so
+           m, the first after a    the first transfer can complete at edge m+1
+           reset
+=========  ======================  ==================================================
 
 For example, with rst_n low at edges 10 to 14 and high again at edge 15, a
-beat can still transfer at edge 12, the ports are closed after edge 12, and the
-first beat can transfer at edge 18.
+beat can still transfer at edge 12 in func mode, the ports are closed after
+edge 12, and the first beat can transfer at edge 18. In scan test a beat at
+edge 10 is lost, the ports are closed after edge 10 and open after edge 15,
+and the first beat can transfer at edge 16.
 
 A reset empties both tables, both skid buffers and the soft-bit buffer, drops
 every subcarrier in flight, and leaves the block waiting for a header on the
-sample stream and for beat 0 of table A on the coefficient stream. A beat that
-transfers at edge n+1 or n+2 is lost with the rest of the stream. The LLR beats
-of the slot in flight and those in the soft-bit buffer are lost too, and the
-LLR beat on the port is withdrawn: llr_valid falls after edge n+2 even if the
-beat was not taken, which is the only case in which llr_valid falls without a
-transfer. The front end, the weight computation and the decoder restart their
-streams with the block's reset. In scan test (test_mode high) rst_n acts
-directly, without the synchronizer.
+sample stream and for beat 0 of table A on the coefficient stream. In func
+mode a beat that transfers at edge n+1 or n+2 is lost with the rest of the
+stream. The LLR beats of the slot in flight and those in the soft-bit buffer
+are lost too, and the LLR beat on the port is withdrawn: llr_valid falls with
+the other ports even if the beat was not taken, which is the only case in
+which llr_valid falls without a transfer. The front end, the weight
+computation and the decoder restart their streams with the block's reset.
 
 Requests that meet
 ==================
@@ -243,7 +256,11 @@ words 4 and 5 of one context in one frame          pass 1 writes in slots 4 and 
 Tables A and B                                     filled and used in turn. A table is complete
                                                    from its coef_last beat until it is
                                                    released, and coef_ready is low while the
-                                                   table to fill is complete
+                                                   table to fill is complete, so at most one
+                                                   beat of the next table transfers after the
+                                                   coef_last that completes the other table,
+                                                   and it waits in the skid buffer until a
+                                                   table is released
 Table release                                      a good slot releases its table when its last
                                                    admitted subcarrier is written to the
                                                    soft-bit buffer, a bad slot when it is found

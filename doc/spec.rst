@@ -83,14 +83,20 @@ The lane schedule never stalls. The unpacker admits a subcarrier only when the
 slot's table is complete, the coefficient read register holds the subcarrier's
 bundle, and the soft-bit buffer has room counting every subcarrier in flight.
 Back-pressure on llr_ready therefore fills the 256-entry soft-bit buffer and
-then stops the sample input, and never a pipeline stage.
+then stops the sample input, and never a pipeline stage. With llr_ready held
+low the block takes 260 sample beats of a slot that the decoder has not yet
+taken: 256 in the soft-bit buffer, two in its output stage and two in the
+sample skid buffer.
 
 At most one slot is in the datapath at a time. A header is taken only after
 the previous slot's last admitted subcarrier has been written to the soft-bit
 buffer and its table has been released, and it waits until the use pointer's
-table is full. This costs about 30 cycles between slots. The unpacker counts
-the subcarriers in flight between admission and the soft-bit write, and a slot
-has drained when that count is zero.
+table is full. This costs 36 cycles between slots. With the next header and
+its table waiting, the sample input valid, llr_ready high and no beats held
+back by earlier back-pressure, a slot's first LLR beat is offered 42 cycles
+after the last beat of the slot before, against 6 within a slot. The unpacker
+counts the subcarriers in flight between admission and the soft-bit write, and
+a slot has drained when that count is zero.
 
 A header is bad when its layer mask does not have exactly two bits set, when
 K is outside 1 to 69, R_last outside 1 to 4 or N_sym outside 1 to 14, when K
@@ -664,10 +670,11 @@ memories are written and read 256 bits at a time. It is level
 configuration, constraints and build folder (``build/w256/``), and it drops
 into the 3:1 block's slot. Its ports, port budgets, pins, supply straps,
 outline, clock, modes and every target of this specification are release
-1.4's, and its outputs equal the 3:1 block's in every cycle. The RTL top stays
-``tomintoul``. The coefficient memory and the soft-bit buffer are new units
-with the released module names in ``rtl_w256/``, and every other unit is the
-3:1 block's.
+1.4's. Its smp_ready, coef_ready and llr_valid, and llr_data and llr_slot while
+llr_valid is high, equal the 3:1 block's in every cycle from the first reset
+on. The RTL top stays ``tomintoul``. The coefficient memory and the soft-bit
+buffer are new units with the released module names in ``rtl_w256/``, and
+every other unit is the 3:1 block's.
 
 The fakeram7_256x256 has the 256x128's timing, pin names and per-access
 energy in its Liberty, 256-bit data with no write mask, and its 523 signal
